@@ -1,0 +1,177 @@
+==================================
+Balalaika-FBC Integration Notes
+==================================
+
+Balalaika-FBC is delivered as one hard macro, ``fbc``, with GDS, abstract LEF,
+Liberty, netlist, SPEF and SDC. The GPU places eight copies, one per
+render-output slice. Each copy connects to the blend unit of its slice on the
+west edge, to the cache fabric on the east edge, and to the register bus,
+clocks and resets on the south edge. The ports and their protocols are given
+in the Balalaika-FBC Interface.
+
+1. Clocks and resets
+====================
+
+``core_clk`` (1.0 GHz) clocks the pixel stream, the engines and the AXI
+master. ``reg_clk`` (250 MHz) clocks the register port. The two clocks are
+asynchronous, and the block synchronizes every crossing between them inside
+``fbc_reg_port``, so the integrator adds no synchronizer and no constraint
+between them beyond declaring them asynchronous.
+
+``core_rst_n`` resets the core, the pixel stream and the AXI interface
+together. The same signal must reach the blend unit's stream logic and be the
+ARESETn of the fabric port, because a core reset abandons every beat and
+every outstanding AXI transfer. ``reg_rst_n`` resets the register port alone.
+Both may be asserted at any time, and their minimum low times are given in
+the Balalaika-FBC Interface, section 6.1. Their release needs no alignment to
+the clock, because each passes through a synchronizer inside the block. The
+reset inputs are constrained by a maximum delay only.
+
+In the ``shift`` mode both clocks run at 100 MHz, and ``scan_en`` and
+``scan_mode`` are held at 1. In functional operation both must be tied or
+driven to 0.
+
+2. Port timing
+==============
+
+2.1 Budgets
+-----------
+
+The port budgets below are the share of the clock period taken outside the
+block, on the far side's register and wiring. They hold in the ``func`` mode,
+with a ``BUFx4_ASAP7_75t_L`` driving each input and 5 fF loading each output.
+
+=================  ============  ====================  ====================
+Interface          Clock         Input delay (max)     Output delay (max)
+=================  ============  ====================  ====================
+``pix_*``          ``core_clk``  400 ps                400 ps
+``axi_*``          ``core_clk``  500 ps                500 ps
+``reg_*``          ``reg_clk``   2.0 ns                2.0 ns
+Resets, others     ``core_clk``  500 ps                500 ps
+All (``shift``)    10 ns clocks  5.0 ns                5.0 ns
+=================  ============  ====================  ====================
+
+Inside the block every input goes to a flop, or a clock gate enable, through
+at most one level of logic, and every output except ``scan_out`` comes from a
+flop. The valid, ready and acknowledge outputs pass through one AND gate with
+the reset. On the pixel stream this leaves 1,000 - 400 - 30 = 570 ps for the
+pin wire, the one gate and the setup of the input register, of which the
+pixel wires across the tile buffers (about 40 um on M6) take under 50 ps.
+
+2.2 Port register latency
+-------------------------
+
+The budgets hold from register to register only if the far-side registers are
+clocked at the block's clock latency. The blend unit's and the cache fabric's
+port registers must therefore be balanced to the insertion delay of the
+block's clock tree, which is at most 350 ps and is reported for the final
+layout by the clock-skew script. A far-side register that is clocked
+earlier or later than that eats into its side's budget by the difference.
+
+3. AXI signals that are not ports
+=================================
+
+The block drives only the AXI4 signals listed in the Balalaika-FBC Interface,
+section 1.3. The integrator ties the rest of the fabric port as follows.
+
+=============  ==============================  ================================
+Signal         Value                           Reason
+=============  ==============================  ================================
+AWBURST        2'b01 (INCR)                    Every burst is incrementing
+AWID           0                               One ID, responses in order
+BID            Ignored                         One ID
+AWLOCK         0                               No exclusive access
+AWCACHE        Chosen for the system cache     Framebuffer data, write only
+AWPROT         Chosen for the system cache     Set by the GPU's security model
+AWQOS          0                               No QoS inside the block
+AWREGION       0                               One region
+AR and R       ARVALID 0, RREADY 1             The block never reads
+=============  ==============================  ================================
+
+4. Power
+========
+
+The power pins are straps of VDD and VSS on M9 over the whole block. The
+parent grid connects to them from above, and the block uses nothing above M9.
+Signals stay on M1 to M7, and the block's own grid uses M1, M2, M5, M6, M8
+and M9. Static IR drop inside the block is at most 3% of the rail, 21 mV at
+0.7 V. The parent's drop to the M9 pins adds to it, so the parent grid must
+keep its own share within the chip's budget. For the parent's analysis the
+block draws its measured full-load power, of which the SRAMs take 32 mW
+(5 mW for each 64x256 and 2 mW for the 256x32).
+
+5. Eight copies
+===============
+
+The copies share nothing inside the GPU but their inputs. The table below
+lists what each copy has of its own and what may be shared.
+
+==================  ==============================================================
+Item                Sharing
+==================  ==============================================================
+``core_clk``        One GPU clock. Each copy has its own tree inside.
+``reg_clk``         One register-bus clock for all copies.
+``core_rst_n``      Shared, or one per slice with its blend unit and fabric port.
+``reg_rst_n``       Shared.
+Register port       One per copy, decoded by the register bus. Each copy has its
+                    own ENABLE, bases, STATUS and counters.
+Pixel stream        One per copy, from its slice's blend unit.
+AXI port            One master port per copy into the cache fabric.
+Scan                Sixteen chains per copy.
+==================  ==============================================================
+
+Each copy holds at most 64 tiles, one for each value of the tile address bits
+[5:0], and a tile whose bits [5:0] match a tile still in the copy waits until
+that tile's header is written. The tiles sent to one copy must therefore
+differ in those bits over any run of 64, or full rate is lost. A copy that
+receives every eighth tile of a frame by its low address bits (slice = tile
+[2:0]) would use only 8 entries, and at a B latency of 16 cycles its ninth
+tile waits on the first. Either the slices are chosen by address bits above
+bit 5, or each copy is given a slice-local tile number (tile >> 3) with bases
+of its own. The memory image then follows that number.
+
+6. Software sequence
+====================
+
+6.1 Start
+---------
+
+After reset, software writes PAYLOAD_BASE_LO, PAYLOAD_BASE_HI,
+HEADER_BASE_LO and HEADER_BASE_HI, then writes CTRL.ENABLE = 1. The block
+accepts tiles from then on.
+
+6.2 End of frame and new bases
+------------------------------
+
+Bases are changed only while ENABLE is 0:
+
+1. Wait until the blend unit has sent the frame's last tile to the copy.
+2. Write CTRL = 0.
+3. Read STATUS until IDLE is 1. Every tile of the frame, payload and header,
+   has then had its B response.
+4. Read ERROR_COUNT. A count above its value at the start of the frame means
+   that part of the frame was not written, and the block does not retry.
+5. Write the four base registers for the next frame.
+6. Write CTRL.ENABLE = 1.
+
+Enabling again before IDLE is safe, since the held tiles are still written
+with the old bases and no tile is accepted until they are done, but only
+IDLE tells software that the old frame is complete. Beats of the next frame
+that the block has already taken while disabled are written with the new
+bases.
+
+6.3 After a core reset
+----------------------
+
+A core reset alone loses every tile in the copy and clears its counters. If
+ENABLE is 1, the copy resumes with the bases in its registers, so software
+must not write a base while ENABLE is 1. To move to new bases after a core
+reset, software follows steps 2 to 6 of section 6.2.
+
+6.4 Counters
+------------
+
+PASS_COUNT and RAW_COUNT wrap at 2^32, so software reads them as differences
+between two reads. PASS_COUNT divided by the tiles sent is the mean pass
+count, and RAW_COUNT the number of tiles that lost precision to the raw code.
+ERROR_COUNT saturates at 0xFFFF.

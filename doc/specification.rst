@@ -1,0 +1,620 @@
+============================
+Balalaika-FBC Specification
+============================
+
+1. Design
+=========
+
+Balalaika-FBC compresses the render output of one GPU slice into fixed
+1,024-bit slots, one slot for each 8x8 tile of RGBA8 pixels (2:1). A tile is
+encoded losslessly where it fits, and otherwise re-encoded from its buffer at
+coarser quantization steps, up to a raw 4-bit code that always fits. The GPU
+carries eight copies. Each is one flat hard macro, top module ``fbc``, on
+ASAP7 at 1.0 GHz in the SS corner (0.63 V, 100 C), with about 50,000 standard
+cells and seven SRAM macros at the default of four engines.
+
+The engine count is the parameter ``NUM_ENGINES`` (default 4, legal 3 to 5).
+It is fixed after trial synthesis as the count that comes nearest 50,000
+cells. Every size in this document that depends on it is given as a formula
+and evaluated at four engines. The ports, the register map and the memory
+image are given in the Balalaika-FBC Interface.
+
+2. Units and data flow
+======================
+
+Data flows from west to east. A beat from the blend unit is written by the
+tile writer into one engine's tile buffer. The engine reads the tile back once
+for each pass and writes the coded words into a slot of one of two slot
+buffers. Once the tile fits, the AXI write master sends the slot's words as
+one burst and then the tile's header. The units are listed below with their
+instance names.
+
+===============================  ===================  =================================
+Instance                         Module               Function
+===============================  ===================  =================================
+``u_tile_writer``                ``fbc_tile_writer``  Input buffer, engine choice, tile
+                                                      buffer writes, busy table
+``gen_engine[e].u_engine``       ``fbc_engine``       Pass sequencer (``fbc_pass_seq``)
+                                                      and pipeline E0 to E5
+``gen_engine[e].u_tile_buffer``  ``fbc_sram_64x256``  Eight tiles of eight rows
+``u_pass_ctrl``                  ``fbc_pass_ctrl``    Slot allocation, commit queue,
+                                                      counters, idle flag
+``gen_slot[s].u_slot_port``      ``fbc_slot_port``    Arbiter of one slot buffer
+``gen_slot[s].u_slot_buffer``    ``fbc_sram_64x256``  Sixteen slots of four words
+``u_header_queue``               ``fbc_sram_256x32``  Headers waiting for their
+                                                      payload's response
+``u_axi_wr``                     ``fbc_axi_wr``       AXI4 write master
+``u_reg_port``                   ``fbc_reg_port``     Register port and crossings
+===============================  ===================  =================================
+
+The tile writer sends each tile to an engine with a free tile place, taking
+the engines in round-robin order and skipping those without one. An engine
+whose tiles take more passes therefore receives fewer tiles. The tile writer
+keeps the free places of every engine itself, and the engine frees a place
+when the tile in it is committed.
+
+Each engine holds two tile contexts, and its pass sequencer alternates their
+passes. A tile gets a slot when its first pass starts, from the slot buffer
+with more free slots (ties: buffer 0). Every pass writes its words from word 0
+of the slot. The tile is committed to the AXI master once a pass fits, or the
+raw store is done, and the last word of that pass has been written. The AXI
+master reads the words it needs, frees the slot after the last read, and
+pushes the header into the header queue. It issues the header write after the
+payload's B response.
+
+3. Engine pipeline
+==================
+
+3.1 Stages
+----------
+
+The engine handles one row of eight pixels a cycle. A pass reads the eight
+rows of its tile in order, and each row carries its pass's step, context and
+slot down the pipeline. The stages are listed below. The read address and
+enable are registered in the pass sequencer in the cycle before E0.
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+E0     Tile buffer read. The data (218 ps after the clock, 10% derated) is
+       only registered.
+E1     Quantize at step q with saturation, YCoCg-R
+E2     Median edge prediction from this row and the row above, residual
+       mapping
+E3     Group widths, group sizes, row size
+E4     Tile size accumulation and compare with 1,024 bits, row packing of
+       the eight groups
+E5     Alignment of the packed row at the pass's running bit offset, words
+       out to the word queue
+=====  =====================================================================
+
+The stages keep about twelve levels of simple gates, or one 8-bit adder and a
+little logic, between flops, which is what 1.0 GHz at SS leaves after 30 ps of
+uncertainty and the 5% derate.
+
+3.2 Turnaround
+--------------
+
+The requirements bound the turnaround, from a pass's last tile buffer read to
+the next pass's first read, at 10 cycles without contention. It is derived
+below, counting from the cycle in which the sequencer's read of row 7 is
+presented to the tile buffer.
+
+=====  ======================================================================
+Cycle  Event
+=====  ======================================================================
+0      Read of row 7 presented (address and enable from flops)
+1      E0, SRAM data out and registered
+2      E1
+3      E2
+4      E3
+5      E4, tile length compared with 1,024, decision registered
+6      Sequencer picks the next pass (q + 1) or the commit, registers the
+       read of row 0
+7      First read of the next pass
+=====  ======================================================================
+
+The turnaround is 7 cycles, 3 inside the bound. The compare (cycle 5) and the
+q update (cycle 6) fall in separate cycles, and neither shares a cycle with
+the SRAM read, but both stay near the critical path.
+
+With one context an engine could read only 8 cycles in every 14. With two
+contexts, the other tile's pass (8 reads) covers the 6 idle cycles, so the
+tile buffer port, not the decision, limits the engine. A pass that has passed
+1,024 bits before its last row can stop reading early. Nothing at the ports
+depends on whether it does, and the budgets of section 7 count full passes.
+
+3.3 Word queue
+--------------
+
+A row codes to 32 to 336 bits, so E5 can complete two words in one cycle, and
+a pass's last row can complete three (two full words and the flushed partial
+word). For example, a pass whose rows 0 to 6 reach 500 bits ends at 800 bits
+when row 7 adds 300, completing words 1, 2 and 3 in that cycle. E5 therefore
+writes into a queue of at least three 256-bit words. Stages E1 to E5 stall in
+every cycle in which the queue cannot take all the words that E5 would
+produce, the last row included. The row that E0 has already read is then kept
+in a holding register, and the sequencer reads no further row until it has
+moved on. Words past the fourth of a pass are dropped before the queue. The
+RTL asserts that no slot write lands past word 3 and that the queue never
+overflows.
+
+The head word of the queue requests the slot port of its buffer, which takes
+one word a cycle from the engines and the AXI reader in round-robin order.
+
+4. Encoding
+===========
+
+This section defines the coded tile bit for bit. The reference model in
+``model/`` implements it and is the arbiter of any difference.
+
+4.1 Tile
+--------
+
+A tile is 8 rows of 8 pixels of four 8-bit channels R, G, B and A. Row r
+(0 to 7) is beat r of the tile, and pixel c (0 to 7) of the row is
+``pix_data[32c+31:32c]``, as given in the Balalaika-FBC Interface, section 2.
+
+4.2 Quantizer
+-------------
+
+A pass at step q (0 to 4) first quantizes every channel value v (R, G, B
+and A) to n = 8 - q bits. At q = 0 the value is kept (v' = v), and at q > 0
+
+    v' = min((v + 2^(q-1)) >> q, 2^(8-q) - 1).
+
+The minimum saturates the values that round up past the top code (for
+example v = 255 at q = 1 gives 128, stored as 127). At q = 4 the eight values
+from 248 to 255 saturate to 15.
+
+4.3 YCoCg-R
+-----------
+
+The quantized R', G', B' are transformed by the reversible YCoCg-R, where
+``>>>`` is an arithmetic shift (floor division by 2):
+
+* Co = R' - B'
+* t = B' + (Co >>> 1)
+* Cg = G' - t
+* Y = t + (Cg >>> 1)
+
+Y lies in 0 to 2^n - 1, and Co and Cg in -(2^n - 1) to 2^n - 1. A' passes
+unchanged. The four channel planes are taken in the order k = 0 to 3: Y, Co,
+Cg, A.
+
+4.4 Median edge predictor
+-------------------------
+
+Each plane P[r][c] is predicted from its own values in the same tile, after
+quantization and transform. No reconstruction is involved, so a whole row is
+predicted at once from itself and the row above. The rules at the first row
+and column are these.
+
+* At r = 0 and c = 0, pred = 0.
+* At r = 0 and c > 0, pred = P[0][c-1].
+* At r > 0 and c = 0, pred = P[r-1][0].
+
+Elsewhere, with a = P[r][c-1] (left), b = P[r-1][c] (above) and
+d = P[r-1][c-1] (upper left), the prediction is as follows.
+
+* If d >= max(a, b), pred = min(a, b).
+* Otherwise, if d <= min(a, b), pred = max(a, b).
+* Otherwise, pred = a + b - d.
+
+4.5 Residual mapping
+--------------------
+
+The residual e = P[r][c] - pred is an exact integer and is mapped to
+u = 2e for e >= 0 and u = -2e - 1 for e < 0. Because the prediction lies in
+the channel's range, u is at most 510 (9 bits) for Y and A, and at most 1,020
+(10 bits) for Co and Cg, both at q = 0.
+
+4.6 Groups
+----------
+
+Each row is coded as eight groups of four residuals, in this order:
+
+=====  =======  ========
+Group  Channel  Pixels
+=====  =======  ========
+0      Y        0 to 3
+1      Y        4 to 7
+2      Co       0 to 3
+3      Co       4 to 7
+4      Cg       0 to 3
+5      Cg       4 to 7
+6      A        0 to 3
+7      A        4 to 7
+=====  =======  ========
+
+The width w of a group is the bit length of its largest u (0 when all four
+are 0, at most 10). A group is coded as the 4-bit field w, followed by the
+four u values in increasing pixel order, each in w bits. A group therefore
+takes 4 + 4w bits, and a row 32 + 4 x sum(w) bits. With w at most 9, 9, 10,
+10, 10, 10, 9 and 9, a row takes 32 to 336 bits and a tile 256 to 2,688 bits.
+
+4.7 Bit order
+-------------
+
+Every field is written least significant bit first at the next free position
+of the tile's bit stream, which starts at bit 0. Rows follow in order 0 to 7
+and groups in the order of section 4.6. Stream bit i is bit ``i mod 256`` of
+slot word ``i / 256`` (integer division).
+
+4.8 Size decision and pass sequence
+-----------------------------------
+
+The length of a pass is the sum of its eight row sizes. The pass fits when its
+length is at most 1,024 bits. Passes run at q = 0, 1, 2, 3 and 4 until one
+fits, each reading the tile again from the tile buffer. When the pass at
+q = 4 does not fit either, the tile is stored raw, which is recorded as
+q = 5. A tile stored at step q took q + 1 passes, and a raw tile took six, the
+raw store included.
+
+4.9 Raw code
+------------
+
+The raw code keeps the top four bits of each channel in RGBA order, without
+transform or prediction. For row r, pixel c and channel k (R = 0, G = 1,
+B = 2, A = 3), the 4-bit value v >> 4 is written at stream bit
+128r + 16c + 4k. The length is always 1,024 bits. The raw store reads the tile
+once (eight rows) and needs no size decision.
+
+A decoder reconstructs a raw channel as ``(v4 << 4) | 8``, the centre of its
+16-code interval. The error v - ((v >> 4) << 4 | 8) = (v mod 16) - 8 lies in
+-8 to 7, so no channel is off by more than 8 codes. Rounding to 4 bits with
+saturation instead would return 255 as 240.
+
+4.10 Stored payload
+-------------------
+
+The stored payload is stream bits [L-1:0], where L is the final pass's length,
+followed by zeros up to the end of word ceil(L / 256) - 1. Only those
+ceil(L / 256) words (1 to 4) are written to memory. The rest of the tile's
+128-byte area is left unwritten, so words that a longer failed pass left in
+the slot are never sent. The header word {tile, q, L} and the memory addresses
+are given in the Balalaika-FBC Interface, section 3.
+
+5. Slots and headers
+====================
+
+A slot buffer holds 16 slots of four 256-bit words. Word k of slot s is at
+address 4s + k and holds stream bits [256k+255:256k] of the pass being
+written. A tile keeps its slot from its first pass until the AXI master has
+read its last payload word. The two buffers hold 32 slots, against at most
+2 x ``NUM_ENGINES`` tiles being encoded, so the slots left over hold committed
+tiles waiting for the AXI master.
+
+A tile buffer place p (0 to 7) holds row r of its tile at address 8p + r. The
+header queue holds one 32-bit header word, in the format of the
+Balalaika-FBC Interface, section 3.1, for each tile from its commit until its
+header write is issued. At most 64 tiles are in the block (one per
+entry of the busy table), so its 256 entries never fill.
+
+6. Memories
+===========
+
+Every memory is a single-port ASAP7 fake RAM behind a wrapper that gates its
+clock with the chip enable. The macros have no write mask. Their Liberty is
+typical only (218 ps clock to output, 50 ps setup and hold), so the flow and
+sign-off derate them by 10%, and every figure that rests on them is an
+estimate. The macros are listed below.
+
+============  ===================  ===============  =============  ============
+Memory        Macro                Count            Size (um)      Area (um2)
+============  ===================  ===============  =============  ============
+Tile buffer   ``fakeram7_64x256``  ``NUM_ENGINES``  33.25 x 46.80  1,556.1 each
+Slot buffer   ``fakeram7_64x256``  2                33.25 x 46.80  1,556.1 each
+Header queue  ``fakeram7_256x32``  1                8.36 x 42.00   351.1
+============  ===================  ===============  =============  ============
+
+At four engines the macros cover 6 x 1,556.1 + 351.1 = 9,688 um2. Every
+pin of both macros lies on M4 along one long edge (west in R0), and the
+macros block M1 to M4 over their whole area, so routes cross them on M5 and
+above.
+
+7. Throughput
+=============
+
+7.1 Full rate
+-------------
+
+Full rate is one tile every 8 cycles, one beat a cycle. With N engines and
+tiles averaging P passes, each engine receives a tile every 8N cycles and
+spends 8 tile buffer cycles writing it and 8P reading it. At P = N / 2 the
+port load is (8 + 4N) / 8N, which is 24 of 32 cycles (75%) at four engines,
+20 of 24 at three and 28 of 40 at five. Full rate holds up to P = N - 1, so
+half the engine count leaves a quarter of the port free at four engines. The
+eight places of each tile buffer absorb runs of hard tiles.
+
+Each slot buffer serves about half the tiles, one every 16 cycles at full
+rate. A tile costs 4 writes for each failed pass, up to 4 for its final pass
+and up to 4 AXI reads, at most 4P + 4 port cycles. The load at P = N / 2 is
+therefore (2N + 4) / 16, which is 12 of 16 cycles at four engines, 10 at
+three and 14 at five. The AXI W channel carries at most 5 beats a tile (4 of
+payload and the header), 5 of 8 cycles.
+
+7.2 Six-pass tiles
+------------------
+
+When every tile takes all six passes, an engine needs 8 + 6 x 8 = 56 tile
+buffer cycles a tile, so four engines accept one tile every 14 cycles. The
+slot buffers need 5 x 4 + 4 + 4 = 28 cycles a tile, split over two buffers,
+which is again one tile every 14 cycles. The requirement is one tile every 26
+cycles, so the six-pass rate has a margin of 12 cycles a tile.
+
+7.3 Measurement
+---------------
+
+The testbench measures both figures on a pixel source that offers a beat in
+every cycle, with consecutive tile addresses and an AXI slave that is ready in
+every cycle and returns each B response within 32 cycles. Tiles are numbered
+from 1 in the order in which their first beat is transferred. A window of W
+tiles opens at tile 65, after the start-up fill of the tile places, and the
+figure is (t_last - t_first) / W, where t_first is the cycle of the first
+beat of tile 65 and t_last that of the last beat of tile 64 + W. A stream that
+never stalls gives (8W - 1) / W, just under 8.0.
+
+===================================  ===================================  ===  ========
+Figure line                          Run                                  W    Required
+===================================  ===================================  ===  ========
+``FIGURE tile_interval_cycles``      ``+test=workload``, tiles averaging  512  8.0 max
+                                     ``NUM_ENGINES`` / 2 passes
+``FIGURE six_pass_interval_cycles``  ``+test=six_pass``, every tile       256  26.0 max
+                                     takes six passes
+===================================  ===================================  ===  ========
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks and modes
+--------------------
+
+The block has two clocks, asynchronous to each other, and two modes. In
+``shift``, ``scan_en`` and ``scan_mode`` are held at 1 by case analysis.
+
+=============  =============  ============  ===========================
+Clock          ``func``       ``shift``     Domain
+=============  =============  ============  ===========================
+``core_clk``   1.000 ns       10.0 ns       Pixel stream, engines, AXI
+``reg_clk``    4.000 ns       10.0 ns       Register port
+=============  =============  ============  ===========================
+
+The only crossings are in the register port. They are listed below.
+
+* ENABLE to the core and IDLE back, each a level through a two-flop
+  synchronizer (``fbc_sync``).
+* The bases, which are quasi static and are captured by the core at the rise
+  of its synchronized ENABLE.
+* The counter snapshot, a four-phase request and acknowledge with the data
+  held stable while the acknowledge is high.
+
+8.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer (``fbc_reset_sync``) in its own
+domain. These four flops are the only ones with an asynchronous reset. Every
+other flop has a synchronous reset from the synchronizer output, or no reset
+where it holds data only. Every clock gate is forced open while its domain's
+reset is asserted, so that the synchronously reset flops see clock edges. The
+valid, ready and acknowledge outputs are ANDed with the synchronizer output,
+so they fall at once when the reset is asserted.
+
+A core reset alone abandons every tile and AXI transfer, clears the counters,
+the busy table and both base sets, and restarts the core's copy of ENABLE from
+0. The register port keeps working, and if ENABLE is still 1 the core resumes
+after the reset with the bases then in the registers. A register reset alone
+clears the registers, so ENABLE falls and the core drains its tiles with its
+active bases. The outcomes at the ports are given in the Balalaika-FBC
+Interface, section 6.
+
+8.3 Minimum reset length
+------------------------
+
+Each reset must be low for at least 4 cycles of its own clock. Inside the
+block it then stays active for at least 5 rising edges, because the
+synchronizer releases it at the second edge after the port rises. That
+suffices for both domains, for the reasons below.
+
+* Core. Every synchronously reset flop needs one edge with the reset
+  present. The first edge after an asynchronous assertion may come before the
+  reset has reached every flop, so two edges are needed. The core's
+  synchronizers of ENABLE and of the snapshot request have a synchronous reset
+  and clear at the same edge. The SRAMs need no reset, because their enables
+  come from reset flops. The snapshot responder stays unready after the reset
+  until it sees the request low, so the register port never waits on a
+  handshake that the reset cut, whatever the reset's length. The three
+  further edges are margin for the distribution of the reset net.
+* Register port. A counter read can be in its handshake. The request falls at
+  the first or second edge, the core drops its acknowledge within 3 ns, and
+  the acknowledge synchronizer flushes in two more edges, 4 edges in all. With
+  at least 5, the acknowledge is low before the port leaves reset, so a stale
+  acknowledge can never complete the next read. ENABLE is low for at least
+  20 ns, which the core's synchronizer (3 ns) always sees.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The die is a rectangle 1.5 times as tall as wide, sized for 48% starting
+utilization of the core by standard cells and macros. The standard-cell area
+is estimated at 6,800 um2 for about 50,000 cells (0.136 um2 on average,
+between a NAND2 at 0.058 um2 and a scan flop at 0.365 um2). The estimate
+includes the hold delay cells of section 11. The outline at each engine count
+follows, assuming about 1,200 um2 of cells for each engine.
+
+=======  ===========  ============  ==========  ===============
+Engines  Cells (um2)  Macros (um2)  Core (um2)  Core W x H (um)
+=======  ===========  ============  ==========  ===============
+3        5,600        8,132         28,608      138.1 x 207.2
+4        6,800        9,688         34,350      151.3 x 227.0
+5        8,000        11,244        40,092      163.5 x 245.2
+=======  ===========  ============  ==========  ===============
+
+These are estimates. The exact outline is fixed from the synthesized area at
+RTL freeze and then held by the limits.
+
+9.2 Macro placement
+-------------------
+
+The tile buffers stand in a column on the west edge, mirrored (MY) so that
+their pins face east, each level with its engine. Each engine fills a
+horizontal band east of its tile buffer, with E0 at the west end and E5 at
+the east. At four engines a band is 227.0 / 4 = 56.75 um tall, and the tile
+buffer stands at its middle with 4.98 um above and below. At five engines one
+column would need 5 x 46.8 = 234 um of the 245.2, leaving 11.2 um for six gaps
+where four 2 um halos per macro need 20 um, so the tile buffers form two
+columns (three and two). The arrangement is computed from ``NUM_ENGINES`` in
+the floorplan script.
+
+The two slot buffers are stacked at mid-height on the east edge, unmirrored
+(R0) so that their pins face west, with 4 um between them. They span
+2 x 46.8 + 4 = 97.6 um, from y = 64.7 to 162.3 um at four engines, so the
+engines' word buses converge on one point. The slot ports, the AXI master and
+the header queue (R0, pins west) lie west of them. The word buses of the outer
+engines run north and south through the east column above and below the slot
+buffers.
+
+Every macro has a 2 um halo. The gaps between stacked macros are placement
+blockages, to avoid stranded cells. The pin face of a 64x256 macro carries 264
+inputs with two hold delay cells each (31 um2), a 256-bit write register
+(93 um2) and a 256-bit read register (93 um2). That is 217 um2 along 46.8 um,
+a strip of about 7 um at 65% density, which is kept free of other macros.
+
+9.3 Pins
+--------
+
+Pins on the west and east edges use M4 and M6, those on the south and north
+edges M5 and M7. Where an edge runs past a macro only M6 is free, so the
+pins there are on M6. Pins are spaced every fourth M6 track (0.256 um) or
+every fourth M5 track (0.192 um). The spans are derived below.
+
+==============  =====  ====  =====  =========  ================================
+Interface       Edge   Pins  Layer  Span (um)  Position
+==============  =====  ====  =====  =========  ================================
+Pixel stream    West   276   M6     70.7       Centred, over the tile buffers
+AXI write       East   348   M6     89.1       Within the slot buffers' 97.6 um
+Register port   South  75    M5     14.4       Centre
+Clocks, resets  South  4     M5     0.8        Beside the register port
+Scan            North  34    M7     8.7        Centre
+==============  =====  ====  =====  =========  ================================
+
+The pixel wires cross the tile buffer column on M6 (about 40 um) to the tile
+writer's input register beside the column's pin face. The AXI wires cross the
+slot buffers on M6 to the AXI master.
+
+10. Power grid
+==============
+
+The grid has followpins on M1 and M2, straps on M5 and M6 only as dense as
+the drop needs, a mesh on M8 and M9, and its pins on M9. Signals use M1 to
+M7. The M5 straps also run over the macros, whose power straps are on M4, and
+connect them. Static IR drop is at most 3% for each rail, 21 mV at the
+nominal 0.7 V. The macros draw 6 x 5 + 2 = 32 mW for the analysis. The grid is
+sized for 100 mW in all (143 mA at 0.7 V), which leaves 68 mW for standard
+cells and is checked against the workload's power at sign-off.
+
+LVT is the main threshold voltage. SLVT is used by timing repair alone and
+stays below 35% of the cells.
+
+11. Clock tree
+==============
+
+The core clock enters at the middle of the south edge and is built first to
+the centre of the block and then to each unit. Each engine and each other
+unit has a coarse clock gate at its root. Each pipeline stage and register
+bank has a fine gate, and each SRAM has a gate in front of its clock pin in
+its wrapper. At least 90% of the flops are behind a gate. Every gate's test
+enable is ``scan_en``.
+
+Insertion delay must be at most 350 ps and skew at most 80 ps at every
+corner, over every sink, the port registers and the SRAM clock pins
+included. The budget at SS is estimated below from the kit's Liberty at
+loads of 10 to 20 fF.
+
+===============================================  ==========
+Segment                                          Delay (ps)
+===============================================  ==========
+South pin to centre (about 115 um), two buffers  70
+Branch to the unit, one buffer                   35
+Coarse gate (``ICGx1_ASAP7_75t_L``)              50
+Branch to the bank, one buffer                   35
+Fine gate                                        50
+Wire                                             30
+Total                                            270
+===============================================  ==========
+
+That leaves 80 ps of the 350 ps for a leaf buffer where a bank is large.
+``reg_clk`` drives only the register port's flops (about 200) through a
+small tree of its own beside the register pins, with gates on its register
+banks like the core.
+
+The SRAM clock pins are balanced with the flops, not clocked early. An SRAM
+input needs 50 ps x 1.1 + 10 ps = 65 ps of hold at FF, and a flop's clock to
+output there is about 43 ps. Each SRAM input therefore gets two hold delay
+cells (``HB1xp67_ASAP7_75t_L``, about 14 ps each at FF), for about 71 ps, and
+hold repair adds more where the local skew makes the SRAM clock late. The SRAM
+inputs are counted below, at four engines.
+
+=====================  ========================================  =====  ======
+Macro                  Inputs besides the clock                  Count  Inputs
+=====================  ========================================  =====  ======
+``fakeram7_64x256``    256 data, 6 address, write and chip       6      1,584
+                       enable (264 each)
+``fakeram7_256x32``    32 data, 8 address, write and chip        1      42
+                       enable (42)
+Total                                                                   1,626
+=====================  ========================================  =====  ======
+
+In general the count is 264 x (``NUM_ENGINES`` + 2) + 42. At four engines
+that is 3,252 delay cells, about 190 um2, placed in the pin-face strips of
+section 9.2.
+
+12. Scan
+========
+
+There are sixteen scan chains. Fifteen hold the ``core_clk`` flops and are
+balanced in length, and the sixteenth holds the ``reg_clk`` flops (about 200),
+so no chain changes clock. The four reset synchronizer flops are not scanned.
+At about 17,000 core flops, estimated from the register inventory of the
+units, a core chain is about 1,150 flops long, 11.5 us of shift at 100 MHz.
+Chains are stitched by placement after global placement.
+
+13. Targets
+===========
+
+The targets of the requirements are listed below with the check that
+measures each. Power is for standard cells only. Full load is the activity of
+``+test=workload``, idle is the block enabled with no tiles, and quarter load
+is one single-pass tile every 32 cycles.
+
+=====================================  ==============================  ==========================
+Target                                 Value                           Measured by
+=====================================  ==============================  ==========================
+Core clock                             1.0 GHz at SS 0.63 V 100 C,     Sign-off timing
+                                       5% OCV, hold also at FF
+Clock uncertainty                      30 ps setup, 10 ps hold         Sign-off timing
+Register clock                         250 MHz, asynchronous           Sign-off timing
+Scan shift                             100 MHz, 16 chains              Sign-off timing, shift
+                                                                       simulation
+Pixel port budget                      400 ps in and out               Sign-off port budgets
+AXI port budget                        500 ps in and out               Sign-off port budgets
+Register port budget                   2.0 ns in and out               Sign-off port budgets
+Insertion delay, skew                  350 ps, 80 ps, every corner     Clock-skew script
+Throughput, workload                   8.0 cycles a tile max           ``+test=workload``
+Throughput, six passes, four engines   26.0 cycles a tile max          ``+test=six_pass``
+Results                                Bit-exact against the model     Every bench run
+Idle power                             15% of full load max            Power script
+Quarter-load power                     40% of full load max            Power script
+Gated flops                            90% min                         Gating script
+SLVT cells                             35% max                         Threshold script
+Outline                                1.5 tall to 1 wide, 48%         CI floorplan check
+Edges                                  Pixel west, AXI east,           CI floorplan check
+                                       register and clocks south
+Layers                                 Signals M1 to M7, power M8, M9  CI floorplan check
+Static IR drop                         3% per rail                     Sign-off IR
+Size                                   About 50,000 cells, 7 SRAMs     Synthesis report
+=====================================  ==============================  ==========================

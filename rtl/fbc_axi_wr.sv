@@ -1,0 +1,593 @@
+// ----------------------------------------------------------------------------
+// fbc_axi_wr.sv: AXI4 write master for payloads and headers
+// ----------------------------------------------------------------------------
+
+module fbc_axi_wr (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // AXI write channels
+  output logic                 axi_awvalid,
+  input  logic                 axi_awready,
+  output logic [39:0]          axi_awaddr,
+  output logic [7:0]           axi_awlen,
+  output logic [2:0]           axi_awsize,
+  output logic                 axi_wvalid,
+  input  logic                 axi_wready,
+  output logic [255:0]         axi_wdata,
+  output logic [31:0]          axi_wstrb,
+  output logic                 axi_wlast,
+  input  logic                 axi_bvalid,
+  output logic                 axi_bready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]           axi_bresp,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Active bases
+  input  logic [39:7]          payload_base,
+  input  logic [39:2]          header_base,
+
+  // Commit queue
+  input  logic                 cq_valid,
+  output logic                 cq_ready,
+  input  logic [31:0]          cq_header,
+  input  logic                 cq_buf,
+  input  logic [3:0]           cq_slot,
+
+  // Slot buffer reads
+  output logic [1:0]           rd_req,
+  output logic [5:0]           rd_addr,
+  input  logic [1:0]           rd_gnt,
+  input  logic [1:0][255:0]    rd_data,
+
+  // Slot release
+  output logic                 free_valid,
+  output logic                 free_buf,
+  output logic [3:0]           free_slot,
+
+  // Header queue macro
+  output logic                 hq_ce,
+  output logic                 hq_we,
+  output logic [7:0]           hq_addr,
+  output logic [31:0]          hq_wdata,
+  input  logic [31:0]          hq_rdata,
+
+  // Events
+  output logic                 error_valid,
+  output logic                 done_valid,
+  output logic [5:0]           done_index
+);
+
+  localparam int JOB_DEPTH   = 4;
+  localparam int TRACK_DEPTH = 32;
+
+  logic       issue_ready;
+  logic       header_issue;
+  logic       payload_issue;
+  logic       payload_b;
+
+  // --------------------------------------------------------------------------
+  // Header queue port
+  // --------------------------------------------------------------------------
+
+  // One header read is in flight at a time, and a read takes the port ahead
+  // of a commit's header write, which then waits a cycle.
+  logic [7:0] hq_write_ptr;
+  logic [7:0] hq_read_ptr;
+  logic [6:0] headers_ready;
+  logic       fetch_1;
+  logic       fetch_2;
+  logic       fetch_go;
+  logic       h1_valid;
+  logic [31:0] h1_header;
+  logic       p1_valid;
+  logic       p1_moves;
+
+  assign fetch_go = (headers_ready != 7'd0) & ~h1_valid & ~fetch_1 & ~fetch_2;
+  assign cq_ready = cq_valid & (~p1_valid | p1_moves) & ~fetch_go;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hq_ce         <= 1'b0;
+      hq_we         <= 1'b0;
+      hq_write_ptr  <= '0;
+      hq_read_ptr   <= '0;
+      headers_ready <= '0;
+      fetch_1       <= 1'b0;
+      fetch_2       <= 1'b0;
+    end else begin
+      hq_ce         <= fetch_go | cq_ready;
+      hq_we         <= cq_ready;
+      hq_write_ptr  <= hq_write_ptr + 8'(cq_ready);
+      hq_read_ptr   <= hq_read_ptr + 8'(fetch_go);
+      headers_ready <= headers_ready + 7'(payload_b) - 7'(fetch_go);
+      fetch_1       <= fetch_go;
+      fetch_2       <= fetch_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_go | cq_ready) begin
+      hq_addr <= fetch_go ? hq_read_ptr : hq_write_ptr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cq_ready) begin
+      hq_wdata <= cq_header;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Header stages
+  // --------------------------------------------------------------------------
+
+  logic        h1_moves;
+  logic        h2_valid;
+  logic [39:0] h2_addr;
+  logic [31:0] h2_header;
+
+  assign h1_moves = h1_valid & (~h2_valid | header_issue);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      h1_valid <= 1'b0;
+      h2_valid <= 1'b0;
+    end else begin
+      if (fetch_2) begin
+        h1_valid <= 1'b1;
+      end else if (h1_moves) begin
+        h1_valid <= 1'b0;
+      end
+      if (h1_moves) begin
+        h2_valid <= 1'b1;
+      end else if (header_issue) begin
+        h2_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_2) begin
+      h1_header <= hq_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (h1_moves) begin
+      h2_addr   <= {header_base + 38'(h1_header[31:14]), 2'b00};
+      h2_header <= h1_header;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Payload stages
+  // --------------------------------------------------------------------------
+
+  logic [17:0] p1_tile;
+  logic        p1_buf;
+  logic [3:0]  p1_slot;
+  logic [1:0]  p1_last;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] length_less_one;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        p2_valid;
+  logic [39:0] p2_addr;
+  logic        p2_buf;
+  logic [3:0]  p2_slot;
+  logic [1:0]  p2_last;
+  logic [5:0]  p2_index;
+
+  assign length_less_one = cq_header[10:0] - 11'd1;
+  assign p1_moves        = p1_valid & (~p2_valid | payload_issue);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p1_valid <= 1'b0;
+      p2_valid <= 1'b0;
+    end else begin
+      if (cq_ready) begin
+        p1_valid <= 1'b1;
+      end else if (p1_moves) begin
+        p1_valid <= 1'b0;
+      end
+      if (p1_moves) begin
+        p2_valid <= 1'b1;
+      end else if (payload_issue) begin
+        p2_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cq_ready) begin
+      p1_tile <= cq_header[31:14];
+      p1_buf  <= cq_buf;
+      p1_slot <= cq_slot;
+      p1_last <= length_less_one[9:8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_moves) begin
+      p2_addr  <= {payload_base + 33'(p1_tile), 7'd0};
+      p2_buf   <= p1_buf;
+      p2_slot  <= p1_slot;
+      p2_last  <= p1_last;
+      p2_index <= p1_tile[5:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Burst issue, headers first
+  // --------------------------------------------------------------------------
+
+  logic [2:0] job_count;
+  logic [5:0] track_count;
+  logic       aw_skid_valid;
+  logic       issue;
+
+  assign issue_ready   = ~aw_skid_valid & (job_count < 3'(JOB_DEPTH)) & (track_count < 6'(TRACK_DEPTH));
+  assign header_issue  = h2_valid & issue_ready;
+  assign payload_issue = p2_valid & issue_ready & ~h2_valid;
+  assign issue         = header_issue | payload_issue;
+
+  logic [39:0] issue_addr;
+  logic [7:0]  issue_len;
+  logic [2:0]  issue_size;
+
+  assign issue_addr = header_issue ? h2_addr : p2_addr;
+  assign issue_len  = header_issue ? 8'd0 : {6'd0, p2_last};
+  assign issue_size = header_issue ? 3'd2 : 3'd5;
+
+  // --------------------------------------------------------------------------
+  // AW output register and skid
+  // --------------------------------------------------------------------------
+
+  logic        aw_valid_q;
+  logic        aw_out_free;
+  logic [50:0] aw_skid;
+
+  assign aw_out_free = ~aw_valid_q | axi_awready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_valid_q    <= 1'b0;
+      aw_skid_valid <= 1'b0;
+    end else begin
+      if (aw_out_free) begin
+        aw_valid_q    <= aw_skid_valid | issue;
+        aw_skid_valid <= 1'b0;
+      end else if (issue) begin
+        aw_skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_out_free & (aw_skid_valid | issue)) begin
+      {axi_awaddr, axi_awlen, axi_awsize} <= aw_skid_valid ? aw_skid : {issue_addr, issue_len, issue_size};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue & ~aw_out_free) begin
+      aw_skid <= {issue_addr, issue_len, issue_size};
+    end
+  end
+
+  assign axi_awvalid = aw_valid_q & ~rst;
+
+  // --------------------------------------------------------------------------
+  // W job queue
+  // --------------------------------------------------------------------------
+
+  logic [JOB_DEPTH-1:0][42:0] job_queue;
+  logic [1:0]                 job_wr;
+  logic [1:0]                 job_rd;
+  logic [42:0]                job_entry;
+  logic                       job_load;
+
+  assign job_entry = header_issue ? {1'b1, 1'b0, 4'd0, 2'd0, h2_header, h2_addr[4:2]}
+                                  : {1'b0, p2_buf, p2_slot, p2_last, 32'd0, 3'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_wr    <= '0;
+      job_rd    <= '0;
+      job_count <= '0;
+    end else begin
+      job_wr    <= job_wr + 2'(issue);
+      job_rd    <= job_rd + 2'(job_load);
+      job_count <= job_count + 3'(issue) - 3'(job_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      job_queue[job_wr] <= job_entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Response tracker
+  // --------------------------------------------------------------------------
+
+  logic [TRACK_DEPTH-1:0][6:0] track_queue;
+  logic [4:0]                  track_wr;
+  logic [4:0]                  track_rd;
+  logic                        b_take;
+  logic                        b_error;
+  logic                        track_pop;
+  logic [6:0]                  track_head;
+  logic [5:0]                  track_count_next;
+  logic                        bready_q;
+
+  assign track_pop        = b_take & (track_count != 6'd0);
+  assign track_head       = track_queue[track_rd];
+  assign track_count_next = track_count + 6'(issue) - 6'(track_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      track_wr    <= '0;
+      track_rd    <= '0;
+      track_count <= '0;
+      bready_q    <= 1'b0;
+      b_take      <= 1'b0;
+    end else begin
+      track_wr    <= track_wr + 5'(issue);
+      track_rd    <= track_rd + 5'(track_pop);
+      track_count <= track_count_next;
+      bready_q    <= track_count_next != 6'd0;
+      b_take      <= axi_bvalid & bready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      track_queue[track_wr] <= header_issue ? {1'b1, h2_header[19:14]} : {1'b0, p2_index};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_bvalid & bready_q) begin
+      b_error <= axi_bresp[1];
+    end
+  end
+
+  assign axi_bready = bready_q & ~rst;
+  assign payload_b  = track_pop & ~track_head[6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid  <= 1'b0;
+      error_valid <= 1'b0;
+    end else begin
+      done_valid  <= track_pop & track_head[6];
+      error_valid <= b_take & b_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_pop) begin
+      done_index <= track_head[5:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // W job in progress
+  // --------------------------------------------------------------------------
+
+  logic        job_valid;
+  logic        job_header;
+  logic        job_buf;
+  logic [3:0]  job_slot;
+  logic [1:0]  job_last;
+  logic [31:0] job_word;
+  logic [2:0]  job_lane;
+  logic [1:0]  read_ptr;
+  logic        read_done;
+  logic [1:0]  send_ptr;
+  logic        stage_1;
+  logic [1:0]  stage_1_word;
+  logic        stage_2;
+  logic [1:0]  stage_2_word;
+  logic        granted;
+  logic        arrive;
+  logic        rollback;
+  logic        send_payload;
+  logic        send_header;
+  logic        send_last;
+  logic        w_skid_valid;
+
+  assign job_load     = (job_count != 3'd0) & ~job_valid & ~stage_1 & ~stage_2;
+  assign granted      = |rd_gnt;
+  assign arrive       = stage_2 & (stage_2_word == send_ptr);
+  assign send_payload = arrive & ~w_skid_valid;
+  assign rollback     = arrive & w_skid_valid;
+  assign send_header  = job_valid & job_header & ~w_skid_valid;
+  assign send_last    = send_header | (send_payload & (stage_2_word == job_last));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_valid <= 1'b0;
+    end else if (job_load) begin
+      job_valid <= 1'b1;
+    end else if (send_last) begin
+      job_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_load) begin
+      {job_header, job_buf, job_slot, job_last, job_word, job_lane} <= job_queue[job_rd];
+    end
+  end
+
+  // Words that arrive while the W skid is full are dropped and read again
+  // from the first unsent word, so the reads need no credit for the macro
+  // latency and stream at one word a cycle while axi_wready stays high.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_ptr  <= '0;
+      read_done <= 1'b0;
+      send_ptr  <= '0;
+      stage_1   <= 1'b0;
+      stage_2   <= 1'b0;
+    end else begin
+      if (job_load) begin
+        read_ptr  <= '0;
+        read_done <= 1'b0;
+        send_ptr  <= '0;
+      end else begin
+        if (rollback) begin
+          read_ptr  <= send_ptr;
+          read_done <= 1'b0;
+        end else if (granted) begin
+          read_ptr  <= read_ptr + 2'd1;
+          read_done <= read_ptr == job_last;
+        end
+        if (send_payload) begin
+          send_ptr <= send_ptr + 2'd1;
+        end
+      end
+      stage_1 <= granted;
+      stage_2 <= stage_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      stage_1_word <= read_ptr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_1) begin
+      stage_2_word <= stage_1_word;
+    end
+  end
+
+  assign rd_req[0] = job_valid & ~job_header & ~read_done & ~job_buf;
+  assign rd_req[1] = job_valid & ~job_header & ~read_done & job_buf;
+  assign rd_addr   = {job_slot, read_ptr};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= send_payload & (stage_2_word == job_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_payload) begin
+      free_buf  <= job_buf;
+      free_slot <= job_slot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // W output register and skid
+  // --------------------------------------------------------------------------
+
+  logic         w_push;
+  logic [288:0] w_beat;
+  logic         w_valid_q;
+  logic         w_out_free;
+  logic [288:0] w_skid;
+
+  assign w_push = send_payload | send_header;
+
+  always_comb begin
+    if (job_header) begin
+      w_beat = {{8{job_word}}, 32'hF << (4 * job_lane), 1'b1};
+    end else begin
+      w_beat = {job_buf ? rd_data[1] : rd_data[0], 32'hFFFF_FFFF, stage_2_word == job_last};
+    end
+  end
+
+  assign w_out_free = ~w_valid_q | axi_wready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_valid_q    <= 1'b0;
+      w_skid_valid <= 1'b0;
+    end else begin
+      if (w_out_free) begin
+        w_valid_q    <= w_skid_valid | w_push;
+        w_skid_valid <= 1'b0;
+      end else if (w_push) begin
+        w_skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_out_free & (w_skid_valid | w_push)) begin
+      {axi_wdata, axi_wstrb, axi_wlast} <= w_skid_valid ? w_skid : w_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_push & ~w_out_free) begin
+      w_skid <= w_beat;
+    end
+  end
+
+  assign axi_wvalid = w_valid_q & ~rst;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  logic [7:0] check_len [64];
+  logic [5:0] check_wr;
+  logic [5:0] check_rd;
+  logic [8:0] check_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_wr   <= '0;
+      check_rd   <= '0;
+      check_beat <= '0;
+    end else begin
+      if (issue) begin
+        check_len[check_wr] <= issue_len;
+        check_wr            <= check_wr + 6'd1;
+      end
+      if (axi_wvalid && axi_wready) begin
+        assert (check_wr != check_rd)
+          else $error("axi wr: W beat before its burst was issued");
+        assert (check_beat <= 9'(check_len[check_rd]))
+          else $error("axi wr: more W beats than AWLEN + 1");
+        assert (axi_wlast == (check_beat == 9'(check_len[check_rd])))
+          else $error("axi wr: WLAST misplaced");
+        if (axi_wlast) begin
+          check_beat <= '0;
+          check_rd   <= check_rd + 6'd1;
+        end else begin
+          check_beat <= check_beat + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(send_payload && stage_2_word > job_last))
+        else $error("axi wr: slot word past the payload length");
+      assert (!(cq_ready && (hq_write_ptr - hq_read_ptr) == 8'hFF))
+        else $error("axi wr: header queue overflow");
+      assert (!(issue && track_count == 6'(TRACK_DEPTH)))
+        else $error("axi wr: response tracker overflow");
+      assert (!(b_take && track_count == 6'd0))
+        else $error("axi wr: write response with no burst outstanding");
+      assert ($onehot0(rd_req))
+        else $error("axi wr: reads from both slot buffers");
+    end
+  end
+`endif
+
+endmodule

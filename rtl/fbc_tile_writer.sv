@@ -1,0 +1,369 @@
+// ----------------------------------------------------------------------------
+// fbc_tile_writer.sv: pixel input, engine choice, tile buffer writes
+// ----------------------------------------------------------------------------
+
+module fbc_tile_writer #(
+  parameter int NUM_ENGINES = 4
+) (
+  input  logic                            clk,
+  input  logic                            rst,
+
+  // Pixel stream
+  input  logic                            pix_valid,
+  output logic                            pix_ready,
+  input  logic [255:0]                    pix_data,
+  input  logic [17:0]                     pix_tile,
+
+  // Acceptance and busy table
+  input  logic                            accept_enable,
+  input  logic                            clear_valid,
+  input  logic [5:0]                      clear_index,
+  output logic                            tile_accept,
+  output logic                            writer_busy,
+
+  // Tile buffer write ports
+  output logic [NUM_ENGINES-1:0]          tb_we,
+  output logic [NUM_ENGINES-1:0][5:0]     tb_wr_addr,
+  output logic [NUM_ENGINES-1:0][255:0]   tb_wr_data,
+
+  // Engines
+  output logic [NUM_ENGINES-1:0]          tb_write_next,
+  output logic [NUM_ENGINES-1:0]          tile_valid,
+  output logic [2:0]                      tile_place,
+  output logic [17:0]                     tile_addr,
+  input  logic [NUM_ENGINES-1:0]          place_free,
+  input  logic [NUM_ENGINES-1:0][2:0]     place_free_idx
+);
+
+  // --------------------------------------------------------------------------
+  // Input register and skid
+  // --------------------------------------------------------------------------
+
+  logic         ready_q;
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic [17:0]  skid_tile;
+  logic         in_valid;
+  logic [255:0] in_data;
+  logic [17:0]  in_tile;
+  logic         main_valid;
+  logic [255:0] main_data;
+  logic [17:0]  main_tile;
+  logic         consume;
+  logic         in_load;
+  logic         in_moves;
+  logic         skid_load;
+  logic         skid_valid_next;
+
+  assign in_moves  = in_valid & (~main_valid | consume);
+  assign in_load   = ~in_valid | in_moves;
+  assign skid_load = pix_valid & ready_q & ~in_load;
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (skid_valid & in_load) begin
+      skid_valid_next = 1'b0;
+    end else if (skid_load) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q    <= 1'b0;
+      skid_valid <= 1'b0;
+      in_valid   <= 1'b0;
+    end else begin
+      ready_q    <= ~skid_valid_next;
+      skid_valid <= skid_valid_next;
+      if (in_load) begin
+        in_valid <= skid_valid | (pix_valid & ready_q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_data <= pix_data;
+      skid_tile <= pix_tile;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_load & (skid_valid | (pix_valid & ready_q))) begin
+      in_data <= skid_valid ? skid_data : pix_data;
+      in_tile <= skid_valid ? skid_tile : pix_tile;
+    end
+  end
+
+  assign pix_ready = ready_q & ~rst;
+
+  // --------------------------------------------------------------------------
+  // Main register
+  // --------------------------------------------------------------------------
+
+  // The beat in main_* is written next cycle exactly when write_q names an
+  // engine, so write_q doubles as the registered tb_write_next.
+  logic [NUM_ENGINES-1:0] write_q;
+  logic [2:0]             row;
+  logic                   main_keep;
+
+  assign consume   = |write_q;
+  assign main_keep = main_valid & ~consume;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_valid <= 1'b0;
+    end else begin
+      main_valid <= main_keep | in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_moves) begin
+      main_data <= in_data;
+      main_tile <= in_tile;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Free places and engine choice
+  // --------------------------------------------------------------------------
+
+  logic [NUM_ENGINES-1:0][7:0] free_map;
+  logic [NUM_ENGINES-1:0][2:0] place_next;
+  logic [NUM_ENGINES-1:0][2:0] lowest_place;
+  logic [NUM_ENGINES-1:0]      choice;
+  logic                        choice_valid;
+  logic [NUM_ENGINES-1:0]      last_engine;
+  logic [NUM_ENGINES-1:0]      has_free;
+  logic [NUM_ENGINES-1:0]      choice_next;
+  logic                        choice_found;
+  logic                        first_consume;
+  logic [2:0]                  place_taken;
+
+  assign first_consume = consume & (row == 3'd0);
+
+  always_comb begin
+    place_taken = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (write_q[e]) begin
+        place_taken = place_taken | place_next[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= '1;
+    end else begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (place_free[e]) begin
+          free_map[e][place_free_idx[e]] <= 1'b1;
+        end
+        if (first_consume & write_q[e]) begin
+          free_map[e][place_taken] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Lowest free place of each engine
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      lowest_place[e] = 3'd0;
+      for (int p = 7; p >= 0; p--) begin
+        if (free_map[e][p]) begin
+          lowest_place[e] = 3'(p);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    place_next <= lowest_place;
+  end
+
+  // Round robin over engines with a free place
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      has_free[e] = |free_map[e];
+    end
+  end
+
+  always_comb begin
+    choice_next  = '0;
+    choice_found = 1'b0;
+    for (int k = 1; k <= NUM_ENGINES; k++) begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (last_engine[(e + NUM_ENGINES - k) % NUM_ENGINES] & has_free[e] & ~choice_found) begin
+          choice_next[e] = 1'b1;
+          choice_found   = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      choice       <= '0;
+      choice_valid <= 1'b0;
+      last_engine  <= NUM_ENGINES'(1) << (NUM_ENGINES - 1);
+    end else begin
+      choice       <= choice_next;
+      choice_valid <= |has_free;
+      if (first_consume) begin
+        last_engine <= write_q;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Busy table
+  // --------------------------------------------------------------------------
+
+  logic [63:0] busy;
+  logic [5:0]  lookup_index;
+  logic        busy_hit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= '0;
+    end else begin
+      if (clear_valid) begin
+        busy[clear_index] <= 1'b0;
+      end
+      if (first_consume) begin
+        busy[main_tile[5:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write decision for next cycle
+  // --------------------------------------------------------------------------
+
+  logic [NUM_ENGINES-1:0] tile_engine;
+  logic [NUM_ENGINES-1:0] tile_engine_next;
+  logic [2:0]             row_next;
+  logic                   next_valid;
+  logic                   go;
+  logic [NUM_ENGINES-1:0] write_next;
+
+  assign row_next         = row + 3'(consume);
+  assign next_valid       = main_keep | in_valid;
+  assign lookup_index     = main_keep ? main_tile[5:0] : in_tile[5:0];
+  assign busy_hit         = busy[lookup_index];
+  assign tile_engine_next = first_consume ? write_q : tile_engine;
+  assign go               = accept_enable & choice_valid & ~busy_hit;
+
+  always_comb begin
+    write_next = '0;
+    if (next_valid) begin
+      if (row_next != 3'd0) begin
+        write_next = tile_engine_next;
+      end else if (go) begin
+        write_next = choice;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_q     <= '0;
+      row         <= 3'd0;
+      tile_engine <= '0;
+    end else begin
+      write_q     <= write_next;
+      row         <= row_next;
+      tile_engine <= tile_engine_next;
+    end
+  end
+
+  assign tb_write_next = write_q;
+  assign tile_accept   = first_consume;
+  assign writer_busy   = consume | (row != 3'd0);
+
+  // --------------------------------------------------------------------------
+  // Tile buffer write registers
+  // --------------------------------------------------------------------------
+
+  logic [2:0] tile_place_q;
+  logic [2:0] place_write;
+
+  assign place_write = first_consume ? place_taken : tile_place_q;
+
+  always_ff @(posedge clk) begin
+    if (first_consume) begin
+      tile_place_q <= place_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tb_we <= '0;
+    end else begin
+      tb_we <= write_q;
+    end
+  end
+
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_write
+    always_ff @(posedge clk) begin
+      if (write_q[e]) begin
+        tb_wr_addr[e] <= {place_write, row};
+        tb_wr_data[e] <= main_data;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tile descriptor after the last row
+  // --------------------------------------------------------------------------
+
+  logic last_consume;
+
+  assign last_consume = consume & (row == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_valid <= '0;
+    end else begin
+      tile_valid <= last_consume ? write_q : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_consume) begin
+      tile_place <= tile_place_q;
+      tile_addr  <= main_tile;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ($onehot0(write_q))
+        else $error("tile writer: beat sent to two engines");
+      assert (!(consume && !main_valid))
+        else $error("tile writer: write without a beat");
+      assert (!(first_consume && busy[main_tile[5:0]]))
+        else $error("tile writer: busy entry set twice");
+      assert (!(clear_valid && !busy[clear_index]))
+        else $error("tile writer: busy entry cleared while free");
+      assert (!(skid_load && skid_valid))
+        else $error("tile writer: skid overrun");
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        assert (!(place_free[e] && free_map[e][place_free_idx[e]]))
+          else $error("tile writer: engine %0d freed a free place", e);
+        assert (!(first_consume && write_q[e] && !free_map[e][place_taken]))
+          else $error("tile writer: engine %0d given a taken place", e);
+      end
+    end
+  end
+`endif
+
+endmodule
