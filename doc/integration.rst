@@ -12,24 +12,27 @@ in the Balalaika-FBC Interface.
 1. Clocks and resets
 ====================
 
-``core_clk`` (1.0 GHz) clocks the pixel stream, the engines and the AXI
-master. ``reg_clk`` (250 MHz) clocks the register port. The two clocks are
-asynchronous, and the block synchronizes every crossing between them inside
-``fbc_reg_port``, so the integrator adds no synchronizer and no constraint
-between them beyond declaring them asynchronous.
+``core_clk`` clocks the pixel stream, the engines and the AXI master, and
+``reg_clk`` the register port, at the periods of the Balalaika-FBC
+Specification, section 8.1. The two clocks are asynchronous, and the block
+synchronizes every crossing between them inside ``fbc_reg_port``, so the
+integrator adds no synchronizer and no constraint between them beyond
+declaring them asynchronous.
 
 ``core_rst_n`` resets the core, the pixel stream and the AXI interface
 together. The same signal must reach the blend unit's stream logic and be the
 ARESETn of the fabric port, because a core reset abandons every beat and
 every outstanding AXI transfer. ``reg_rst_n`` resets the register port alone.
-Both may be asserted at any time, and their minimum low times are given in
-the Balalaika-FBC Interface, section 6.1. Their release needs no alignment to
-the clock, because each passes through a synchronizer inside the block. The
-reset inputs are constrained by a maximum delay only.
+Each reset must stay low for the minimum of the Balalaika-FBC Interface,
+section 6.1, with its own clock running, because the block's flops are reset
+synchronously and need clock edges. At power-up both clocks must therefore
+run before either reset is released. Beyond that the two resets need no order
+between them and no alignment to a clock edge, because each is released
+through a synchronizer inside the block. The reset inputs are constrained by a
+maximum delay only.
 
-In the ``shift`` mode both clocks run at 100 MHz, and ``scan_en`` and
-``scan_mode`` are held at 1. In functional operation both must be tied or
-driven to 0.
+The test ports are driven as given in the Balalaika-FBC Interface,
+section 1.5.
 
 2. Port timing
 ==============
@@ -64,9 +67,10 @@ pixel wires across the tile buffers (about 40 um on M6) take under 50 ps.
 The budgets hold from register to register only if the far-side registers are
 clocked at the block's clock latency. The blend unit's and the cache fabric's
 port registers must therefore be balanced to the insertion delay of the
-block's clock tree, which is at most 350 ps and is reported for the final
-layout by the clock-skew script. A far-side register that is clocked
-earlier or later than that eats into its side's budget by the difference.
+block's clock tree, whose limit is given in the Balalaika-FBC Specification,
+section 11, and whose value for the final layout is reported by the
+clock-skew script. A far-side register that is clocked earlier or later than
+that eats into its side's budget by the difference.
 
 3. AXI signals that are not ports
 =================================
@@ -94,11 +98,11 @@ AR and R       ARVALID 0, RREADY 1             The block never reads
 The power pins are straps of VDD and VSS on M9 over the whole block. The
 parent grid connects to them from above, and the block uses nothing above M9.
 Signals stay on M1 to M7, and the block's own grid uses M1, M2, M5, M6, M8
-and M9. Static IR drop inside the block is at most 3% of the rail, 21 mV at
-0.7 V. The parent's drop to the M9 pins adds to it, so the parent grid must
-keep its own share within the chip's budget. For the parent's analysis the
-block draws its measured full-load power, of which the SRAMs take 32 mW
-(5 mW for each 64x256 and 2 mW for the 256x32).
+and M9. The block's share of the static IR drop and the SRAM power assumed for
+it are given in the Balalaika-FBC Specification, section 10. The parent's
+drop to the M9 pins adds to the block's, so the parent grid must keep its own
+share within the chip's budget. For the parent's analysis the block draws its
+full-load power from sign-off.
 
 5. Eight copies
 ===============
@@ -120,13 +124,12 @@ AXI port            One master port per copy into the cache fabric.
 Scan                Sixteen chains per copy.
 ==================  ==============================================================
 
-Each copy holds at most 64 tiles, one for each value of the tile address bits
-[5:0], and a tile whose bits [5:0] match a tile still in the copy waits until
-that tile's header is written. The tiles sent to one copy must therefore
-differ in those bits over any run of 64, or full rate is lost. A copy that
-receives every eighth tile of a frame by its low address bits (slice = tile
-[2:0]) would use only 8 entries, and at a B latency of 16 cycles its ninth
-tile waits on the first. Either the slices are chosen by address bits above
+A tile waits while a tile with equal address bits [5:0] is still in the copy
+(Balalaika-FBC Interface, section 5.2). The tiles sent to one copy must
+therefore differ in those bits over any run of 64, or full rate is lost. A
+copy that receives every eighth tile of a frame by its low address bits
+(slice = tile[2:0]) would use only 8 entries, and at a B latency of 16 cycles
+its ninth tile waits on the first. Either the slices are chosen by address bits above
 bit 5, or each copy is given a slice-local tile number (tile >> 3) with bases
 of its own. The memory image then follows that number.
 
@@ -154,24 +157,50 @@ Bases are changed only while ENABLE is 0:
 5. Write the four base registers for the next frame.
 6. Write CTRL.ENABLE = 1.
 
-Enabling again before IDLE is safe, since the held tiles are still written
-with the old bases and no tile is accepted until they are done, but only
-IDLE tells software that the old frame is complete. Beats of the next frame
-that the block has already taken while disabled are written with the new
-bases.
+Enabling again before IDLE is safe (Balalaika-FBC Interface, section 5.2),
+but only IDLE tells software that the old frame is complete. Beats of the
+next frame that the block has already taken while disabled are written with
+the new bases.
 
 6.3 After a core reset
 ----------------------
 
 A core reset alone loses every tile in the copy and clears its counters. If
-ENABLE is 1, the copy resumes with the bases in its registers, so software
-must not write a base while ENABLE is 1. To move to new bases after a core
-reset, software follows steps 2 to 6 of section 6.2.
+ENABLE is 1, the copy resumes with the bases in its registers (Balalaika-FBC
+Interface, section 6.2). To move to new bases after a core reset, software
+follows steps 2 to 6 of section 6.2.
 
 6.4 Counters
 ------------
 
-PASS_COUNT and RAW_COUNT wrap at 2^32, so software reads them as differences
-between two reads. PASS_COUNT divided by the tiles sent is the mean pass
-count, and RAW_COUNT the number of tiles that lost precision to the raw code.
-ERROR_COUNT saturates at 0xFFFF.
+PASS_COUNT and RAW_COUNT wrap, so software takes them as differences between
+two reads. The difference of PASS_COUNT divided by the tiles sent is the mean
+pass count, and that of RAW_COUNT the number of tiles that lost precision to
+the raw code.
+
+7. Hand-off views
+=================
+
+``make handoff`` builds the views below from the routed database of the last
+full run and writes them to ``build/handoff/``. It fails when any view is
+missing.
+
+===========  ==================================================================
+View         Content
+===========  ==================================================================
+GDS          Layout of ``fbc`` with the standard cells merged from the kit
+LEF          Abstract with the outline, the signal pins by edge and layer
+             (Specification, section 9.3), the M9 power pins and obstructions
+             over M1 to M7
+Liberty      Timing model of ``fbc`` at the SS and FF sign-off corners
+Netlist      Verilog netlist after scan insertion and the last ECO
+SPEF         Parasitics of the routed block at each sign-off corner
+SDC          Constraints of the ``func`` and ``shift`` modes
+===========  ==================================================================
+
+The kit has no layout of the fake RAMs, so the GDS holds the seven macros as
+empty cells with their size and pins. Their Liberty is typical only, so every
+figure that passes through them is an estimate. That covers the Liberty
+model's arcs and checks at the SRAM boundaries, the hold margins at FF on the
+SRAM inputs, the SRAM share of the power and the IR drop, and the block's
+area and timing wherever a real SRAM differs in size, pins or delay.

@@ -16,22 +16,22 @@ Every port of ``fbc`` is listed below, in the order of the module header.
 Direction is seen from the block. Every output except ``scan_out`` is driven
 from a flip-flop. The valid, ready and acknowledge outputs (``pix_ready``,
 ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``reg_ack``) pass through one
-AND gate with the reset of their domain, so they are low in every cycle in
-which that reset is asserted.
+AND gate with the reset of their domain (section 6.1).
 
 1.1 Clocks and resets
 ---------------------
 
-The two clocks are asynchronous to each other. Both resets are active low,
-may be asserted asynchronously and are released inside the block through a
-two-flop synchronizer in their own domain.
+The two clocks are asynchronous to each other, with the periods of the
+Balalaika-FBC Specification, section 8.1. Both resets are active low, may be
+asserted asynchronously and are released inside the block through a two-flop
+synchronizer in their own domain.
 
 ==============  ===  =====  ================================================
 Port            Dir  Width  Function
 ==============  ===  =====  ================================================
-``core_clk``    in   1      Core clock (1.0 GHz), pixel stream and AXI
+``core_clk``    in   1      Core clock, pixel stream and AXI
 ``core_rst_n``  in   1      Core reset, also ARESETn and the stream's reset
-``reg_clk``     in   1      Register port clock (250 MHz)
+``reg_clk``     in   1      Register port clock
 ``reg_rst_n``   in   1      Register port reset
 ==============  ===  =====  ================================================
 
@@ -46,7 +46,7 @@ Port           Dir  Width  Function
 ``pix_valid``  in   1      Beat offered
 ``pix_ready``  out  1      Beat can be taken
 ``pix_data``   in   256    One row of eight pixels
-``pix_tile``   in   18     Tile address, held through the tile's 8 beats
+``pix_tile``   in   18     Tile address (section 2.1)
 =============  ===  =====  ================================================
 
 1.3 AXI write master
@@ -195,17 +195,13 @@ The block follows AXI4 with one ID. W beats are sent in the order of their
 bursts' AW transfers, and ``axi_wlast`` is high on the last beat of each
 burst. The AW transfer of a burst may come before, with or after its first W
 beat. Once ``axi_awvalid`` or ``axi_wvalid`` is high, it stays high with its
-payload unchanged until the transfer. Several bursts can be outstanding, and
-``axi_bready`` can be low. Responses are taken in order.
+payload unchanged until the transfer. Up to 32 bursts can await their B
+response, and ``axi_bready`` is high while any burst awaits one. Responses are
+taken in order.
 
-A tile's header AW is issued only after the B response of that tile's payload
-burst has been taken. Bursts of different tiles, payloads and headers alike,
-can be issued in any order.
-
-BRESP values OKAY (0) and EXOKAY (1) are success. SLVERR (2) and DECERR (3)
-each add one to ERROR_COUNT. The block never retries a write. A payload burst
-with an error response is still followed by its header write, and a header
-with an error response still completes its tile.
+BRESP values OKAY (0) and EXOKAY (1) are success, and SLVERR (2) and DECERR (3)
+are errors. The order of the writes and the outcome of an error are given in
+section 5.2.
 
 4. Register port
 ================
@@ -273,12 +269,10 @@ ENABLE crosses to the core as a level. When the core sees it rise, it copies
 both bases from the registers into a pending set. The pending set becomes the
 active set, and tiles are accepted, once the core is idle, that is when every
 earlier tile's header response has been taken. Every tile is written with the
-active set that stood when it was accepted. A base written while ENABLE is 1
-reads back at once but is used only from the next rise of ENABLE.
+active set that stood when it was accepted.
 
-When the core sees ENABLE fall, it accepts no further tile, finishes any tile
-that it has begun, and then writes every tile it holds, payloads and headers,
-with the active bases.
+When the core sees ENABLE fall, it accepts no further tile and writes every
+tile it holds, payloads and headers, with the active bases.
 
 STATUS.IDLE is 1 when the core holds no accepted tile and no outstanding AXI
 transfer. Beats waiting in the input buffer do not count. IDLE is also 1 while
@@ -292,8 +286,7 @@ write that cleared ENABLE.
 The bases must be stable whenever the core can capture them. A base write
 while ENABLE is 1 is therefore allowed only outside a core reset and the 4
 ``reg_clk`` cycles after ``core_rst_n`` rises, because with ENABLE at 1 the
-core captures the bases at the rise of ENABLE that follows its reset. Software
-normally writes the bases only while ENABLE is 0.
+core captures the bases at the rise of ENABLE that follows its reset.
 
 5. Ordering and contention
 ==========================
@@ -339,10 +332,12 @@ registers, is given below.
 +----------------------------------------+----------------------------------------------+
 | Case                                   | Outcome                                      |
 +========================================+==============================================+
-| Header and payload of one tile         | Header AW only after the payload's B         |
-|                                        | response has been taken.                     |
+| Header and payload of one tile         | The header AW is issued only after the B     |
+|                                        | response of the payload burst has been       |
+|                                        | taken.                                       |
 +----------------------------------------+----------------------------------------------+
-| Writes of different tiles              | Any order.                                   |
+| Writes of different tiles              | Payloads and headers of different tiles can  |
+|                                        | be issued in any order.                      |
 +----------------------------------------+----------------------------------------------+
 | Equal tile addresses                   | A tile whose address matches, in bits [5:0], |
 |                                        | a tile accepted earlier whose header         |
@@ -353,14 +348,13 @@ registers, is given below.
 |                                        | costs time only. At most 64 tiles are in the |
 |                                        | block.                                       |
 +----------------------------------------+----------------------------------------------+
-| AXI error response                     | Counted, never retried. The header is still  |
-|                                        | written after a payload error.               |
+| AXI error response                     | Each adds one to ERROR_COUNT. No write is    |
+|                                        | retried. A payload with an error is still    |
+|                                        | followed by its header write, and a header   |
+|                                        | with an error still completes its tile.      |
 +----------------------------------------+----------------------------------------------+
-| Base write while ENABLE is 1           | Kept and read back, used from the next rise  |
-|                                        | of ENABLE.                                   |
-+----------------------------------------+----------------------------------------------+
-| ENABLE falls during a tile             | The tile is received whole and written with  |
-|                                        | the active bases.                            |
+| Base write while ENABLE is 1           | Kept and read back at once, used only from   |
+|                                        | the next rise of ENABLE (section 4.3).       |
 +----------------------------------------+----------------------------------------------+
 | ENABLE rises before the block is idle  | Bases are captured at the rise. Tiles held   |
 |                                        | are written with the old bases. No tile is   |
@@ -425,11 +419,25 @@ working. Accesses that meet a core reset end as follows.
 
 A register reset returns every register of the register port to its reset
 value, so ENABLE falls. The core is not reset. It finishes every tile it holds
-with its active bases and then idles. No access is acknowledged while the
-register reset is asserted. A request that is still high when the reset ends
-is performed after the reset, on the reset register values. It is
-acknowledged within 6 ``reg_clk`` cycles after ``reg_rst_n`` rises, or within
-14 cycles for a counter read.
+with its active bases and then idles, and its counters keep their counts.
+Accesses that meet a register reset end as follows.
+
++----------------------------------------+----------------------------------------------+
+| Access                                 | Outcome                                      |
++========================================+==============================================+
+| Any access while the reset is asserted | Not acknowledged. ``reg_ack`` is low.        |
++----------------------------------------+----------------------------------------------+
+| Request still high when the reset ends,| Performed after the reset on the reset       |
+| or raised in the first cycle after it  | register values, and acknowledged within 6   |
+|                                        | reg_clk cycles after ``reg_rst_n`` rises.    |
++----------------------------------------+----------------------------------------------+
+| Counter read still high when the reset | Returns the count, acknowledged within 14    |
+| ends, or raised in the first cycle     | reg_clk cycles after ``reg_rst_n`` rises.    |
+| after it                               |                                              |
++----------------------------------------+----------------------------------------------+
+| STATUS read right after the reset      | IDLE can read 0 until the synchronizer has   |
+|                                        | caught up (section 4.3).                     |
++----------------------------------------+----------------------------------------------+
 
 6.4 Both resets
 ---------------

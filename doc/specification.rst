@@ -10,14 +10,14 @@ Balalaika-FBC compresses the render output of one GPU slice into fixed
 encoded losslessly where it fits, and otherwise re-encoded from its buffer at
 coarser quantization steps, up to a raw 4-bit code that always fits. The GPU
 carries eight copies. Each is one flat hard macro, top module ``fbc``, on
-ASAP7 at 1.0 GHz in the SS corner (0.63 V, 100 C), with about 50,000 standard
-cells and seven SRAM macros at the default of four engines.
+ASAP7 at 1.0 GHz, with about 50,000 standard cells and seven SRAM macros at
+the default of four engines.
 
 The engine count is the parameter ``NUM_ENGINES`` (default 4, legal 3 to 5).
 It is fixed after trial synthesis as the count that comes nearest 50,000
 cells. Every size in this document that depends on it is given as a formula
-and evaluated at four engines. The ports, the register map and the memory
-image are given in the Balalaika-FBC Interface.
+and evaluated at four engines. The ports, the register map, the memory image
+and the outcome of every reset are given in the Balalaika-FBC Interface.
 
 2. Units and data flow
 ======================
@@ -34,8 +34,8 @@ Instance                         Module               Function
 ===============================  ===================  =================================
 ``u_tile_writer``                ``fbc_tile_writer``  Input buffer, engine choice, tile
                                                       buffer writes, busy table
-``gen_engine[e].u_engine``       ``fbc_engine``       Pass sequencer (``fbc_pass_seq``)
-                                                      and pipeline E0 to E5
+``gen_engine[e].u_engine``       ``fbc_engine``       Pass sequencer (``fbc_pass_seq``),
+                                                      pipeline E0 to E6, word queue
 ``gen_engine[e].u_tile_buffer``  ``fbc_sram_64x256``  Eight tiles of eight rows
 ``u_pass_ctrl``                  ``fbc_pass_ctrl``    Slot allocation, commit queue,
                                                       counters, idle flag
@@ -54,13 +54,14 @@ keeps the free places of every engine itself, and the engine frees a place
 when the tile in it is committed.
 
 Each engine holds two tile contexts, and its pass sequencer alternates their
-passes. A tile gets a slot when its first pass starts, from the slot buffer
-with more free slots (ties: buffer 0). Every pass writes its words from word 0
-of the slot. The tile is committed to the AXI master once a pass fits, or the
-raw store is done, and the last word of that pass has been written. The AXI
-master reads the words it needs, frees the slot after the last read, and
-pushes the header into the header queue. It issues the header write after the
-payload's B response.
+passes. Tiles enter a free context in the order in which they arrived. A tile
+then gets a slot, from the slot buffer with more free slots (ties: buffer 0),
+before its first read. Every pass writes its words from word 0 of the slot.
+The tile is committed once a pass fits, or the raw store is done, and every
+word of that pass has left the engine's word queue. The AXI master takes the
+commits in order, puts each header into the header queue, reads the payload
+words from the slot and frees the slot after the last read. It issues the
+header write after the payload's B response.
 
 3. Engine pipeline
 ==================
@@ -70,27 +71,34 @@ payload's B response.
 
 The engine handles one row of eight pixels a cycle. A pass reads the eight
 rows of its tile in order, and each row carries its pass's step, context and
-slot down the pipeline. The stages are listed below. The read address and
-enable are registered in the pass sequencer in the cycle before E0.
+first and last flags down the pipeline. The read address and enable are
+registered in the pass sequencer in the cycle before E0. The stages are
+listed below.
 
 =====  =====================================================================
 Stage  Work
 =====  =====================================================================
-E0     Tile buffer read. The data (218 ps after the clock, 10% derated) is
-       only registered.
-E1     Quantize at step q with saturation, YCoCg-R
-E2     Median edge prediction from this row and the row above, residual
+E0     Tile buffer data out (218 ps after the clock, 10% derated), only
+       registered
+E1     Quantize at step q with saturation
+E2     YCoCg-R
+E3     Median edge prediction from this row and the row above, residual
        mapping
-E3     Group widths, group sizes, row size
-E4     Tile size accumulation and compare with 1,024 bits, row packing of
-       the eight groups
-E5     Alignment of the packed row at the pass's running bit offset, words
-       out to the word queue
+E4     Group widths, codes packed within each group
+E5     Eight groups merged into two half rows, row size
+E6     Running tile size and compare with 1,024 bits, alignment of the row
+       at the pass's bit offset, words out to the word queue
 =====  =====================================================================
 
 The stages keep about twelve levels of simple gates, or one 8-bit adder and a
 little logic, between flops, which is what 1.0 GHz at SS leaves after 30 ps of
 uncertainty and the 5% derate.
+
+The raw store uses the same stages. E1 then truncates each channel to its top
+four bits, E2 and E3 pass the values through, and E4 forces every group width
+to 3. Group g then holds the 16 raw bits of pixel g (R in the width field, the
+G, B and A bits in the four 3-bit codes), which is exactly the layout of
+section 4.9.
 
 3.2 Turnaround
 --------------
@@ -108,39 +116,49 @@ Cycle  Event
 2      E1
 3      E2
 4      E3
-5      E4, tile length compared with 1,024, decision registered
-6      Sequencer picks the next pass (q + 1) or the commit, registers the
-       read of row 0
-7      First read of the next pass
+5      E4
+6      E5
+7      E6, tile length compared with 1,024, decision registered
+8      Sequencer takes the decision, steps q and marks the context ready
+9      Sequencer picks row 0 of the next pass and registers the read
+10     First read of the next pass presented
 =====  ======================================================================
 
-The turnaround is 7 cycles, 3 inside the bound. The compare (cycle 5) and the
-q update (cycle 6) fall in separate cycles, and neither shares a cycle with
-the SRAM read, but both stay near the critical path.
+The turnaround is 10 cycles, exactly the bound, so no stage can be added
+between the read and the decision. The compare (cycle 7) and the q update
+(cycle 8) fall in separate cycles, and neither shares a cycle with the SRAM
+read, but both stay near the critical path.
 
-With one context an engine could read only 8 cycles in every 14. With two
-contexts, the other tile's pass (8 reads) covers the 6 idle cycles, so the
-tile buffer port, not the decision, limits the engine. A pass that has passed
-1,024 bits before its last row can stop reading early. Nothing at the ports
-depends on whether it does, and the budgets of section 7 count full passes.
+One context therefore reads 8 rows in every 17 cycles. With two contexts the
+other tile's pass fills 8 of the 9 idle cycles, and tile buffer writes can
+take the ninth, so the tile buffer port, not the decision, limits the engine.
+A pass reads all eight rows even when its length has passed 1,024 bits before
+the last one.
 
 3.3 Word queue
 --------------
 
-A row codes to 32 to 336 bits, so E5 can complete two words in one cycle, and
+A row codes to 32 to 336 bits, so E6 can complete two words in one cycle, and
 a pass's last row can complete three (two full words and the flushed partial
 word). For example, a pass whose rows 0 to 6 reach 500 bits ends at 800 bits
-when row 7 adds 300, completing words 1, 2 and 3 in that cycle. E5 therefore
-writes into a queue of at least three 256-bit words. Stages E1 to E5 stall in
-every cycle in which the queue cannot take all the words that E5 would
-produce, the last row included. The row that E0 has already read is then kept
-in a holding register, and the sequencer reads no further row until it has
-moved on. Words past the fourth of a pass are dropped before the queue. The
-RTL asserts that no slot write lands past word 3 and that the queue never
-overflows.
+when row 7 adds 300, completing words 1, 2 and 3 in that cycle. E6 therefore
+writes into a queue of three 256-bit words, whose head requests the slot port
+of its buffer.
 
-The head word of the queue requests the slot port of its buffer, which takes
-one word a cycle from the engines and the AXI reader in round-robin order.
+The stall of E1 to E6 is registered, so it is predicted a cycle ahead from
+bounds on the rows in E5 and E6. A row whose group widths are all below 8
+(at most 256 bits) completes at most one word, any other row two, and a
+pass's last row one more. Without a stall, the pipeline stalls in the next
+cycle when the bounds of the two rows add up to more than the queue's free
+places. During a stall it stays stalled while the bound of the row in E6
+alone exceeds them. Pops of
+the current cycle are not counted. The sequencer issues no read in a cycle
+that precedes a predicted stall, and the one row that E0 can still deliver in
+a stalled cycle is kept in a holding register until E1 takes it.
+
+From the row at which a pass's running length passes 1,024 bits, E6 pushes no
+word, so no word past word 3 of a slot is ever written. The RTL asserts that
+no slot write lands past word 3 and that the queue never overflows.
 
 4. Encoding
 ===========
@@ -257,13 +275,8 @@ raw store included.
 The raw code keeps the top four bits of each channel in RGBA order, without
 transform or prediction. For row r, pixel c and channel k (R = 0, G = 1,
 B = 2, A = 3), the 4-bit value v >> 4 is written at stream bit
-128r + 16c + 4k. The length is always 1,024 bits. The raw store reads the tile
-once (eight rows) and needs no size decision.
-
-A decoder reconstructs a raw channel as ``(v4 << 4) | 8``, the centre of its
-16-code interval. The error v - ((v >> 4) << 4 | 8) = (v mod 16) - 8 lies in
--8 to 7, so no channel is off by more than 8 codes. Rounding to 4 bits with
-saturation instead would return 255 as 240.
+128r + 16c + 4k. The length is always 1,024 bits, so the raw store reads the
+tile once (eight rows) and always fits.
 
 4.10 Stored payload
 -------------------
@@ -275,21 +288,32 @@ ceil(L / 256) words (1 to 4) are written to memory. The rest of the tile's
 the slot are never sent. The header word {tile, q, L} and the memory addresses
 are given in the Balalaika-FBC Interface, section 3.
 
+4.11 Reconstruction
+-------------------
+
+A decoder reverses the prediction and the transform exactly, which returns
+the quantized values v'. It reconstructs a channel of a tile stored at
+q = 0 to 4 as v' << q. A raw channel v4 is reconstructed as
+``(v4 << 4) | 8``, the centre of its 16-code interval. The raw error
+v - (((v >> 4) << 4) | 8) = (v mod 16) - 8 lies in -8 to 7, so no channel is
+off by more than 8 codes. Rounding to 4 bits with saturation instead would
+return 255 as 240.
+
 5. Slots and headers
 ====================
 
 A slot buffer holds 16 slots of four 256-bit words. Word k of slot s is at
 address 4s + k and holds stream bits [256k+255:256k] of the pass being
-written. A tile keeps its slot from its first pass until the AXI master has
-read its last payload word. The two buffers hold 32 slots, against at most
-2 x ``NUM_ENGINES`` tiles being encoded, so the slots left over hold committed
-tiles waiting for the AXI master.
+written. A tile keeps its slot from the grant before its first read until the AXI
+master has read its last payload word. The two buffers hold 32 slots, against at most
+2 x ``NUM_ENGINES`` tiles in the engines' contexts, so the slots left over
+hold committed tiles waiting for the AXI master.
 
 A tile buffer place p (0 to 7) holds row r of its tile at address 8p + r. The
 header queue holds one 32-bit header word, in the format of the
-Balalaika-FBC Interface, section 3.1, for each tile from its commit until its
-header write is issued. At most 64 tiles are in the block (one per
-entry of the busy table), so its 256 entries never fill.
+Balalaika-FBC Interface, section 3.1, for each tile from the moment the AXI
+master takes its commit until its header write is issued. At most 64 tiles are
+in the block (one per entry of the busy table), so its 256 entries never fill.
 
 6. Memories
 ===========
@@ -323,25 +347,31 @@ Full rate is one tile every 8 cycles, one beat a cycle. With N engines and
 tiles averaging P passes, each engine receives a tile every 8N cycles and
 spends 8 tile buffer cycles writing it and 8P reading it. At P = N / 2 the
 port load is (8 + 4N) / 8N, which is 24 of 32 cycles (75%) at four engines,
-20 of 24 at three and 28 of 40 at five. Full rate holds up to P = N - 1, so
-half the engine count leaves a quarter of the port free at four engines. The
-eight places of each tile buffer absorb runs of hard tiles.
+20 of 24 at three and 28 of 40 at five. The two contexts hide the
+turnaround of section 3.2, leaving at most one idle cycle in 17 while both
+hold multi-pass tiles. The port would saturate at P = N - 1, and the eight
+places of each tile buffer absorb runs of hard tiles.
 
 Each slot buffer serves about half the tiles, one every 16 cycles at full
-rate. A tile costs 4 writes for each failed pass, up to 4 for its final pass
-and up to 4 AXI reads, at most 4P + 4 port cycles. The load at P = N / 2 is
-therefore (2N + 4) / 16, which is 12 of 16 cycles at four engines, 10 at
-three and 14 at five. The AXI W channel carries at most 5 beats a tile (4 of
-payload and the header), 5 of 8 cycles.
+rate. A tile costs up to 4 writes for each failed pass, up to 4 for its final
+pass and up to 4 AXI reads, at most 4P + 4 port cycles. The load at P = N / 2
+is therefore (2N + 4) / 16, which is 12 of 16 cycles at four engines, 10 at
+three and 14 at five. The AXI master reads a word again only after
+``axi_wready`` was low, so these counts hold with a ready slave. The AXI W
+channel carries at most 5 beats a tile (4 of payload and the header), 5 of 8
+cycles.
 
 7.2 Six-pass tiles
 ------------------
 
 When every tile takes all six passes, an engine needs 8 + 6 x 8 = 56 tile
-buffer cycles a tile, so four engines accept one tile every 14 cycles. The
-slot buffers need 5 x 4 + 4 + 4 = 28 cycles a tile, split over two buffers,
-which is again one tile every 14 cycles. The requirement is one tile every 26
-cycles, so the six-pass rate has a margin of 12 cycles a tile.
+buffer cycles a tile. A context spends 5 x 17 + 8 = 93 cycles on the six
+passes and about 16 more to commit the tile and load the next, so two
+contexts could take a tile every 55 cycles and the port stays the limit. Four
+engines then accept about one tile every 14 cycles. The slot buffers need
+5 x 4 + 4 + 4 = 28 cycles a tile, split over two buffers, which is again one
+tile every 14 cycles. The requirement is one tile every 26 cycles, so the
+six-pass rate has a margin of about 11 cycles a tile.
 
 7.3 Measurement
 ---------------
@@ -353,7 +383,7 @@ from 1 in the order in which their first beat is transferred. A window of W
 tiles opens at tile 65, after the start-up fill of the tile places, and the
 figure is (t_last - t_first) / W, where t_first is the cycle of the first
 beat of tile 65 and t_last that of the last beat of tile 64 + W. A stream that
-never stalls gives (8W - 1) / W, just under 8.0.
+never stalls gives (8W - 1) / W, just under 8.0. The runs are listed below.
 
 ===================================  ===================================  ===  ========
 Figure line                          Run                                  W    Required
@@ -371,7 +401,8 @@ Figure line                          Run                                  W    R
 --------------------
 
 The block has two clocks, asynchronous to each other, and two modes. In
-``shift``, ``scan_en`` and ``scan_mode`` are held at 1 by case analysis.
+``shift``, ``scan_en`` and ``scan_mode`` are held at 1 by case analysis. The
+periods are listed below.
 
 =============  =============  ============  ===========================
 Clock          ``func``       ``shift``     Domain
@@ -382,11 +413,12 @@ Clock          ``func``       ``shift``     Domain
 
 The only crossings are in the register port. They are listed below.
 
-* ENABLE to the core and IDLE back, each a level through a two-flop
-  synchronizer (``fbc_sync``).
-* The bases, which are quasi static and are captured by the core at the rise
+* ENABLE to the core, and IDLE and the snapshot responder's ready flag back,
+  each a level through a two-flop synchronizer (``fbc_sync``).
+* The bases, which software holds stable and the core copies only at the rise
   of its synchronized ENABLE.
-* The counter snapshot, a four-phase request and acknowledge with the data
+* The counter snapshot, a four-phase request and acknowledge through two-flop
+  synchronizers. The counter select is held with the request, and the data is
   held stable while the acknowledge is high.
 
 8.2 Resets
@@ -394,44 +426,46 @@ The only crossings are in the register port. They are listed below.
 
 Each domain has its own active-low reset, asserted asynchronously and
 released through a two-flop synchronizer (``fbc_reset_sync``) in its own
-domain. These four flops are the only ones with an asynchronous reset. Every
-other flop has a synchronous reset from the synchronizer output, or no reset
-where it holds data only. Every clock gate is forced open while its domain's
-reset is asserted, so that the synchronously reset flops see clock edges. The
+domain. These four flops are the only ones with an asynchronous reset, so
+every other flop can be a scan flop. Control flops have a synchronous reset
+from the synchronizer output, and flops that hold only data have none. The
 valid, ready and acknowledge outputs are ANDed with the synchronizer output,
-so they fall at once when the reset is asserted.
+so they fall as soon as the reset is asserted.
 
-A core reset alone abandons every tile and AXI transfer, clears the counters,
-the busy table and both base sets, and restarts the core's copy of ENABLE from
-0. The register port keeps working, and if ENABLE is still 1 the core resumes
-after the reset with the bases then in the registers. A register reset alone
-clears the registers, so ENABLE falls and the core drains its tiles with its
-active bases. The outcomes at the ports are given in the Balalaika-FBC
-Interface, section 6.
+The clock gates in the RTL, at each engine's root and in every SRAM wrapper,
+are held open while the core reset is asserted, so that the flops behind them
+see clock edges. Synthesis gates only flops without a synchronous reset, so no
+gate that it adds can hold off a reset. The core's synchronizer of the
+snapshot request has no reset, so it shows the request's true level as soon as
+the core reset ends.
 
 8.3 Minimum reset length
 ------------------------
 
-Each reset must be low for at least 4 cycles of its own clock. Inside the
-block it then stays active for at least 5 rising edges, because the
-synchronizer releases it at the second edge after the port rises. That
-suffices for both domains, for the reasons below.
+The minimum low time of each reset, set in the Balalaika-FBC Interface,
+section 6.1, is derived here. A port held low for 4 cycles of its clock
+contains at least 4 rising edges, and the synchronizer keeps the reset for 2
+more after the port rises, so the logic sees the reset at 6 edges. The reset
+is asserted asynchronously, so the first edge after it can come too soon for
+the reset to reach a flop's input or a clock gate's enable. Every
+synchronously reset flop therefore needs two edges with the reset present.
+The needs of each domain are these.
 
-* Core. Every synchronously reset flop needs one edge with the reset
-  present. The first edge after an asynchronous assertion may come before the
-  reset has reached every flop, so two edges are needed. The core's
-  synchronizers of ENABLE and of the snapshot request have a synchronous reset
-  and clear at the same edge. The SRAMs need no reset, because their enables
-  come from reset flops. The snapshot responder stays unready after the reset
-  until it sees the request low, so the register port never waits on a
-  handshake that the reset cut, whatever the reset's length. The three
-  further edges are margin for the distribution of the reset net.
-* Register port. A counter read can be in its handshake. The request falls at
-  the first or second edge, the core drops its acknowledge within 3 ns, and
-  the acknowledge synchronizer flushes in two more edges, 4 edges in all. With
-  at least 5, the acknowledge is low before the port leaves reset, so a stale
-  acknowledge can never complete the next read. ENABLE is low for at least
-  20 ns, which the core's synchronizer (3 ns) always sees.
+* Core. The two edges clear the pipeline's valid flags, every queue pointer,
+  the busy table and the ENABLE synchronizer. The snapshot request
+  synchronizer needs two edges to show the true request level at the release.
+  The snapshot handshake needs no length, because the responder stays unready
+  after the reset until it sees the request low, and the register port then
+  ends the read by itself. The SRAMs need no reset, because their enables come
+  from reset flops. The pixel source and the AXI fabric take the same reset
+  and must meet their own minimum. Two edges are needed and six are given.
+* Register port. The two edges clear every flop, the synchronizers from the
+  core included. A counter read cut by the reset leaves the core's acknowledge high until the
+  core sees the request fall, within 4 ns. The port starts no counter read
+  while its acknowledge synchronizer shows high, so that acknowledge cannot
+  complete a later read. ENABLE stays 0 for at least 16 ns, which the core's
+  synchronizer always sees, so the core drains. Two edges are needed and six
+  are given.
 
 9. Floorplan
 ============
@@ -462,25 +496,25 @@ RTL freeze and then held by the limits.
 
 The tile buffers stand in a column on the west edge, mirrored (MY) so that
 their pins face east, each level with its engine. Each engine fills a
-horizontal band east of its tile buffer, with E0 at the west end and E5 at
+horizontal band east of its tile buffer, with E0 at the west end and E6 at
 the east. At four engines a band is 227.0 / 4 = 56.75 um tall, and the tile
 buffer stands at its middle with 4.98 um above and below. At five engines one
-column would need 5 x 46.8 = 234 um of the 245.2, leaving 11.2 um for six gaps
-where four 2 um halos per macro need 20 um, so the tile buffers form two
-columns (three and two). The arrangement is computed from ``NUM_ENGINES`` in
-the floorplan script.
+column would need 5 x 46.8 = 234 um of the 245.2, leaving 11.2 um where the
+ten halos need 21.6 um, so the tile buffers form two columns (three and
+two). The arrangement is computed from ``NUM_ENGINES`` in the floorplan
+script.
 
 The two slot buffers are stacked at mid-height on the east edge, unmirrored
-(R0) so that their pins face west, with 4 um between them. They span
-2 x 46.8 + 4 = 97.6 um, from y = 64.7 to 162.3 um at four engines, so the
-engines' word buses converge on one point. The slot ports, the AXI master and
-the header queue (R0, pins west) lie west of them. The word buses of the outer
+(R0) so that their pins face west, with two halos (4.32 um) between them. They
+span 2 x 46.8 + 4.32 = 97.9 um, from y = 64.5 to 162.5 um at four engines, so
+the engines' word buses converge on one point. The slot ports, the AXI master
+and the header queue (R0, pins west) lie west of them. The word buses of the outer
 engines run north and south through the east column above and below the slot
 buffers.
 
-Every macro has a 2 um halo. The gaps between stacked macros are placement
-blockages, to avoid stranded cells. The pin face of a 64x256 macro carries 264
-inputs with two hold delay cells each (31 um2), a 256-bit write register
+Every macro has a halo of 2.16 um (eight cell rows). The gaps between stacked
+macros are placement blockages, to avoid stranded cells. The pin face of a
+64x256 macro carries 264 inputs with two hold delay cells each (31 um2), a 256-bit write register
 (93 um2) and a 256-bit read register (93 um2). That is 217 um2 along 46.8 um,
 a strip of about 7 um at 65% density, which is kept free of other macros.
 
@@ -496,7 +530,7 @@ every fourth M5 track (0.192 um). The spans are derived below.
 Interface       Edge   Pins  Layer  Span (um)  Position
 ==============  =====  ====  =====  =========  ================================
 Pixel stream    West   276   M6     70.7       Centred, over the tile buffers
-AXI write       East   348   M6     89.1       Within the slot buffers' 97.6 um
+AXI write       East   348   M6     89.1       Within the slot buffers' 97.9 um
 Register port   South  75    M5     14.4       Centre
 Clocks, resets  South  4     M5     0.8        Beside the register port
 Scan            North  34    M7     8.7        Centre
@@ -513,22 +547,26 @@ The grid has followpins on M1 and M2, straps on M5 and M6 only as dense as
 the drop needs, a mesh on M8 and M9, and its pins on M9. Signals use M1 to
 M7. The M5 straps also run over the macros, whose power straps are on M4, and
 connect them. Static IR drop is at most 3% for each rail, 21 mV at the
-nominal 0.7 V. The macros draw 6 x 5 + 2 = 32 mW for the analysis. The grid is
-sized for 100 mW in all (143 mA at 0.7 V), which leaves 68 mW for standard
-cells and is checked against the workload's power at sign-off.
+nominal 0.7 V. For the analysis each 64x256 macro draws 5 mW and the 256x32
+2 mW, 6 x 5 + 2 = 32 mW at four engines. The grid is sized for 100 mW in all
+(143 mA at 0.7 V), which leaves 68 mW for standard cells and is checked
+against the workload's power at sign-off.
 
-LVT is the main threshold voltage. SLVT is used by timing repair alone and
-stays below 35% of the cells.
+LVT is the main threshold voltage. SLVT is used by timing repair alone, within
+the share given in section 13.
 
 11. Clock tree
 ==============
 
 The core clock enters at the middle of the south edge and is built first to
-the centre of the block and then to each unit. Each engine and each other
-unit has a coarse clock gate at its root. Each pipeline stage and register
-bank has a fine gate, and each SRAM has a gate in front of its clock pin in
-its wrapper. At least 90% of the flops are behind a gate. Every gate's test
-enable is ``scan_en``.
+the centre of the block and then to each unit. Each engine has a coarse clock
+gate at its root, open while a tile is offered to it or held in it and for
+one cycle after. Each SRAM has a gate in front of its clock pin in its
+wrapper, open with the chip enable. Synthesis adds a fine gate to every bank
+of at least four flops that share a load enable, which covers the pipeline
+stages, the queues and the port registers. At least 90% of the flops are
+behind a gate. Every gate's test enable is ``scan_en``, joined by the scan
+step.
 
 Insertion delay must be at most 350 ps and skew at most 80 ps at every
 corner, over every sink, the port registers and the SRAM clock pins
@@ -548,9 +586,9 @@ Total                                            270
 ===============================================  ==========
 
 That leaves 80 ps of the 350 ps for a leaf buffer where a bank is large.
-``reg_clk`` drives only the register port's flops (about 200) through a
-small tree of its own beside the register pins, with gates on its register
-banks like the core.
+``reg_clk`` drives only the register port's flops (about 160) through a
+small tree of its own beside the register pins, with fine gates on its
+register banks like the core.
 
 The SRAM clock pins are balanced with the flops, not clocked early. An SRAM
 input needs 50 ps x 1.1 + 10 ps = 65 ps of hold at FF, and a flop's clock to
@@ -577,44 +615,38 @@ section 9.2.
 ========
 
 There are sixteen scan chains. Fifteen hold the ``core_clk`` flops and are
-balanced in length, and the sixteenth holds the ``reg_clk`` flops (about 200),
+balanced in length, and the sixteenth holds the ``reg_clk`` flops (about 160),
 so no chain changes clock. The four reset synchronizer flops are not scanned.
-At about 17,000 core flops, estimated from the register inventory of the
-units, a core chain is about 1,150 flops long, 11.5 us of shift at 100 MHz.
+The registers of the RTL add up to about 22,000 core flops before synthesis,
+so a core chain is about 1,470 flops long, 14.7 us of shift at 100 MHz.
 Chains are stitched by placement after global placement.
 
 13. Targets
 ===========
 
 The targets of the requirements are listed below with the check that
-measures each. Power is for standard cells only. Full load is the activity of
-``+test=workload``, idle is the block enabled with no tiles, and quarter load
-is one single-pass tile every 32 cycles.
+measures each. Where a target is given elsewhere in this document, the table
+names the section. Power is for standard cells only. Full load is the activity
+of ``+test=workload``, idle is the block enabled with no tiles, and quarter
+load is one single-pass tile every 32 cycles.
 
-=====================================  ==============================  ==========================
-Target                                 Value                           Measured by
-=====================================  ==============================  ==========================
-Core clock                             1.0 GHz at SS 0.63 V 100 C,     Sign-off timing
-                                       5% OCV, hold also at FF
-Clock uncertainty                      30 ps setup, 10 ps hold         Sign-off timing
-Register clock                         250 MHz, asynchronous           Sign-off timing
-Scan shift                             100 MHz, 16 chains              Sign-off timing, shift
-                                                                       simulation
-Pixel port budget                      400 ps in and out               Sign-off port budgets
-AXI port budget                        500 ps in and out               Sign-off port budgets
-Register port budget                   2.0 ns in and out               Sign-off port budgets
-Insertion delay, skew                  350 ps, 80 ps, every corner     Clock-skew script
-Throughput, workload                   8.0 cycles a tile max           ``+test=workload``
-Throughput, six passes, four engines   26.0 cycles a tile max          ``+test=six_pass``
-Results                                Bit-exact against the model     Every bench run
-Idle power                             15% of full load max            Power script
-Quarter-load power                     40% of full load max            Power script
-Gated flops                            90% min                         Gating script
-SLVT cells                             35% max                         Threshold script
-Outline                                1.5 tall to 1 wide, 48%         CI floorplan check
-Edges                                  Pixel west, AXI east,           CI floorplan check
-                                       register and clocks south
-Layers                                 Signals M1 to M7, power M8, M9  CI floorplan check
-Static IR drop                         3% per rail                     Sign-off IR
-Size                                   About 50,000 cells, 7 SRAMs     Synthesis report
-=====================================  ==============================  ==========================
+=====================  ========================================  ================================
+Target                 Value                                     Measured by
+=====================  ========================================  ================================
+Clocks                 Section 8.1, at SS 0.63 V 100 C with 5%   Sign-off timing
+                       OCV, hold also at FF
+Clock uncertainty      30 ps setup, 10 ps hold                   Sign-off timing
+Port budgets           Integration Notes, section 2.1            Sign-off port budgets
+Insertion delay, skew  Section 11                                Clock-skew script
+Gated flops            Section 11                                Gating script
+Scan                   Section 12                                Shift simulation, CI scan check
+Throughput             Section 7.3                               ``+test=workload``,
+                                                                 ``+test=six_pass``
+Results                Bit-exact against the model               Every bench run
+Idle power             15% of full load max                      Power script
+Quarter-load power     40% of full load max                      Power script
+SLVT cells             35% max                                   Threshold script
+Outline, pins          Sections 9.1 and 9.3                      CI floorplan check
+Layers, IR drop        Section 10                                CI floorplan check, sign-off IR
+Size                   Section 1                                 Synthesis report
+=====================  ========================================  ================================
