@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module fbc #(
-  parameter int NUM_ENGINES = 4
+  parameter int NUM_ENGINES = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -402,5 +402,57 @@ module fbc #(
     .snap_data     (snap_data),
     .core_ready    (core_ready)
   );
+
+  // --------------------------------------------------------------------------
+  // Slot word checks
+  // --------------------------------------------------------------------------
+
+  // A slot takes words from its grant to its commit, from word 0 of each
+  // pass and in order, so a fifth word of a pass shows up as an out-of-order
+  // word or as a write to a slot that is not open.
+  logic [1:0][15:0]      slot_open;
+  logic [1:0][15:0][1:0] slot_last_word;
+  logic [E-1:0]          commit_take;
+
+  assign commit_take = commit_valid & commit_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      slot_open <= '0;
+    end else begin
+      for (int e = 0; e < E; e++) begin
+        if (commit_take[e]) begin
+          slot_open[commit_buf[e]][commit_slot[e]] <= 1'b0;
+        end
+      end
+      if (|slot_gnt) begin
+        slot_open[slot_gnt_buf][slot_gnt_idx] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int e = 0; e < E; e++) begin
+        if (port_word_gnt[b][e]) begin
+          slot_last_word[b][word_addr[e][5:2]] <= word_addr[e][1:0];
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : gen_slot_check
+    for (genvar e = 0; e < E; e++) begin : gen_engine_check
+      slot_word_in_open_slot: assert property (@(posedge core_clk) disable iff (core_rst)
+        port_word_gnt[b][e] |-> slot_open[b][word_addr[e][5:2]]);
+
+      slot_word_in_order: assert property (@(posedge core_clk) disable iff (core_rst)
+        port_word_gnt[b][e] |-> word_addr[e][1:0] == 2'd0 ||
+                                word_addr[e][1:0] == slot_last_word[b][word_addr[e][5:2]] + 2'd1);
+    end
+  end
+
+  slot_granted_while_open: assert property (@(posedge core_clk) disable iff (core_rst)
+    (|slot_gnt) |-> !slot_open[slot_gnt_buf][slot_gnt_idx]);
 
 endmodule

@@ -375,8 +375,14 @@ module fbc_axi_wr (
   end
 
   // --------------------------------------------------------------------------
-  // W job in progress
+  // W job reader
   // --------------------------------------------------------------------------
+
+  // Slot reads and header beats pass through the same two stages, in job
+  // order, into the beat queue. A read or header enters only while the queue
+  // has room for it and for everything already in flight, so the slot buffer
+  // latency needs no rollback and one job follows another without a gap.
+  localparam int BEAT_DEPTH = 4;
 
   logic        job_valid;
   logic        job_header;
@@ -387,34 +393,51 @@ module fbc_axi_wr (
   logic [2:0]  job_lane;
   logic [1:0]  read_ptr;
   logic        read_done;
-  logic [1:0]  send_ptr;
-  logic        stage_1;
-  logic [1:0]  stage_1_word;
-  logic        stage_2;
-  logic [1:0]  stage_2_word;
+  logic        room;
   logic        granted;
-  logic        arrive;
-  logic        rollback;
-  logic        send_payload;
-  logic        send_header;
-  logic        send_last;
-  logic        w_skid_valid;
+  logic        header_go;
+  logic        read_last;
+  logic        job_done;
+  logic [2:0]  beat_count;
+  logic        stage_1;
+  logic        stage_1_header;
+  logic        stage_1_last;
+  logic        stage_1_buf;
+  logic [3:0]  stage_1_slot;
+  logic [34:0] stage_1_word;
+  logic        stage_2;
+  logic        stage_2_header;
+  logic        stage_2_last;
+  logic        stage_2_buf;
+  logic [3:0]  stage_2_slot;
+  logic [34:0] stage_2_word;
 
-  assign job_load     = (job_count != 3'd0) & ~job_valid & ~stage_1 & ~stage_2;
-  assign granted      = |rd_gnt;
-  assign arrive       = stage_2 & (stage_2_word == send_ptr);
-  assign send_payload = arrive & ~w_skid_valid;
-  assign rollback     = arrive & w_skid_valid;
-  assign send_header  = job_valid & job_header & ~w_skid_valid;
-  assign send_last    = send_header | (send_payload & (stage_2_word == job_last));
+  assign room      = (beat_count + 3'(stage_1) + 3'(stage_2)) < 3'(BEAT_DEPTH);
+  assign granted   = |rd_gnt;
+  assign header_go = job_valid & job_header & room;
+  assign read_last = read_ptr == job_last;
+  assign job_done  = header_go | (granted & read_last);
+  assign job_load  = (job_count != 3'd0) & (~job_valid | job_done);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       job_valid <= 1'b0;
-    end else if (job_load) begin
-      job_valid <= 1'b1;
-    end else if (send_last) begin
-      job_valid <= 1'b0;
+      read_ptr  <= '0;
+      read_done <= 1'b0;
+    end else begin
+      if (job_load) begin
+        job_valid <= 1'b1;
+        read_ptr  <= '0;
+        read_done <= 1'b0;
+      end else begin
+        if (job_done) begin
+          job_valid <= 1'b0;
+        end
+        if (granted) begin
+          read_ptr  <= read_ptr + 2'd1;
+          read_done <= read_last;
+        end
+      end
     end
   end
 
@@ -424,114 +447,138 @@ module fbc_axi_wr (
     end
   end
 
-  // Words that arrive while the W skid is full are dropped and read again
-  // from the first unsent word, so the reads need no credit for the macro
-  // latency and stream at one word a cycle while axi_wready stays high.
+  assign rd_req[0] = job_valid & ~job_header & ~read_done & room & ~job_buf;
+  assign rd_req[1] = job_valid & ~job_header & ~read_done & room & job_buf;
+  assign rd_addr   = {job_slot, read_ptr};
+
+  // --------------------------------------------------------------------------
+  // Read latency stages
+  // --------------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_ptr  <= '0;
-      read_done <= 1'b0;
-      send_ptr  <= '0;
-      stage_1   <= 1'b0;
-      stage_2   <= 1'b0;
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
     end else begin
-      if (job_load) begin
-        read_ptr  <= '0;
-        read_done <= 1'b0;
-        send_ptr  <= '0;
-      end else begin
-        if (rollback) begin
-          read_ptr  <= send_ptr;
-          read_done <= 1'b0;
-        end else if (granted) begin
-          read_ptr  <= read_ptr + 2'd1;
-          read_done <= read_ptr == job_last;
-        end
-        if (send_payload) begin
-          send_ptr <= send_ptr + 2'd1;
-        end
-      end
-      stage_1 <= granted;
+      stage_1 <= granted | header_go;
       stage_2 <= stage_1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (granted) begin
-      stage_1_word <= read_ptr;
+    if (granted | header_go) begin
+      stage_1_header <= job_header;
+      stage_1_last   <= job_header | read_last;
+      stage_1_buf    <= job_buf;
+      stage_1_slot   <= job_slot;
+      stage_1_word   <= {job_lane, job_word};
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_1) begin
-      stage_2_word <= stage_1_word;
+      stage_2_header <= stage_1_header;
+      stage_2_last   <= stage_1_last;
+      stage_2_buf    <= stage_1_buf;
+      stage_2_slot   <= stage_1_slot;
+      stage_2_word   <= stage_1_word;
     end
   end
 
-  assign rd_req[0] = job_valid & ~job_header & ~read_done & ~job_buf;
-  assign rd_req[1] = job_valid & ~job_header & ~read_done & job_buf;
-  assign rd_addr   = {job_slot, read_ptr};
-
+  // The slot is released once its last word has been captured
   always_ff @(posedge clk) begin
     if (rst) begin
       free_valid <= 1'b0;
     end else begin
-      free_valid <= send_payload & (stage_2_word == job_last);
+      free_valid <= stage_2 & ~stage_2_header & stage_2_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send_payload) begin
-      free_buf  <= job_buf;
-      free_slot <= job_slot;
+    if (stage_2) begin
+      free_buf  <= stage_2_buf;
+      free_slot <= stage_2_slot;
     end
   end
 
   // --------------------------------------------------------------------------
-  // W output register and skid
+  // Beat queue
   // --------------------------------------------------------------------------
 
-  logic         w_push;
-  logic [288:0] w_beat;
-  logic         w_valid_q;
-  logic         w_out_free;
-  logic [288:0] w_skid;
-
-  assign w_push = send_payload | send_header;
+  logic [BEAT_DEPTH-1:0][257:0] beat_queue;
+  logic [1:0]                   beat_wr;
+  logic [1:0]                   beat_rd;
+  logic [257:0]                 beat_in;
+  logic                         beat_pop;
+  logic [257:0]                 beat_head;
 
   always_comb begin
-    if (job_header) begin
-      w_beat = {{8{job_word}}, 32'hF << (4 * job_lane), 1'b1};
+    if (stage_2_header) begin
+      beat_in = {1'b1, 1'b1, 221'd0, stage_2_word};
     end else begin
-      w_beat = {job_buf ? rd_data[1] : rd_data[0], 32'hFFFF_FFFF, stage_2_word == job_last};
+      beat_in = {1'b0, stage_2_last, stage_2_buf ? rd_data[1] : rd_data[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_wr    <= '0;
+      beat_rd    <= '0;
+      beat_count <= '0;
+    end else begin
+      beat_wr    <= beat_wr + 2'(stage_2);
+      beat_rd    <= beat_rd + 2'(beat_pop);
+      beat_count <= beat_count + 3'(stage_2) - 3'(beat_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_2) begin
+      beat_queue[beat_wr] <= beat_in;
+    end
+  end
+
+  assign beat_head = beat_queue[beat_rd];
+
+  // --------------------------------------------------------------------------
+  // W output register
+  // --------------------------------------------------------------------------
+
+  logic         w_valid_q;
+  logic         w_out_free;
+  logic [288:0] w_beat;
+
+  always_comb begin
+    if (beat_head[257]) begin
+      w_beat = {{8{beat_head[31:0]}}, 32'hF << (4 * beat_head[34:32]), 1'b1};
+    end else begin
+      w_beat = {beat_head[255:0], 32'hFFFF_FFFF, beat_head[256]};
     end
   end
 
   assign w_out_free = ~w_valid_q | axi_wready;
+  assign beat_pop   = w_out_free & (beat_count != 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      w_valid_q    <= 1'b0;
-      w_skid_valid <= 1'b0;
-    end else begin
-      if (w_out_free) begin
-        w_valid_q    <= w_skid_valid | w_push;
-        w_skid_valid <= 1'b0;
-      end else if (w_push) begin
-        w_skid_valid <= 1'b1;
-      end
+      w_valid_q <= 1'b0;
+    end else if (w_out_free) begin
+      w_valid_q <= beat_count != 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (w_out_free & (w_skid_valid | w_push)) begin
-      {axi_wdata, axi_wstrb, axi_wlast} <= w_skid_valid ? w_skid : w_beat;
+    if (beat_pop) begin
+      {axi_wdata, axi_wstrb} <= w_beat[288:1];
     end
   end
 
+  // WLAST is reset so that it is never unknown, even with WVALID low
   always_ff @(posedge clk) begin
-    if (w_push & ~w_out_free) begin
-      w_skid <= w_beat;
+    if (rst) begin
+      axi_wlast <= 1'b0;
+    end else if (beat_pop) begin
+      axi_wlast <= w_beat[0];
     end
   end
 
@@ -541,29 +588,35 @@ module fbc_axi_wr (
   // Assertions
   // --------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-  logic [7:0] check_len [64];
-  logic [5:0] check_wr;
-  logic [5:0] check_rd;
-  logic [8:0] check_beat;
+  // Port model of the bursts, for the checks only
+  logic [7:0]  check_len [64];
+  logic        check_header [64];
+  logic [5:0]  check_wr;
+  logic [5:0]  check_rd;
+  logic [5:0]  check_b_rd;
+  logic [8:0]  check_beat;
+  logic [15:0] payload_responses;
+  logic [15:0] header_addresses;
+  logic        aw_take;
+  logic        b_handshake;
+
+  assign aw_take     = axi_awvalid && axi_awready;
+  assign b_handshake = axi_bvalid && axi_bready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      check_wr   <= '0;
-      check_rd   <= '0;
-      check_beat <= '0;
+      check_wr          <= '0;
+      check_rd          <= '0;
+      check_b_rd        <= '0;
+      check_beat        <= '0;
+      payload_responses <= '0;
+      header_addresses  <= '0;
     end else begin
       if (issue) begin
         check_len[check_wr] <= issue_len;
         check_wr            <= check_wr + 6'd1;
       end
       if (axi_wvalid && axi_wready) begin
-        assert (check_wr != check_rd)
-          else $error("axi wr: W beat before its burst was issued");
-        assert (check_beat <= 9'(check_len[check_rd]))
-          else $error("axi wr: more W beats than AWLEN + 1");
-        assert (axi_wlast == (check_beat == 9'(check_len[check_rd])))
-          else $error("axi wr: WLAST misplaced");
         if (axi_wlast) begin
           check_beat <= '0;
           check_rd   <= check_rd + 6'd1;
@@ -571,23 +624,63 @@ module fbc_axi_wr (
           check_beat <= check_beat + 9'd1;
         end
       end
+      if (b_handshake) begin
+        check_b_rd <= check_b_rd + 6'd1;
+        if (!check_header[check_b_rd]) begin
+          payload_responses <= payload_responses + 16'd1;
+        end
+      end
+      if (aw_take && axi_awsize == 3'd2) begin
+        header_addresses <= header_addresses + 16'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(send_payload && stage_2_word > job_last))
-        else $error("axi wr: slot word past the payload length");
-      assert (!(cq_ready && (hq_write_ptr - hq_read_ptr) == 8'hFF))
-        else $error("axi wr: header queue overflow");
-      assert (!(issue && track_count == 6'(TRACK_DEPTH)))
-        else $error("axi wr: response tracker overflow");
-      assert (!(b_take && track_count == 6'd0))
-        else $error("axi wr: write response with no burst outstanding");
-      assert ($onehot0(rd_req))
-        else $error("axi wr: reads from both slot buffers");
+    if (issue) begin
+      check_header[check_wr] <= header_issue;
     end
   end
-`endif
+
+  w_beat_after_issue: assert property (@(posedge clk) disable iff (rst)
+    (axi_wvalid && axi_wready) |-> check_wr != check_rd);
+
+  w_beats_within_length: assert property (@(posedge clk) disable iff (rst)
+    (axi_wvalid && axi_wready) |-> check_beat <= 9'(check_len[check_rd]));
+
+  w_last_placed: assert property (@(posedge clk) disable iff (rst)
+    (axi_wvalid && axi_wready) |-> axi_wlast == (check_beat == 9'(check_len[check_rd])));
+
+  // Responses come in address order, so the n-th header may go out only once
+  // n payload responses have been taken
+  header_after_payload_response: assert property (@(posedge clk) disable iff (rst)
+    (axi_awvalid && axi_awsize == 3'd2) |-> payload_responses != header_addresses);
+
+  aw_held_until_ready: assert property (@(posedge clk) disable iff (rst)
+    (axi_awvalid && !axi_awready) |=> axi_awvalid && $stable({axi_awaddr, axi_awlen, axi_awsize}));
+
+  w_held_until_ready: assert property (@(posedge clk) disable iff (rst)
+    (axi_wvalid && !axi_wready) |=> axi_wvalid && $stable({axi_wdata, axi_wstrb, axi_wlast}));
+
+  slot_read_within_payload: assert property (@(posedge clk) disable iff (rst)
+    granted |-> read_ptr <= job_last && !read_done && !job_header);
+
+  beat_queue_no_overflow: assert property (@(posedge clk) disable iff (rst)
+    stage_2 |-> beat_count != 3'(BEAT_DEPTH) || beat_pop);
+
+  header_queue_no_overflow: assert property (@(posedge clk) disable iff (rst)
+    cq_ready |-> (hq_write_ptr - hq_read_ptr) != 8'hFF);
+
+  tracker_no_overflow: assert property (@(posedge clk) disable iff (rst)
+    issue |-> track_count != 6'(TRACK_DEPTH));
+
+  job_queue_no_overflow: assert property (@(posedge clk) disable iff (rst)
+    issue |-> job_count != 3'(JOB_DEPTH));
+
+  response_has_burst: assert property (@(posedge clk) disable iff (rst)
+    b_take |-> track_count != 6'd0);
+
+  one_slot_buffer_read: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(rd_req));
 
 endmodule

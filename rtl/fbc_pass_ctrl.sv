@@ -336,25 +336,25 @@ module fbc_pass_ctrl #(
   // Assertions
   // --------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ($onehot0(slot_gnt))
-        else $error("pass ctrl: two slot grants");
-      assert (!(grant_any && !free_map[alloc_buf][alloc_idx]))
-        else $error("pass ctrl: slot granted twice");
-      assert (!(free_valid && free_map[free_buf][free_slot]))
-        else $error("pass ctrl: free slot freed");
-      assert (!(push && queue_count == 3'(QUEUE_DEPTH)))
-        else $error("pass ctrl: commit queue overflow");
-      assert ($onehot0(commit_take))
-        else $error("pass ctrl: two commits in one cycle");
-      assert (!(tile_done && tile_count == 7'd0 && !tile_accept))
-        else $error("pass ctrl: tile count underflow");
-      assert (tile_count <= 7'd64)
-        else $error("pass ctrl: more than 64 tiles held");
-    end
-  end
-`endif
+  one_slot_grant: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(slot_gnt));
+
+  grant_only_free_slots: assert property (@(posedge clk) disable iff (rst)
+    grant_any |-> free_map[alloc_buf][alloc_idx]);
+
+  free_only_taken_slots: assert property (@(posedge clk) disable iff (rst)
+    free_valid |-> !free_map[free_buf][free_slot]);
+
+  commit_queue_no_overflow: assert property (@(posedge clk) disable iff (rst)
+    push |-> queue_count != 3'(QUEUE_DEPTH));
+
+  one_commit_a_cycle: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(commit_take));
+
+  tile_count_no_underflow: assert property (@(posedge clk) disable iff (rst)
+    tile_done |-> tile_count != 7'd0 || tile_accept);
+
+  busy_table_limit: assert property (@(posedge clk) disable iff (rst)
+    tile_count <= 7'd64);
 
 endmodule

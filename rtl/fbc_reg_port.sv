@@ -67,11 +67,22 @@ module fbc_reg_port (
   logic ack_sync;
   logic ready_sync;
 
-  fbc_sync #(.WIDTH(3)) u_to_reg_sync (
+  fbc_sync #(.WIDTH(1)) u_idle_sync (
     .clk      (reg_clk),
     .rst      (reg_rst),
-    .async_in ({core_idle, snap_ack, core_ready}),
-    .sync_out ({idle_sync, ack_sync, ready_sync})
+    .async_in (core_idle),
+    .sync_out (idle_sync)
+  );
+
+  // No reset here, so the acknowledge and the core's readiness are already
+  // flushed through when a register reset ends. A reset synchronizer would
+  // show the core unready for two cycles and cut short a counter read that
+  // arrives right after the reset.
+  fbc_sync #(.WIDTH(2)) u_snap_ack_sync (
+    .clk      (reg_clk),
+    .rst      (1'b0),
+    .async_in ({snap_ack, core_ready}),
+    .sync_out ({ack_sync, ready_sync})
   );
 
   // --------------------------------------------------------------------------
@@ -210,11 +221,9 @@ module fbc_reg_port (
     .sync_out (enable_core)
   );
 
-  // The request synchronizer has no reset, so after a core reset it shows the
-  // true request level as soon as the reset is released.
   fbc_sync #(.WIDTH(1)) u_snap_sync (
     .clk      (core_clk),
-    .rst      (1'b0),
+    .rst      (core_rst),
     .async_in (snap_req_q),
     .sync_out (snap_req)
   );
@@ -226,18 +235,24 @@ module fbc_reg_port (
   // The bases are read across the crossing only at the synchronized rise of
   // ENABLE, while software keeps them stable. The pending set waits one extra
   // cycle before it may become active so that a tile started in the cycle of
-  // the rise has already cleared core_idle.
+  // the rise has already cleared core_idle. Acceptance is registered and stays
+  // off in the cycle of the rise, so no tile can take the old active set once
+  // the rise has been seen.
   logic        enable_last;
   logic        enable_rise;
   logic        pending_valid;
   logic        pending_armed;
   logic        promote;
   logic        active_valid;
+  logic        pending_next;
+  logic        active_next;
   logic [39:7] pending_payload;
   logic [39:2] pending_header;
 
-  assign enable_rise = enable_core & ~enable_last;
-  assign promote     = pending_armed & core_idle;
+  assign enable_rise  = enable_core & ~enable_last;
+  assign promote      = pending_armed & core_idle & ~enable_rise;
+  assign pending_next = enable_rise | (pending_valid & ~promote);
+  assign active_next  = active_valid | promote;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -245,29 +260,37 @@ module fbc_reg_port (
       pending_valid   <= 1'b0;
       pending_armed   <= 1'b0;
       active_valid    <= 1'b0;
+      accept_enable   <= 1'b0;
       pending_payload <= '0;
       pending_header  <= '0;
       payload_base    <= '0;
       header_base     <= '0;
     end else begin
-      enable_last <= enable_core;
+      enable_last   <= enable_core;
+      pending_valid <= pending_next;
+      pending_armed <= pending_valid & ~enable_rise & ~promote;
+      active_valid  <= active_next;
+      accept_enable <= enable_core & ~enable_rise & active_next & ~pending_next;
       if (enable_rise) begin
-        pending_valid   <= 1'b1;
-        pending_armed   <= 1'b0;
         pending_payload <= {payload_hi, payload_lo};
         pending_header  <= {header_hi, header_lo};
-      end else if (promote) begin
-        pending_valid <= 1'b0;
-        pending_armed <= 1'b0;
-        active_valid  <= 1'b1;
-        payload_base  <= pending_payload;
-        header_base   <= pending_header;
-      end else begin
-        pending_armed <= pending_valid;
+      end
+      if (promote) begin
+        payload_base <= pending_payload;
+        header_base  <= pending_header;
       end
     end
   end
 
-  assign accept_enable = enable_core & active_valid & ~pending_valid;
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The active set never changes under an accepted tile
+  bases_stable_while_busy: assert property (@(posedge core_clk) disable iff (core_rst)
+    (accept_enable || !core_idle) |=> $stable(payload_base) && $stable(header_base));
+
+  no_accept_while_pending: assert property (@(posedge core_clk) disable iff (core_rst)
+    accept_enable |-> active_valid && !pending_valid);
 
 endmodule

@@ -112,15 +112,10 @@ module fbc_slot_port #(
   // Assertions
   // --------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ($onehot0(grant))
-        else $error("slot port: two grants in one cycle");
-      assert ((grant & ~request) == '0)
-        else $error("slot port: grant without a request");
-    end
-  end
-`endif
+  one_grant: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(grant));
+
+  grant_only_requests: assert property (@(posedge clk) disable iff (rst)
+    (grant & ~request) == '0);
 
 endmodule

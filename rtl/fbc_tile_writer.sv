@@ -223,7 +223,8 @@ module fbc_tile_writer #(
   // --------------------------------------------------------------------------
 
   logic [63:0] busy;
-  logic [5:0]  lookup_index;
+  logic        main_hit;
+  logic        in_hit;
   logic        busy_hit;
 
   always_ff @(posedge clk) begin
@@ -252,8 +253,13 @@ module fbc_tile_writer #(
 
   assign row_next         = row + 3'(consume);
   assign next_valid       = main_keep | in_valid;
-  assign lookup_index     = main_keep ? main_tile[5:0] : in_tile[5:0];
-  assign busy_hit         = busy[lookup_index];
+
+  // Both registers are looked up in parallel from flops and the late
+  // main_keep only selects between the two hits, to keep the 64-entry table
+  // off the consume path.
+  assign main_hit         = busy[main_tile[5:0]];
+  assign in_hit           = busy[in_tile[5:0]];
+  assign busy_hit         = main_keep ? main_hit : in_hit;
   assign tile_engine_next = first_consume ? write_q : tile_engine;
   assign go               = accept_enable & choice_valid & ~busy_hit;
 
@@ -343,27 +349,55 @@ module fbc_tile_writer #(
   // Assertions
   // --------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ($onehot0(write_q))
-        else $error("tile writer: beat sent to two engines");
-      assert (!(consume && !main_valid))
-        else $error("tile writer: write without a beat");
-      assert (!(first_consume && busy[main_tile[5:0]]))
-        else $error("tile writer: busy entry set twice");
-      assert (!(clear_valid && !busy[clear_index]))
-        else $error("tile writer: busy entry cleared while free");
-      assert (!(skid_load && skid_valid))
-        else $error("tile writer: skid overrun");
-      for (int e = 0; e < NUM_ENGINES; e++) begin
-        assert (!(place_free[e] && free_map[e][place_free_idx[e]]))
-          else $error("tile writer: engine %0d freed a free place", e);
-        assert (!(first_consume && write_q[e] && !free_map[e][place_taken]))
-          else $error("tile writer: engine %0d given a taken place", e);
-      end
+  logic [6:0] busy_count;
+  logic [6:0] tiles_held;
+
+  always_comb begin
+    busy_count = '0;
+    for (int i = 0; i < 64; i++) begin
+      busy_count = busy_count + 7'(busy[i]);
     end
   end
-`endif
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tiles_held <= '0;
+    end else begin
+      tiles_held <= tiles_held + 7'(first_consume) - 7'(clear_valid);
+    end
+  end
+
+  one_engine_per_beat: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(write_q));
+
+  write_has_beat: assert property (@(posedge clk) disable iff (rst)
+    consume |-> main_valid);
+
+  accept_only_when_free: assert property (@(posedge clk) disable iff (rst)
+    first_consume |-> !busy[main_tile[5:0]]);
+
+  accept_only_when_enabled: assert property (@(posedge clk) disable iff (rst)
+    first_consume |-> $past(accept_enable));
+
+  clear_only_when_busy: assert property (@(posedge clk) disable iff (rst)
+    clear_valid |-> busy[clear_index]);
+
+  // Every tile in the block holds its own entry, so at most 64 are held
+  busy_table_limit: assert property (@(posedge clk) disable iff (rst)
+    tiles_held == busy_count && tiles_held <= 7'd64);
+
+  skid_no_overrun: assert property (@(posedge clk) disable iff (rst)
+    !(skid_load && skid_valid));
+
+  beat_taken_only_when_ready: assert property (@(posedge clk) disable iff (rst)
+    skid_load |-> ready_q);
+
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_check
+    free_only_taken_places: assert property (@(posedge clk) disable iff (rst)
+      place_free[e] |-> !free_map[e][place_free_idx[e]]);
+
+    take_only_free_places: assert property (@(posedge clk) disable iff (rst)
+      (first_consume && write_q[e]) |-> free_map[e][place_taken]);
+  end
 
 endmodule
