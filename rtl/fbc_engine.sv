@@ -87,6 +87,7 @@ module fbc_engine (
   fbc_pass_seq u_pass_seq (
     .clk            (engine_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .tile_valid     (tile_valid),
     .tile_place     (tile_place),
     .tile_addr      (tile_addr),
@@ -148,13 +149,12 @@ module fbc_engine (
     end
   end
 
+  // The read fields only change on a read, so they are copied every cycle
   always_ff @(posedge engine_clk) begin
-    if (tb_rd_en) begin
-      e0_ctx   <= read_ctx;
-      e0_first <= read_first;
-      e0_last  <= read_last;
-      e0_q     <= read_q;
-    end
+    e0_ctx   <= read_ctx;
+    e0_first <= read_first;
+    e0_last  <= read_last;
+    e0_q     <= read_q;
   end
 
   // A row that arrives in a stalled cycle waits here. Reads stop one cycle
@@ -169,14 +169,21 @@ module fbc_engine (
     end
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (stall && e0_valid) begin
-      hold_row   <= tb_rd_data;
-      hold_ctx   <= e0_ctx;
-      hold_first <= e0_first;
-      hold_last  <= e0_last;
-      hold_q     <= e0_q;
-    end
+  logic hold_clk;
+
+  fbc_clock_gate u_hold_gate (
+    .clk       (engine_clk),
+    .enable    (stall && e0_valid),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_row   <= tb_rd_data;
+    hold_ctx   <= e0_ctx;
+    hold_first <= e0_first;
+    hold_last  <= e0_last;
+    hold_q     <= e0_q;
   end
 
   // ==========================================================================
@@ -222,6 +229,23 @@ module fbc_engine (
 
   assign e1_take = hold_valid || e0_valid;
 
+  // Stage clocks
+  // Each stage register loads when its row moves in, so its gate opens only
+  // then. Valid bits and other reset flops stay on the engine clock.
+  logic [6:1] stage_clk;
+  logic [6:1] stage_load;
+
+  assign stage_load = {6{advance}} & {e5_valid, e4_valid, e3_valid, e2_valid, e1_valid, e1_take};
+
+  for (genvar k = 1; k <= 6; k++) begin : gen_stage_gate
+    fbc_clock_gate u_gate (
+      .clk       (engine_clk),
+      .enable    (stage_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[k])
+    );
+  end
+
   always_ff @(posedge engine_clk) begin
     if (rst) begin
       e1_valid <= 1'b0;
@@ -240,60 +264,48 @@ module fbc_engine (
     end
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (advance && e1_take) begin
-      e1_row   <= hold_valid ? hold_row : tb_rd_data;
-      e1_ctx   <= hold_valid ? hold_ctx : e0_ctx;
-      e1_first <= hold_valid ? hold_first : e0_first;
-      e1_last  <= hold_valid ? hold_last : e0_last;
-      e1_q     <= hold_valid ? hold_q : e0_q;
-    end
+  always_ff @(posedge stage_clk[1]) begin
+    e1_row   <= hold_valid ? hold_row : tb_rd_data;
+    e1_ctx   <= hold_valid ? hold_ctx : e0_ctx;
+    e1_first <= hold_valid ? hold_first : e0_first;
+    e1_last  <= hold_valid ? hold_last : e0_last;
+    e1_q     <= hold_valid ? hold_q : e0_q;
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (advance && e1_valid) begin
-      e2_ctx   <= e1_ctx;
-      e2_first <= e1_first;
-      e2_last  <= e1_last;
-      e2_raw   <= (e1_q == 3'd5);
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    e2_ctx   <= e1_ctx;
+    e2_first <= e1_first;
+    e2_last  <= e1_last;
+    e2_raw   <= (e1_q == 3'd5);
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (advance && e2_valid) begin
-      e3_ctx   <= e2_ctx;
-      e3_first <= e2_first;
-      e3_last  <= e2_last;
-      e3_raw   <= e2_raw;
-    end
+  always_ff @(posedge stage_clk[3]) begin
+    e3_ctx   <= e2_ctx;
+    e3_first <= e2_first;
+    e3_last  <= e2_last;
+    e3_raw   <= e2_raw;
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (advance && e3_valid) begin
-      e4_ctx   <= e3_ctx;
-      e4_first <= e3_first;
-      e4_last  <= e3_last;
-      e4_raw   <= e3_raw;
-    end
+  always_ff @(posedge stage_clk[4]) begin
+    e4_ctx   <= e3_ctx;
+    e4_first <= e3_first;
+    e4_last  <= e3_last;
+    e4_raw   <= e3_raw;
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (advance && e4_valid) begin
-      e5_ctx   <= e4_ctx;
-      e5_first <= e4_first;
-      e5_last  <= e4_last;
-    end
+  always_ff @(posedge stage_clk[5]) begin
+    e5_ctx   <= e4_ctx;
+    e5_first <= e4_first;
+    e5_last  <= e4_last;
   end
 
   logic e5_short;
 
-  always_ff @(posedge engine_clk) begin
-    if (advance && e5_valid) begin
-      e6_ctx   <= e5_ctx;
-      e6_first <= e5_first;
-      e6_last  <= e5_last;
-      e6_short <= e5_short;
-    end
+  always_ff @(posedge stage_clk[6]) begin
+    e6_ctx   <= e5_ctx;
+    e6_first <= e5_first;
+    e6_last  <= e5_last;
+    e6_short <= e5_short;
   end
 
   // ==========================================================================
@@ -307,28 +319,25 @@ module fbc_engine (
   logic [7:0][3:0]      e5_width;
   logic [167:0]         e6_lower_half;
   logic [167:0]         e6_upper_half;
-  logic [5:0]           e6_lower_size;
+  logic [5:0]           e5_lower_size;
   logic [6:0]           e6_row_size;
 
   fbc_quantize u_quantize (
-    .clk   (engine_clk),
-    .load  (advance && e1_valid),
+    .clk   (stage_clk[2]),
     .q     (e1_q),
     .row   (e1_row),
     .level (e2_level)
   );
 
   fbc_transform u_transform (
-    .clk   (engine_clk),
-    .load  (advance && e2_valid),
+    .clk   (stage_clk[3]),
     .raw   (e2_raw),
     .level (e2_level),
     .plane (e3_plane)
   );
 
   fbc_predict u_predict (
-    .clk       (engine_clk),
-    .load      (advance && e3_valid),
+    .clk       (stage_clk[4]),
     .first_row (e3_first),
     .raw       (e3_raw),
     .plane     (e3_plane),
@@ -336,8 +345,7 @@ module fbc_engine (
   );
 
   fbc_group_pack u_group_pack (
-    .clk   (engine_clk),
-    .load  (advance && e4_valid),
+    .clk   (stage_clk[5]),
     .raw   (e4_raw),
     .code  (e4_code),
     .group (e5_group),
@@ -346,14 +354,13 @@ module fbc_engine (
   );
 
   fbc_row_pack u_row_pack (
-    .clk        (engine_clk),
-    .load       (advance && e5_valid),
-    .group      (e5_group),
-    .width      (e5_width),
-    .lower_half (e6_lower_half),
-    .upper_half (e6_upper_half),
-    .lower_size (e6_lower_size),
-    .row_size   (e6_row_size)
+    .clk             (stage_clk[6]),
+    .group           (e5_group),
+    .width           (e5_width),
+    .lower_half      (e6_lower_half),
+    .upper_half      (e6_upper_half),
+    .next_lower_size (e5_lower_size),
+    .row_size        (e6_row_size)
   );
 
   // ==========================================================================
@@ -367,28 +374,40 @@ module fbc_engine (
   logic [79:0]  push_word2;
   logic         pass_over;
 
+  logic row_clk;
+
+  fbc_clock_gate u_row_gate (
+    .clk       (engine_clk),
+    .enable    (advance && e6_valid),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
   fbc_slot_align u_slot_align (
-    .clk          (engine_clk),
-    .rst          (rst),
-    .advance      (advance),
-    .valid        (e6_valid),
-    .first        (e6_first),
-    .last         (e6_last),
-    .ctx          (e6_ctx),
-    .lower_half   (e6_lower_half),
-    .upper_half   (e6_upper_half),
-    .lower_size   (e6_lower_size),
-    .row_size     (e6_row_size),
-    .push_count   (push_count),
-    .push_index   (push_index),
-    .push_word0   (push_word0),
-    .push_word1   (push_word1),
-    .push_word2   (push_word2),
-    .over         (pass_over),
-    .done_valid   (done_valid),
-    .done_ctx     (done_ctx),
-    .done_fit     (done_fit),
-    .done_length  (done_length)
+    .clk             (engine_clk),
+    .entry_clk       (stage_clk[6]),
+    .row_clk         (row_clk),
+    .rst             (rst),
+    .advance         (advance),
+    .valid           (e6_valid),
+    .first           (e6_first),
+    .last            (e6_last),
+    .ctx             (e6_ctx),
+    .next_first      (e5_first),
+    .next_lower_size (e5_lower_size),
+    .lower_half      (e6_lower_half),
+    .upper_half      (e6_upper_half),
+    .row_size        (e6_row_size),
+    .push_count      (push_count),
+    .push_index      (push_index),
+    .push_word0      (push_word0),
+    .push_word1      (push_word1),
+    .push_word2      (push_word2),
+    .over            (pass_over),
+    .done_valid      (done_valid),
+    .done_ctx        (done_ctx),
+    .done_fit        (done_fit),
+    .done_length     (done_length)
   );
 
   logic         head_valid;
@@ -402,6 +421,8 @@ module fbc_engine (
   fbc_word_queue u_word_queue (
     .clk         (engine_clk),
     .rst         (rst),
+    .scan_en     (scan_en),
+    .push_valid  (advance && e6_valid),
     .push_count  (advance ? push_count : 2'd0),
     .push_index  (push_index),
     .push_word0  (push_word0),

@@ -4,7 +4,6 @@
 
 module fbc_group_pack (
   input  logic                 clk,
-  input  logic                 load,
   input  logic                 raw,
   input  logic [3:0][7:0][9:0] code,
   output logic [7:0][43:0]     group,
@@ -77,11 +76,9 @@ module fbc_group_pack (
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      group <= group_next;
-      width <= width_next;
-      short_row <= short_row_next;
-    end
+    group <= group_next;
+    width <= width_next;
+    short_row <= short_row_next;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module fbc_pass_seq (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
 
   input  logic            tile_valid,
   input  logic [2:0]      tile_place,
@@ -49,21 +50,36 @@ module fbc_pass_seq (
   // Tile descriptor queue
   // ==========================================================================
 
-  logic [2:0]  queue_place [8];
-  logic [17:0] queue_addr  [8];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
-  logic [3:0]  queue_count;
-  logic        queue_take;
-  logic [3:0]  queue_count_next;
+  logic [7:0][2:0]  queue_place;
+  logic [7:0][17:0] queue_addr;
+  logic [2:0]       queue_write;
+  logic [2:0]       queue_read;
+  logic [3:0]       queue_count;
+  logic             queue_take;
+  logic [3:0]       queue_count_next;
 
   assign queue_count_next = queue_count + {3'd0, tile_valid} - {3'd0, queue_take};
 
-  always_ff @(posedge clk) begin
-    if (tile_valid) begin
-      queue_place[queue_write] <= tile_place;
-      queue_addr[queue_write]  <= tile_addr;
+  for (genvar i = 0; i < 8; i++) begin : gen_descriptor
+    logic entry_clk;
+
+    fbc_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (tile_valid && queue_write == 3'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [2:0]  entry_place;
+    logic [17:0] entry_addr;
+
+    always_ff @(posedge entry_clk) begin
+      entry_place <= tile_place;
+      entry_addr  <= tile_addr;
     end
+
+    assign queue_place[i] = entry_place;
+    assign queue_addr[i]  = entry_addr;
   end
 
   always_ff @(posedge clk) begin
@@ -282,14 +298,21 @@ module fbc_pass_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      tb_rd_addr <= {place[candidate_ctx], candidate_row};
-      read_ctx   <= candidate_ctx;
-      read_first <= (candidate_row == 3'd0);
-      read_last  <= (candidate_row == 3'd7);
-      read_q     <= q[candidate_ctx];
-    end
+  logic read_clk;
+
+  fbc_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    tb_rd_addr <= {place[candidate_ctx], candidate_row};
+    read_ctx   <= candidate_ctx;
+    read_first <= (candidate_row == 3'd0);
+    read_last  <= (candidate_row == 3'd7);
+    read_q     <= q[candidate_ctx];
   end
 
   // ==========================================================================
@@ -310,13 +333,20 @@ module fbc_pass_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit_pick) begin
-      commit_ctx    <= commit_pick_ctx;
-      commit_header <= {addr[commit_pick_ctx], q[commit_pick_ctx], length[commit_pick_ctx]};
-      commit_buf    <= ctx_buf[commit_pick_ctx];
-      commit_slot   <= ctx_slot[commit_pick_ctx];
-    end
+  logic commit_clk;
+
+  fbc_clock_gate u_commit_gate (
+    .clk       (clk),
+    .enable    (commit_pick),
+    .scan_en   (scan_en),
+    .gated_clk (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    commit_ctx    <= commit_pick_ctx;
+    commit_header <= {addr[commit_pick_ctx], q[commit_pick_ctx], length[commit_pick_ctx]};
+    commit_buf    <= ctx_buf[commit_pick_ctx];
+    commit_slot   <= ctx_slot[commit_pick_ctx];
   end
 
   always_ff @(posedge clk) begin

@@ -4,7 +4,6 @@
 
 module fbc_predict (
   input  logic                 clk,
-  input  logic                 load,
   input  logic                 first_row,
   input  logic                 raw,
   input  logic [3:0][7:0][9:0] plane,
@@ -12,6 +11,32 @@ module fbc_predict (
 );
 
   logic [3:0][7:0][9:0] code_next;
+
+  // Ripple arithmetic
+  // The carry chains are written out because the prefix adders that '-'
+  // infers take twice the cells, and E3 has the slack for a ripple.
+  function automatic logic [9:0] difference(input logic [9:0] a, input logic [9:0] b);
+    logic carry;
+    carry = 1'b1;
+    for (int k = 0; k < 10; k++) begin
+      difference[k] = a[k] ^ !b[k] ^ carry;
+      carry         = (a[k] & !b[k]) | (carry & (a[k] ^ !b[k]));
+    end
+  endfunction
+
+  // Signed a <= b, as the carry out of b - a with the sign bits swapped
+  function automatic logic at_most(input logic [9:0] a, input logic [9:0] b);
+    logic [9:0] left;
+    logic [9:0] right;
+    logic       carry;
+    left  = {!b[9], b[8:0]};
+    right = {!a[9], a[8:0]};
+    carry = 1'b1;
+    for (int k = 0; k < 10; k++) begin
+      carry = (left[k] & !right[k]) | (carry & (left[k] ^ !right[k]));
+    end
+    return carry;
+  endfunction
 
   // Per plane prediction
   // The predictor works on differences: with a (left), b (above) and d
@@ -31,7 +56,7 @@ module fbc_predict (
       logic [WIDTH-1:0] residual;
 
       assign value[c]    = plane[k][c][WIDTH-1:0];
-      assign vertical[c] = value[c] - above[c];
+      assign vertical[c] = WIDTH'(difference(10'($signed(value[c])), 10'($signed(above[c]))));
 
       if (c == 0) begin : gen_edge
         assign horizontal[c] = value[c];
@@ -44,14 +69,14 @@ module fbc_predict (
         logic             b_ge_d;
         logic             a_le_b;
 
-        assign horizontal[c] = value[c] - value[c-1];
-        assign gradient      = value[c] - value[c-1] - above_step[c];
+        assign horizontal[c] = WIDTH'(difference(10'($signed(value[c])), 10'($signed(value[c-1]))));
+        assign gradient      = WIDTH'(difference(10'($signed(horizontal[c])), 10'($signed(above_step[c]))));
 
         assign a_le_d = vertical[c-1][WIDTH-1] || (vertical[c-1] == '0);
         assign a_ge_d = !vertical[c-1][WIDTH-1];
         assign b_le_d = above_step[c][WIDTH-1] || (above_step[c] == '0);
         assign b_ge_d = !above_step[c][WIDTH-1];
-        assign a_le_b = $signed(value[c-1]) <= $signed(above[c]);
+        assign a_le_b = at_most(10'($signed(value[c-1])), 10'($signed(above[c])));
 
         always_comb begin
           if (first_row) begin
@@ -95,17 +120,13 @@ module fbc_predict (
 
     // Row above
     always_ff @(posedge clk) begin
-      if (load) begin
-        above      <= value;
-        above_step <= horizontal;
-      end
+      above      <= value;
+      above_step <= horizontal;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      code <= code_next;
-    end
+    code <= code_next;
   end
 
 endmodule

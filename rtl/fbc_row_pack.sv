@@ -4,16 +4,15 @@
 
 module fbc_row_pack (
   input  logic             clk,
-  input  logic             load,
   input  logic [7:0][43:0] group,
   input  logic [7:0][3:0]  width,
   output logic [167:0]     lower_half,
   output logic [167:0]     upper_half,
-  output logic [5:0]       lower_size,
+  output logic [5:0]       next_lower_size,
   output logic [6:0]       row_size
 );
 
-  // Width sums, shared by the shifters and the row size
+  // Width sums for the shifter amounts
   logic [4:0] pair_width [4];
   logic [5:0] half_width [2];
 
@@ -71,16 +70,23 @@ module fbc_row_pack (
     .shifted (upper_placed)
   );
 
+  // Row size as one sum of the eight widths, apart from the shifter amounts
+  // so that it avoids their buffered fanout
+  logic [6:0] row_size_next;
+
+  assign row_size_next = 7'd8 + 7'(width[0]) + 7'(width[1]) + 7'(width[2]) + 7'(width[3])
+                       + 7'(width[4]) + 7'(width[5]) + 7'(width[6]) + 7'(width[7]);
+
+  // Size of groups 0 to 3 for the aligner, a cycle ahead
+  assign next_lower_size = 6'd4 + half_width[0];
+
   assign lower_next = lower_placed | {80'd0, pair[0]};
   assign upper_next = upper_placed | {80'd0, pair[2]};
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      lower_half <= lower_next;
-      upper_half <= upper_next;
-      lower_size <= 6'd4 + half_width[0];
-      row_size   <= 7'd8 + {1'b0, half_width[0]} + {1'b0, half_width[1]};
-    end
+    lower_half <= lower_next;
+    upper_half <= upper_next;
+    row_size   <= row_size_next;
   end
 
 endmodule

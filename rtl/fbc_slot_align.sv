@@ -4,15 +4,18 @@
 
 module fbc_slot_align (
   input  logic         clk,
+  input  logic         entry_clk,
+  input  logic         row_clk,
   input  logic         rst,
   input  logic         advance,
   input  logic         valid,
   input  logic         first,
   input  logic         last,
   input  logic         ctx,
+  input  logic         next_first,
+  input  logic [5:0]   next_lower_size,
   input  logic [167:0] lower_half,
   input  logic [167:0] upper_half,
-  input  logic [5:0]   lower_size,
   input  logic [6:0]   row_size,
   output logic [1:0]   push_count,
   output logic [1:0]   push_index,
@@ -37,14 +40,34 @@ module fbc_slot_align (
   logic [1:0]   completed;
   logic         flush;
 
-  assign total_before = first ? 10'd0 : total;
   assign total_after  = total_before + {3'd0, row_size};
   assign offset       = total_before[5:0];
   assign offset_after = {2'b00, offset} + {1'b0, row_size};
-  assign upper_offset = {1'b0, offset} + {1'b0, lower_size};
   assign row_over     = (total_after > 10'd256);
-  assign completed    = offset_after[7:6];
-  assign flush        = last && (offset_after[5:0] != 6'd0);
+
+  // Start of the row behind, registered as it enters E6, so that the
+  // shifters see their amounts straight from flops. The entry clock runs
+  // when a row moves into E6, the row clock when the row at E6 moves on.
+  logic [9:0] next_before;
+
+  always_comb begin
+    if (next_first) begin
+      next_before = 10'd0;
+    end else if (valid) begin
+      next_before = total_after;
+    end else begin
+      next_before = total;
+    end
+  end
+
+  always_ff @(posedge entry_clk) begin
+    total_before <= next_before;
+    upper_offset <= {1'b0, next_before[5:0]} + {1'b0, next_lower_size};
+  end
+
+  // Words completed by the row
+  assign completed = offset_after[7:6];
+  assign flush     = last && (offset_after[5:0] != 6'd0);
 
   // Words of a pass that has passed 1,024 bits are never stored, so none is
   // pushed. This also keeps every pushed word at or below word 3.
@@ -92,11 +115,9 @@ module fbc_slot_align (
   end
 
   // Pass state
-  always_ff @(posedge clk) begin
-    if (advance && valid) begin
-      total   <= total_after;
-      pending <= pending_next;
-    end
+  always_ff @(posedge row_clk) begin
+    total   <= total_after;
+    pending <= pending_next;
   end
 
   always_ff @(posedge clk) begin

@@ -4,7 +4,6 @@
 
 module fbc_transform (
   input  logic                 clk,
-  input  logic                 load,
   input  logic                 raw,
   input  logic [255:0]         level,
   output logic [3:0][7:0][9:0] plane
@@ -44,9 +43,7 @@ module fbc_transform (
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      plane <= plane_next;
-    end
+    plane <= plane_next;
   end
 
 endmodule

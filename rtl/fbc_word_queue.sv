@@ -5,6 +5,8 @@
 module fbc_word_queue (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
+  input  logic         push_valid,
   input  logic [1:0]   push_count,
   input  logic [1:0]   push_index,
   input  logic [255:0] push_word0,
@@ -25,77 +27,97 @@ module fbc_word_queue (
   localparam int DEPTH = 3;
 
   // Entry 0 is the head, so the slot ports see flop outputs
-  logic         valid   [DEPTH];
-  logic         ctx     [DEPTH];
-  logic         buffer  [DEPTH];
-  logic [5:0]   address [DEPTH];
-  logic [255:0] data    [DEPTH];
+  logic [DEPTH-1:0]        valid;
+  logic [DEPTH-1:0]        ctx;
+  logic [DEPTH-1:0]        buffer;
+  logic [DEPTH-1:0][5:0]   address;
+  logic [DEPTH-1:0][255:0] data;
 
   logic [1:0] base;
 
   assign base = count - {1'b0, pop};
 
+  // Every free entry is written with its word of a row at E6, whether the
+  // row pushes that word or not, and only the valid bits follow the late
+  // push count. This keeps the size arithmetic off the 768 data enables.
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+    logic       free;
     logic       take_new;
     logic [1:0] slice;
 
     assign slice    = 2'(e) - base;
-    assign take_new = (2'(e) >= base) && (slice < push_count);
+    assign free     = (2'(e) >= base);
+    assign take_new = free && (slice < push_count);
 
     logic [255:0] new_word;
 
+    // Entry e can only take words 0 to e of the push
     always_comb begin
-      case (slice)
-        2'd0:    new_word = push_word0;
-        2'd1:    new_word = push_word1;
-        default: new_word = {176'd0, push_word2};
-      endcase
+      new_word = push_word0;
+      if (e >= 1 && slice == 2'd1) begin
+        new_word = push_word1;
+      end
+      if (e >= 2 && slice == 2'd2) begin
+        new_word = {176'd0, push_word2};
+      end
     end
 
-    if (e < DEPTH - 1) begin : gen_shift
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          valid[e] <= 1'b0;
-        end else if (take_new) begin
-          valid[e] <= 1'b1;
-        end else if (pop) begin
-          valid[e] <= valid[e+1];
-        end
-      end
+    logic         entry_valid;
+    logic         entry_ctx;
+    logic         entry_buffer;
+    logic [5:0]   entry_address;
+    logic [255:0] entry_data;
 
-      always_ff @(posedge clk) begin
-        if (take_new) begin
-          ctx[e]     <= push_ctx;
-          buffer[e]  <= push_buf;
-          address[e] <= {push_slot, push_index + slice};
-          data[e]    <= new_word;
-        end else if (pop) begin
-          ctx[e]     <= ctx[e+1];
-          buffer[e]  <= buffer[e+1];
-          address[e] <= address[e+1];
-          data[e]    <= data[e+1];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_valid <= 1'b0;
+      end else if (take_new) begin
+        entry_valid <= 1'b1;
+      end else if (free) begin
+        entry_valid <= 1'b0;
+      end else if (pop) begin
+        entry_valid <= (e < DEPTH - 1) ? valid[(e + 1) % DEPTH] : 1'b0;
+      end
+    end
+
+    // Entry clock
+    logic entry_clk;
+
+    fbc_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    ((free && push_valid) || (pop && !free)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    if (e < DEPTH - 1) begin : gen_shift
+      always_ff @(posedge entry_clk) begin
+        if (free) begin
+          entry_ctx     <= push_ctx;
+          entry_buffer  <= push_buf;
+          entry_address <= {push_slot, push_index + slice};
+          entry_data    <= new_word;
+        end else begin
+          entry_ctx     <= ctx[e+1];
+          entry_buffer  <= buffer[e+1];
+          entry_address <= address[e+1];
+          entry_data    <= data[e+1];
         end
       end
     end else begin : gen_tail
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          valid[e] <= 1'b0;
-        end else if (take_new) begin
-          valid[e] <= 1'b1;
-        end else if (pop) begin
-          valid[e] <= 1'b0;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (take_new) begin
-          ctx[e]     <= push_ctx;
-          buffer[e]  <= push_buf;
-          address[e] <= {push_slot, push_index + slice};
-          data[e]    <= new_word;
-        end
+      always_ff @(posedge entry_clk) begin
+        entry_ctx     <= push_ctx;
+        entry_buffer  <= push_buf;
+        entry_address <= {push_slot, push_index + slice};
+        entry_data    <= new_word;
       end
     end
+
+    assign valid[e]   = entry_valid;
+    assign ctx[e]     = entry_ctx;
+    assign buffer[e]  = entry_buffer;
+    assign address[e] = entry_address;
+    assign data[e]    = entry_data;
   end
 
   // Occupancy

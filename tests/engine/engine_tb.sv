@@ -26,6 +26,27 @@ module engine_tb;
   int release_wait = 20;
   string cases     = "tests/cases";
 
+  // Grant modes: 0 random, 1 one grant every grant_period cycles, 2 only
+  // when the word queue is full or the head has waited grant_wait cycles,
+  // 3 bursts of up to grant_period cycles with grants between gaps of up to
+  // grant_wait cycles without
+  int grant_mode   = 0;
+  int grant_period = 5;
+  int grant_wait   = 16;
+
+  // Coverage that a directed test must reach
+  int min_hold       = 0;
+  int min_full       = 0;
+  int min_triple     = 0;
+  int min_back_to_back = 0;
+  int min_two_word_follow = 0;
+  int follow_case    = -1;
+  int lead_case      = -1;
+
+  // Case order, repeated over the run (empty: case n for tile n)
+  string order    = "";
+  int    case_list [$];
+
   // ==========================================================================
   // Engine
   // ==========================================================================
@@ -101,6 +122,12 @@ module engine_tb;
     return 18'((tile * 2654435) ^ 18'h2a5c3);
   endfunction
 
+  function automatic int case_of(int tile);
+    return (case_list.size() == 0) ? tile : case_list[tile % case_list.size()];
+  endfunction
+
+  int case_by_addr [logic [17:0]];
+
   // ==========================================================================
   // Tile buffer and tile writer
   // ==========================================================================
@@ -145,7 +172,7 @@ module engine_tb;
         write_real <= 1'b0;
         if (writer_place >= 0 && writer_row < 8) begin
           write_addr <= 6'(writer_place * 8 + writer_row);
-          write_data <= pixels[next_tile*8 + writer_row];
+          write_data <= pixels[case_of(next_tile)*8 + writer_row];
           write_real <= 1'b1;
           writer_row <= writer_row + 1;
         end else begin
@@ -158,6 +185,7 @@ module engine_tb;
         tile_valid   <= 1'b1;
         tile_place   <= 3'(writer_place);
         tile_addr    <= address_of(next_tile);
+        case_by_addr[address_of(next_tile)] = case_of(next_tile);
         place_tile[writer_place] = next_tile;
         writer_place <= -1;
         writer_row   <= 0;
@@ -211,12 +239,34 @@ module engine_tb;
   end
 
   logic [1:0] grant_mask = 2'b00;
+  logic [1:0] grant_now;
+  int         grant_phase = 0;
+  int         head_wait   = 0;
+  int         burst_left  = 0;
+  logic       burst_on    = 1'b0;
 
   always_ff @(posedge clk) begin
-    grant_mask <= {($urandom_range(99) < grant_rate), ($urandom_range(99) < grant_rate)};
+    grant_mask  <= {($urandom_range(99) < grant_rate), ($urandom_range(99) < grant_rate)};
+    grant_phase <= (grant_phase + 1) % grant_period;
+    head_wait   <= (word_req != 2'b00 && word_gnt == 2'b00) ? head_wait + 1 : 0;
+    if (burst_left <= 1) begin
+      burst_on   <= !burst_on;
+      burst_left <= burst_on ? int'($urandom_range(grant_wait, 1)) : int'($urandom_range(grant_period, 1));
+    end else begin
+      burst_left <= burst_left - 1;
+    end
   end
 
-  assign word_gnt = rst ? 2'b00 : (word_req & grant_mask);
+  always_comb begin
+    case (grant_mode)
+      1:       grant_now = {2{grant_phase == 0}};
+      2:       grant_now = {2{u_engine.queue_count == 2'd3 || head_wait >= grant_wait}};
+      3:       grant_now = {2{burst_on}};
+      default: grant_now = grant_mask;
+    endcase
+  end
+
+  assign word_gnt = rst ? 2'b00 : (word_req & grant_now);
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
@@ -272,21 +322,21 @@ module engine_tb;
         $display("ERROR: " ,"commit of an unknown tile address %05h", commit_header[31:14]);
         errors++;
       end else begin
-        expected = {address_of(tile), result[tile][13:0]};
+        expected = {address_of(tile), result[case_of(tile)][13:0]};
         if (commit_header != expected) begin
           $display("ERROR: " ,"tile %0d header %08h, expected %08h", tile, commit_header, expected);
           errors++;
         end
-        words = (int'(result[tile][10:0]) + 255) / 256;
+        words = (int'(result[case_of(tile)][10:0]) + 255) / 256;
         for (int k = 0; k < words; k++) begin
-          if (slot_memory[commit_buf][commit_slot*4 + k] !== payload[tile*4 + k]) begin
+          if (slot_memory[commit_buf][commit_slot*4 + k] !== payload[case_of(tile)*4 + k]) begin
             $display("ERROR: " ,"tile %0d word %0d\n  got      %064h\n  expected %064h", tile, k,
-                   slot_memory[commit_buf][commit_slot*4 + k], payload[tile*4 + k]);
+                   slot_memory[commit_buf][commit_slot*4 + k], payload[case_of(tile)*4 + k]);
             errors++;
           end
         end
-        expect_passes += int'(result[tile][13:11]) + 1;
-        expect_raws   += (result[tile][13:11] == 3'd5) ? 1 : 0;
+        expect_passes += int'(result[case_of(tile)][13:11]) + 1;
+        expect_raws   += (result[case_of(tile)][13:11] == 3'd5) ? 1 : 0;
         free_expect.push_back(place);
         committed++;
       end
@@ -330,6 +380,99 @@ module engine_tb;
     end
   end
 
+  // ==========================================================================
+  // Word queue and holding register checks
+  // ==========================================================================
+
+  // The occupancy is rebuilt from the pushes at E6 and the granted pops, so
+  // an overflow is seen even where the queue's own count would wrap.
+  int queue_words   = 0;
+  int rows_aligned  = 0;
+  int hold_captures = 0;
+  int full_cycles   = 0;
+  int triple_pushes = 0;
+  int back_to_back  = 0;
+  int two_word_follow = 0;
+
+  logic [1:0] pushed;
+  logic       popped;
+
+  assign pushed = u_engine.advance ? u_engine.push_count : 2'd0;
+  assign popped = |(word_req & word_gnt);
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      int words;
+      words = queue_words + int'(pushed) - int'(popped);
+      if (words > 3) begin
+        $display("ERROR: word queue overflow, %0d words at cycle %0d", words, cycle);
+        errors++;
+      end
+      if (popped && queue_words == 0) begin
+        $display("ERROR: word queue pop while empty at cycle %0d", cycle);
+        errors++;
+      end
+      queue_words <= words;
+      if (words == 3) begin
+        full_cycles++;
+      end
+
+      if (u_engine.stall && u_engine.e0_valid) begin
+        hold_captures++;
+        if (u_engine.hold_valid) begin
+          $display("ERROR: row read at cycle %0d overwrites the held row", cycle);
+          errors++;
+        end
+      end
+      if (u_engine.advance && u_engine.e6_valid) begin
+        rows_aligned++;
+      end
+
+      // A pass's last row completing two or three words, with the next
+      // pass's first row right behind it, optionally of given cases
+      if (u_engine.e6_last && u_engine.e5_valid && u_engine.e5_first
+          && (lead_case < 0 || case_by_addr[u_engine.u_pass_seq.addr[u_engine.e6_ctx]] == lead_case)
+          && (follow_case < 0 || case_by_addr[u_engine.u_pass_seq.addr[u_engine.e5_ctx]] == follow_case)) begin
+        if (pushed == 2'd3) begin
+          back_to_back++;
+        end
+        if (pushed == 2'd2) begin
+          two_word_follow++;
+        end
+      end
+      if (pushed == 2'd3) begin
+        triple_pushes++;
+      end
+    end
+  end
+
+  // Turnaround: read of a pass's row 7 to the first read of the same
+  // tile's next pass
+  longint last_read_time [2];
+  int     turnaround_min = 1000000;
+  int     turnaround_max = 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst && tb_rd_en) begin
+      if (u_engine.read_last) begin
+        last_read_time[u_engine.read_ctx] <= cycle;
+      end
+      if (u_engine.read_first && u_engine.read_q != 3'd0) begin
+        int gap;
+        gap = int'(cycle - last_read_time[u_engine.read_ctx]);
+        turnaround_min = (gap < turnaround_min) ? gap : turnaround_min;
+        turnaround_max = (gap > turnaround_max) ? gap : turnaround_max;
+      end
+    end
+  end
+
+  // Fault injection: without the stall the queue must be seen to overflow
+  initial begin
+    if ($test$plusargs("break_stall")) begin
+      force u_engine.stall = 1'b0;
+    end
+  end
+
   initial begin
     void'($value$plusargs("tiles=%d", tile_count));
     void'($value$plusargs("write_rate=%d", write_rate));
@@ -338,6 +481,28 @@ module engine_tb;
     void'($value$plusargs("slot_rate=%d", slot_rate));
     void'($value$plusargs("commit_rate=%d", commit_rate));
     void'($value$plusargs("cases=%s", cases));
+    void'($value$plusargs("grant_mode=%d", grant_mode));
+    void'($value$plusargs("grant_period=%d", grant_period));
+    void'($value$plusargs("grant_wait=%d", grant_wait));
+    void'($value$plusargs("min_hold=%d", min_hold));
+    void'($value$plusargs("min_full=%d", min_full));
+    void'($value$plusargs("min_triple=%d", min_triple));
+    void'($value$plusargs("min_back_to_back=%d", min_back_to_back));
+    void'($value$plusargs("min_two_word_follow=%d", min_two_word_follow));
+    void'($value$plusargs("follow_case=%d", follow_case));
+    void'($value$plusargs("lead_case=%d", lead_case));
+    if ($value$plusargs("order=%s", order)) begin
+      int value;
+      value = -1;
+      for (int i = 0; i <= order.len(); i++) begin
+        if (i < order.len() && order[i] >= "0" && order[i] <= "9") begin
+          value = (value < 0 ? 0 : value * 10) + int'(order[i]) - int'("0");
+        end else if (value >= 0) begin
+          case_list.push_back(value);
+          value = -1;
+        end
+      end
+    end
     $readmemh({cases, "/tile_pixels.hex"}, pixels);
     $readmemh({cases, "/tile_payload.hex"}, payload);
     $readmemh({cases, "/tile_result.hex"}, result);
@@ -374,8 +539,23 @@ module engine_tb;
       errors++;
     end
 
+    if (rows_aligned != read_cycles) begin
+      $display("ERROR: %0d rows read but %0d rows aligned", read_cycles, rows_aligned);
+      errors++;
+    end
+    if (hold_captures < min_hold || full_cycles < min_full || triple_pushes < min_triple
+        || back_to_back < min_back_to_back || two_word_follow < min_two_word_follow) begin
+      $display("ERROR: coverage short: hold %0d/%0d  full %0d/%0d  triple %0d/%0d  back to back %0d/%0d  two-word follow %0d/%0d",
+               hold_captures, min_hold, full_cycles, min_full, triple_pushes, min_triple,
+               back_to_back, min_back_to_back, two_word_follow, min_two_word_follow);
+      errors++;
+    end
+
     $display("tiles %0d  passes %0d  raw %0d  cycles %0d  reads %0d  stall cycles %0d",
              committed, passes, raws, cycle, read_cycles, stall_cycles);
+    $display("turnaround %0d to %0d cycles", turnaround_min, turnaround_max);
+    $display("held rows %0d  full queue cycles %0d  three-word pushes %0d  back to back %0d  two-word follow %0d",
+             hold_captures, full_cycles, triple_pushes, back_to_back, two_word_follow);
     if (errors == 0 && committed == tile_count) begin
       $display("ENGINE BENCH PASS");
     end else begin
