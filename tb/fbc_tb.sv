@@ -1778,11 +1778,13 @@ module fbc_tb #(
     report_interval("six_pass_interval_cycles", 256, 26.0, 1'b1);
   endtask
 
+  // Tiles of one and NUM_ENGINES - 1 passes alternate. The mix averages NUM_ENGINES / 2 passes,
+  // the highest load at which full rate is required, at any engine count.
   task automatic run_alternate();
     configure_fabric(0, 0, 0, 0);
     next_address = 18'h2F000;
     for (int i = 0; i < WINDOW_FIRST + 256; i++) begin
-      queue_tile(library_tile((i % 2 == 0) ? 1 : 3), next_address);
+      queue_tile(library_tile((i % 2 == 0) ? 1 : NUM_ENGINES - 1), next_address);
       next_address++;
     end
     enable_block(40'h00_0100_0000, 40'h00_0900_0000);
