@@ -446,7 +446,8 @@ module fbc_engine (
 
   // The stall is registered, so it is predicted from bounds: a row of at most
   // 256 bits completes one word, a larger one two, and a pass's last row one
-  // more for its partial word. Pops of the current cycle are not counted.
+  // more for its partial word. Pops of the current cycle are not counted,
+  // because the word queue writes only entries that are already free.
   logic [1:0] e5_bound;
   logic [1:0] e6_bound;
   logic [2:0] queue_free;

@@ -296,6 +296,21 @@ module engine_tb;
     commit_ready <= !rst && ($urandom_range(99) < commit_rate);
   end
 
+  // Word trace, to compare the cycles of two queue designs
+  bit trace_words = 1'b0;
+
+  initial begin
+    trace_words = $test$plusargs("trace_words");
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (trace_words && word_gnt[b]) begin
+        $display("WORD %0d %0d %02h %064h", cycle, b, word_addr, word_data);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && pass_start) begin
       passes++;
@@ -406,6 +421,13 @@ module engine_tb;
       words = queue_words + int'(pushed) - int'(popped);
       if (words > 3) begin
         $display("ERROR: word queue overflow, %0d words at cycle %0d", words, cycle);
+        errors++;
+      end
+      // Pops of the cycle are not credited, because a push writes only
+      // entries that were free before the cycle
+      if (queue_words + int'(pushed) > 3) begin
+        $display("ERROR: word queue push into an occupied entry, %0d words and %0d pushed at cycle %0d",
+                 queue_words, pushed, cycle);
         errors++;
       end
       if (popped && queue_words == 0) begin

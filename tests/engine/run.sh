@@ -73,8 +73,9 @@ for entry in "${tests[@]}"; do
     result=fail
   fi
 
-  # The fault injection run must be caught by the overflow check itself
-  if [ "$expect" = fail ] && ! grep -q "word queue overflow" "$log"; then
+  # The fault injection run must be caught by both overflow checks
+  if [ "$expect" = fail ] && ! { grep -q "word queue overflow" "$log" &&
+                                 grep -q "push into an occupied entry" "$log"; }; then
     result=pass
   fi
 
