@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: fbc flow settings by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+set platform_dir     $::env(FLOW_HOME)/platforms/asap7
+set lib_dir          $platform_dir/lib/NLDM
+set lef_dir          $platform_dir/lef
+set tech_lef         $lef_dir/asap7_tech_1x_201209.lef
+set cell_lef         $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+set macro_masters    {fakeram7_64x256 fakeram7_256x32}
+set site_name        asap7sc7p5t
+set tap_cell         TAPCELL_ASAP7_75t_L
+set layer_map        $platform_dir/KLayout/asap7.lyp
+
+# Liberty of one threshold flavour at one corner
+proc kit_libs {vt corner} {
+    global lib_dir
+    list \
+        $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set synth_vt         LVT
+set synth_corner     SS
+set clock_period_ps  1000
+set clock_gate_cell  ICGx1_ASAP7_75t_L
+set clock_gate_min   4
+set tie_high         {TIEHIx1_ASAP7_75t_L H}
+set tie_low          {TIELOx1_ASAP7_75t_L L}
+set pass_buffer      {BUFx2_ASAP7_75t_L A Y}
+set abc_driver       BUFx2_ASAP7_75t_L
+set abc_load_ff      3.9
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and the weak xp cells crowd the rows.
+set synth_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set target_util      0.48
+set die_aspect       1.5
+set core_margin      3.24
+set macro_halo       2.16
+set tile_channel     12.0
+set slot_channel     24.0
+set slot_gap         4.0
+set min_row_gap      14.0
+set tap_distance     25
+
+# Pins by edge: pattern, edge, layers
+set pin_groups {
+    pix_*        left    {M4 M6}
+    axi_*        right   {M4 M6}
+    reg_*        bottom  {M5 M7}
+    core_clk     bottom  {M5 M7}
+    core_rst_n   bottom  {M5 M7}
+    scan_*       top     {M5 M7}
+}
+set pix_span         80.0
+set south_span       40.0
+set north_span       20.0
+set pin_spacing      4
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width       0.018
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         10.8
+set sram_m5_pitch    5.4
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         10.8
+set m7_width         0.544
+set m7_pitch         21.6
+set m8_width         1.6
+set m8_pitch         21.6
+set m9_width         1.6
+set m9_pitch         21.6
+
+# Cut pitches that keep the upper via arrays legal on ASAP7
+set v6_cut_pitch     0.078
+set v8_cut_pitch     0.114
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Scan twins of the plain flops
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+    DFFLQNx1_ASAP7_75t_L  SDFLx1_ASAP7_75t_L
+    DFFLQNx2_ASAP7_75t_L  SDFLx2_ASAP7_75t_L
+    DFFLQNx3_ASAP7_75t_L  SDFLx3_ASAP7_75t_L
+}
+set scan_chains      16
+set scan_band        5.4
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set place_density    0.62
+set max_fanout       24
+set tree_buffer      BUFx6f_ASAP7_75t_L
+set max_utilization  70
+set setup_moves      "unbuffer,sizeup,swap,buffer,clone,split"
+set report_paths     20
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set cts_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer  BUFx24_ASAP7_75t_L
