@@ -162,6 +162,7 @@ module fbc #(
   fbc_tile_writer #(.NUM_ENGINES(E)) u_tile_writer (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .pix_valid      (pix_valid),
     .pix_ready      (pix_ready),
     .pix_data       (pix_data),
@@ -249,6 +250,7 @@ module fbc #(
   fbc_pass_ctrl #(.NUM_ENGINES(E)) u_pass_ctrl (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .slot_req      (slot_req),
     .slot_gnt      (slot_gnt),
     .slot_gnt_buf  (slot_gnt_buf),
@@ -295,6 +297,7 @@ module fbc #(
     fbc_slot_port #(.NUM_ENGINES(E)) u_slot_port (
       .clk        (core_clk),
       .rst        (core_rst),
+      .scan_en    (scan_en),
       .word_req   (port_word_req[s]),
       .word_addr  (word_addr),
       .word_data  (word_data),
@@ -340,6 +343,7 @@ module fbc #(
   fbc_axi_wr u_axi_wr (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
     .axi_awaddr   (axi_awaddr),

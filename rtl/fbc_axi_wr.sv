@@ -5,6 +5,7 @@
 module fbc_axi_wr (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // AXI write channels
   output logic                 axi_awvalid,
@@ -147,17 +148,36 @@ module fbc_axi_wr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_2) begin
-      h1_header <= hq_rdata;
-    end
+  logic         h1_clk;
+  logic         h2_clk;
+  logic [18:0]  header_low;
+  logic [39:20] header_high;
+
+  // Carry select on the upper bits, which the base alone decides
+  assign header_low  = {1'b0, header_base[19:2]} + {1'b0, h1_header[31:14]};
+  assign header_high = header_low[18] ? header_base[39:20] + 20'd1 : header_base[39:20];
+
+  fbc_clock_gate u_h1_gate (
+    .clk       (clk),
+    .enable    (fetch_2),
+    .scan_en   (scan_en),
+    .gated_clk (h1_clk)
+  );
+
+  always_ff @(posedge h1_clk) begin
+    h1_header <= hq_rdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (h1_moves) begin
-      h2_addr   <= {header_base + 38'(h1_header[31:14]), 2'b00};
-      h2_header <= h1_header;
-    end
+  fbc_clock_gate u_h2_gate (
+    .clk       (clk),
+    .enable    (h1_moves),
+    .scan_en   (scan_en),
+    .gated_clk (h2_clk)
+  );
+
+  always_ff @(posedge h2_clk) begin
+    h2_addr   <= {header_high, header_low[17:0], 2'b00};
+    h2_header <= h1_header;
   end
 
   // --------------------------------------------------------------------------
@@ -178,7 +198,12 @@ module fbc_axi_wr (
   logic [1:0]  p2_last;
   logic [5:0]  p2_index;
 
+  logic [18:0]  payload_low;
+  logic [39:25] payload_high;
+
   assign length_less_one = cq_header[10:0] - 11'd1;
+  assign payload_low     = {1'b0, payload_base[24:7]} + {1'b0, p1_tile};
+  assign payload_high    = payload_low[18] ? payload_base[39:25] + 15'd1 : payload_base[39:25];
   assign p1_moves        = p1_valid & (~p2_valid | payload_issue);
 
   always_ff @(posedge clk) begin
@@ -210,7 +235,7 @@ module fbc_axi_wr (
 
   always_ff @(posedge clk) begin
     if (p1_moves) begin
-      p2_addr  <= {payload_base + 33'(p1_tile), 7'd0};
+      p2_addr  <= {payload_high, payload_low[17:0], 7'd0};
       p2_buf   <= p1_buf;
       p2_slot  <= p1_slot;
       p2_last  <= p1_last;
@@ -247,8 +272,14 @@ module fbc_axi_wr (
   logic        aw_valid_q;
   logic        aw_out_free;
   logic [50:0] aw_skid;
+  logic        aw_out_load;
+  logic        aw_skid_load;
+  logic        aw_out_clk;
+  logic        aw_skid_clk;
 
-  assign aw_out_free = ~aw_valid_q | axi_awready;
+  assign aw_out_free  = ~aw_valid_q | axi_awready;
+  assign aw_out_load  = aw_out_free & (aw_skid_valid | issue);
+  assign aw_skid_load = issue & ~aw_out_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -264,16 +295,26 @@ module fbc_axi_wr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_out_free & (aw_skid_valid | issue)) begin
-      {axi_awaddr, axi_awlen, axi_awsize} <= aw_skid_valid ? aw_skid : {issue_addr, issue_len, issue_size};
-    end
+  fbc_clock_gate u_aw_out_gate (
+    .clk       (clk),
+    .enable    (aw_out_load),
+    .scan_en   (scan_en),
+    .gated_clk (aw_out_clk)
+  );
+
+  always_ff @(posedge aw_out_clk) begin
+    {axi_awaddr, axi_awlen, axi_awsize} <= aw_skid_valid ? aw_skid : {issue_addr, issue_len, issue_size};
   end
 
-  always_ff @(posedge clk) begin
-    if (issue & ~aw_out_free) begin
-      aw_skid <= {issue_addr, issue_len, issue_size};
-    end
+  fbc_clock_gate u_aw_skid_gate (
+    .clk       (clk),
+    .enable    (aw_skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (aw_skid_clk)
+  );
+
+  always_ff @(posedge aw_skid_clk) begin
+    aw_skid <= {issue_addr, issue_len, issue_size};
   end
 
   assign axi_awvalid = aw_valid_q & ~rst;
@@ -411,8 +452,9 @@ module fbc_axi_wr (
   logic        stage_2_buf;
   logic [3:0]  stage_2_slot;
   logic [34:0] stage_2_word;
+  logic        stage_1_next;
+  logic [2:0]  beat_count_next;
 
-  assign room      = (beat_count + 3'(stage_1) + 3'(stage_2)) < 3'(BEAT_DEPTH);
   assign granted   = |rd_gnt;
   assign header_go = job_valid & job_header & room;
   assign read_last = read_ptr == job_last;
@@ -460,7 +502,7 @@ module fbc_axi_wr (
       stage_1 <= 1'b0;
       stage_2 <= 1'b0;
     end else begin
-      stage_1 <= granted | header_go;
+      stage_1 <= stage_1_next;
       stage_2 <= stage_1;
     end
   end
@@ -528,7 +570,7 @@ module fbc_axi_wr (
     end else begin
       beat_wr    <= beat_wr + 2'(stage_2);
       beat_rd    <= beat_rd + 2'(beat_pop);
-      beat_count <= beat_count + 3'(stage_2) - 3'(beat_pop);
+      beat_count <= beat_count_next;
     end
   end
 
@@ -539,6 +581,19 @@ module fbc_axi_wr (
   end
 
   assign beat_head = beat_queue[beat_rd];
+
+  // Room is registered from next-cycle counts to keep the beat count adder
+  // off the slot grant path
+  assign stage_1_next    = granted | header_go;
+  assign beat_count_next = beat_count + 3'(stage_2) - 3'(beat_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room <= 1'b1;
+    end else begin
+      room <= (beat_count_next + 3'(stage_1_next) + 3'(stage_1)) < 3'(BEAT_DEPTH);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // W output register
@@ -567,10 +622,17 @@ module fbc_axi_wr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_pop) begin
-      {axi_wdata, axi_wstrb} <= w_beat[288:1];
-    end
+  logic w_out_clk;
+
+  fbc_clock_gate u_w_out_gate (
+    .clk       (clk),
+    .enable    (beat_pop),
+    .scan_en   (scan_en),
+    .gated_clk (w_out_clk)
+  );
+
+  always_ff @(posedge w_out_clk) begin
+    {axi_wdata, axi_wstrb} <= w_beat[288:1];
   end
 
   // WLAST is reset so that it is never unknown, even with WVALID low
@@ -664,6 +726,9 @@ module fbc_axi_wr (
 
   slot_read_within_payload: assert property (@(posedge clk) disable iff (rst)
     granted |-> read_ptr <= job_last && !read_done && !job_header);
+
+  room_matches_counts: assert property (@(posedge clk) disable iff (rst)
+    room == ((beat_count + 3'(stage_1) + 3'(stage_2)) < 3'(BEAT_DEPTH)));
 
   beat_queue_no_overflow: assert property (@(posedge clk) disable iff (rst)
     stage_2 |-> beat_count != 3'(BEAT_DEPTH) || beat_pop);

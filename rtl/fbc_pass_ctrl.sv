@@ -7,6 +7,7 @@ module fbc_pass_ctrl #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // Slot allocation
   input  logic [NUM_ENGINES-1:0]        slot_req,
@@ -239,47 +240,84 @@ module fbc_pass_ctrl #(
   // Counters
   // --------------------------------------------------------------------------
 
-  logic [NUM_ENGINES-1:0] pass_event;
-  logic [NUM_ENGINES-1:0] raw_event;
-  logic                   error_event;
   logic [2:0]             pass_add;
   logic [2:0]             raw_add;
+  logic [2:0]             pass_add_next;
+  logic [2:0]             raw_add_next;
+  logic                   error_event;
+  logic [1:0][31:0]       counts;
   logic [31:0]            pass_count;
   logic [31:0]            raw_count;
   logic [15:0]            error_count;
 
   always_comb begin
-    pass_add = '0;
-    raw_add  = '0;
+    pass_add_next = '0;
+    raw_add_next  = '0;
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      pass_add = pass_add + 3'(pass_event[e]);
-      raw_add  = raw_add + 3'(raw_event[e]);
+      pass_add_next = pass_add_next + 3'(pass_start[e]);
+      raw_add_next  = raw_add_next + 3'(raw_store[e]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pass_event  <= '0;
-      raw_event   <= '0;
+      pass_add    <= '0;
+      raw_add     <= '0;
       error_event <= 1'b0;
-      pass_count  <= '0;
-      raw_count   <= '0;
       error_count <= '0;
     end else begin
-      pass_event  <= pass_start;
-      raw_event   <= raw_store;
+      pass_add    <= pass_add_next;
+      raw_add     <= raw_add_next;
       error_event <= error_valid;
-      if (|pass_event) begin
-        pass_count <= pass_count + 32'(pass_add);
-      end
-      if (|raw_event) begin
-        raw_count <= raw_count + 32'(raw_add);
-      end
       if (error_event & (error_count != 16'hFFFF)) begin
         error_count <= error_count + 16'd1;
       end
     end
   end
+
+  // The upper 24 bits keep their successor in a register and take it on a
+  // carry out of the low byte, to keep the long carry chain off the event
+  // path. The reset opens the gate, so the counter still clears.
+  for (genvar c = 0; c < 2; c++) begin : gen_counter
+    logic [2:0]  add;
+    logic [8:0]  low_sum;
+    logic [7:0]  low;
+    logic [23:0] high;
+    logic [23:0] high_next;
+    logic        count_clk;
+
+    assign add     = (c == 0) ? pass_add : raw_add;
+    assign low_sum = {1'b0, low} + 9'(add);
+
+    fbc_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (rst | (add != 3'd0)),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (rst) begin
+        low       <= '0;
+        high      <= '0;
+        high_next <= 24'd1;
+      end else begin
+        low <= low_sum[7:0];
+        if (low_sum[8]) begin
+          high      <= high_next;
+          high_next <= high_next + 24'd1;
+        end
+      end
+    end
+
+    assign counts[c] = {high, low};
+
+    high_next_follows: assert property (@(posedge clk) disable iff (rst)
+      high_next == high + 24'd1);
+  end
+
+  assign pass_count = counts[0];
+  assign raw_count  = counts[1];
 
   // --------------------------------------------------------------------------
   // Snapshot responder
@@ -289,6 +327,7 @@ module fbc_pass_ctrl #(
   // the register side abandons a request that met the reset instead of
   // waiting for an acknowledge that will never come.
   logic snap_take;
+  logic snap_clk;
 
   assign snap_take = core_ready & snap_req & ~snap_ack;
 
@@ -306,14 +345,19 @@ module fbc_pass_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snap_take) begin
-      case (snap_sel)
-        COUNT_PASS:  snap_data <= pass_count;
-        COUNT_RAW:   snap_data <= raw_count;
-        default:     snap_data <= {16'd0, error_count};
-      endcase
-    end
+  fbc_clock_gate u_snap_gate (
+    .clk       (clk),
+    .enable    (snap_take),
+    .scan_en   (scan_en),
+    .gated_clk (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    case (snap_sel)
+      COUNT_PASS:  snap_data <= pass_count;
+      COUNT_RAW:   snap_data <= raw_count;
+      default:     snap_data <= {16'd0, error_count};
+    endcase
   end
 
   // --------------------------------------------------------------------------

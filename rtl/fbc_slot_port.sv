@@ -7,6 +7,7 @@ module fbc_slot_port #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // Engine word writes
   input  logic [NUM_ENGINES-1:0]        word_req,
@@ -41,18 +42,29 @@ module fbc_slot_port #(
 
   assign request = {rd_req, word_req};
 
+  // The grant reaches the engine's queue pop in the same cycle, so it is
+  // built flat. A request wins when no requester between the pointer and
+  // itself asks, and with a one-hot pointer some request always wins.
+  logic [REQUESTERS-1:0] ahead;
+
   always_comb begin
     grant = '0;
-    found = 1'b0;
-    for (int k = 1; k <= REQUESTERS; k++) begin
-      for (int r = 0; r < REQUESTERS; r++) begin
-        if (pointer[(r + REQUESTERS - k) % REQUESTERS] & request[r] & ~found) begin
+    for (int r = 0; r < REQUESTERS; r++) begin
+      for (int p = 0; p < REQUESTERS; p++) begin
+        ahead = '0;
+        for (int j = 0; j < REQUESTERS - 1; j++) begin
+          if (j < (r - p - 1 + 2 * REQUESTERS) % REQUESTERS) begin
+            ahead[(p + 1 + j) % REQUESTERS] = 1'b1;
+          end
+        end
+        if (pointer[p] & request[r] & ~(|(request & ahead))) begin
           grant[r] = 1'b1;
-          found    = 1'b1;
         end
       end
     end
   end
+
+  assign found = |request;
 
   assign word_gnt = grant[NUM_ENGINES-1:0];
   assign rd_gnt   = grant[NUM_ENGINES];
@@ -99,10 +111,17 @@ module fbc_slot_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|word_gnt) begin
-      sram_wdata <= data_next;
-    end
+  logic wdata_clk;
+
+  fbc_clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (|word_gnt),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    sram_wdata <= data_next;
   end
 
   // Read data comes straight from the macro, two cycles after rd_gnt
@@ -114,6 +133,12 @@ module fbc_slot_port #(
 
   one_grant: assert property (@(posedge clk) disable iff (rst)
     $onehot0(grant));
+
+  pointer_one_hot: assert property (@(posedge clk) disable iff (rst)
+    $onehot(pointer));
+
+  grant_on_request: assert property (@(posedge clk) disable iff (rst)
+    found |-> grant != '0);
 
   grant_only_requests: assert property (@(posedge clk) disable iff (rst)
     (grant & ~request) == '0);

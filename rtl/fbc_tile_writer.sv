@@ -7,6 +7,7 @@ module fbc_tile_writer #(
 ) (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            scan_en,
 
   // Pixel stream
   input  logic                            pix_valid,
@@ -53,11 +54,15 @@ module fbc_tile_writer #(
   logic         in_load;
   logic         in_moves;
   logic         skid_load;
+  logic         in_capture;
   logic         skid_valid_next;
+  logic         skid_clk;
+  logic         in_clk;
 
   assign in_moves  = in_valid & (~main_valid | consume);
   assign in_load   = ~in_valid | in_moves;
-  assign skid_load = pix_valid & ready_q & ~in_load;
+  assign skid_load  = pix_valid & ready_q & ~in_load;
+  assign in_capture = in_load & (skid_valid | (pix_valid & ready_q));
 
   always_comb begin
     skid_valid_next = skid_valid;
@@ -82,18 +87,28 @@ module fbc_tile_writer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_data <= pix_data;
-      skid_tile <= pix_tile;
-    end
+  fbc_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= pix_data;
+    skid_tile <= pix_tile;
   end
 
-  always_ff @(posedge clk) begin
-    if (in_load & (skid_valid | (pix_valid & ready_q))) begin
-      in_data <= skid_valid ? skid_data : pix_data;
-      in_tile <= skid_valid ? skid_tile : pix_tile;
-    end
+  fbc_clock_gate u_in_gate (
+    .clk       (clk),
+    .enable    (in_capture),
+    .scan_en   (scan_en),
+    .gated_clk (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data <= skid_valid ? skid_data : pix_data;
+    in_tile <= skid_valid ? skid_tile : pix_tile;
   end
 
   assign pix_ready = ready_q & ~rst;
@@ -119,11 +134,18 @@ module fbc_tile_writer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_moves) begin
-      main_data <= in_data;
-      main_tile <= in_tile;
-    end
+  logic main_clk;
+
+  fbc_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (in_moves),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= in_data;
+    main_tile <= in_tile;
   end
 
   // --------------------------------------------------------------------------
@@ -314,12 +336,24 @@ module fbc_tile_writer #(
   end
 
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_write
-    always_ff @(posedge clk) begin
-      if (write_q[e]) begin
-        tb_wr_addr[e] <= {place_write, row};
-        tb_wr_data[e] <= main_data;
-      end
+    logic         write_clk;
+    logic [5:0]   addr_q;
+    logic [255:0] data_q;
+
+    fbc_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (write_q[e]),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      addr_q <= {place_write, row};
+      data_q <= main_data;
     end
+
+    assign tb_wr_addr[e] = addr_q;
+    assign tb_wr_data[e] = data_q;
   end
 
   // --------------------------------------------------------------------------
@@ -327,6 +361,7 @@ module fbc_tile_writer #(
   // --------------------------------------------------------------------------
 
   logic last_consume;
+  logic tile_clk;
 
   assign last_consume = consume & (row == 3'd7);
 
@@ -338,11 +373,16 @@ module fbc_tile_writer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (last_consume) begin
-      tile_place <= tile_place_q;
-      tile_addr  <= main_tile;
-    end
+  fbc_clock_gate u_tile_gate (
+    .clk       (clk),
+    .enable    (last_consume),
+    .scan_en   (scan_en),
+    .gated_clk (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    tile_place <= tile_place_q;
+    tile_addr  <= main_tile;
   end
 
   // --------------------------------------------------------------------------

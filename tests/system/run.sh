@@ -11,7 +11,7 @@ mkdir -p "$build"
 
 design_files="rtl/fbc_pkg.sv $(ls rtl/*.sv | grep -v '/fbc_pkg.sv$') sim/*.sv"
 
-verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 \
+verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 2 \
   --top-module smoke_tb -Mdir "$build/obj" -o Vsmoke_tb \
   $design_files tests/system/smoke_tb.sv > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
