@@ -181,26 +181,31 @@ the raw code.
 7. Hand-off views
 =================
 
-``make handoff`` builds the views below from the routed database of the last
-full run and writes them to ``build/handoff/``. It fails when any view is
-missing.
+The views are built by ``make handoff`` from the final database and its GDS,
+which the target brings up to date first, and are written to
+``build/handoff/``. The target stops when a view cannot be written or copied.
+The views are listed below.
 
-===========  ==================================================================
-View         Content
-===========  ==================================================================
-GDS          Layout of ``fbc`` with the standard cells merged from the kit
-LEF          Abstract with the outline, the signal pins by edge and layer
-             (Specification, section 9.3), the M9 power pins and obstructions
-             over M1 to M7
-Liberty      Timing model of ``fbc`` at the SS and FF sign-off corners
-Netlist      Verilog netlist after scan insertion and the last ECO
-SPEF         Parasitics of the routed block at each sign-off corner
-SDC          Constraints of the ``func`` and ``shift`` modes
-===========  ==================================================================
+==================  ===========================================================
+File                Content
+==================  ===========================================================
+``fbc.gds``         Layout of ``fbc``, with the standard cells merged from the
+                    kit's layout
+``fbc.lef``         Abstract with the outline, the pins and obstructions over
+                    the layers that the block occupies
+``fbc_slow.lib``    Timing model of ``fbc`` at the SS sign-off corner
+``fbc_fast.lib``    Timing model of ``fbc`` at the FF sign-off corner
+``fbc.v``           Netlist of the final database, without fill, decap and tap
+                    cells
+``fbc.spef``        Parasitics of the routed block
+``fbc_*.sdc``       Constraints of the ``func`` and ``shift`` modes and the
+                    part common to both
+==================  ===========================================================
 
-The kit has no layout of the fake RAMs, so the GDS holds the seven macros as
-empty cells with their size and pins. Their Liberty is typical only, so every
-figure that passes through them is an estimate. That covers the Liberty
-model's arcs and checks at the SRAM boundaries, the hold margins at FF on the
-SRAM inputs, the SRAM share of the power and the IR drop, and the block's
-area and timing wherever a real SRAM differs in size, pins or delay.
+The kit has one set of extraction rules, so one SPEF serves both corners.
+The kit has no layout of the fake RAMs either, so the GDS holds the SRAM
+macros as empty cells. Their Liberty is typical only, so every figure that
+passes through them is an estimate. That covers the Liberty model's arcs and
+checks at the SRAM boundaries, the hold margins at FF on the SRAM inputs, the
+SRAM share of the power and the IR drop, and the block's area and timing
+wherever a real SRAM differs in size, pins or delay.

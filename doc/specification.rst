@@ -10,14 +10,23 @@ Balalaika-FBC compresses the render output of one GPU slice into fixed
 encoded losslessly where it fits, and otherwise re-encoded from its buffer at
 coarser quantization steps, up to a raw 4-bit code that always fits. The GPU
 carries eight copies. Each is one flat hard macro, top module ``fbc``, on
-ASAP7 at 1.0 GHz, with about 50,000 standard cells and seven SRAM macros at
-the default of four engines.
+ASAP7 at 1.0 GHz, with ``NUM_ENGINES`` + 3 SRAM macros.
 
-The engine count is the parameter ``NUM_ENGINES`` (default 4, legal 3 to 5).
-It is fixed after trial synthesis as the count that comes nearest 50,000
-cells. Every size in this document that depends on it is given as a formula
-and evaluated at four engines. The ports, the register map, the memory image
-and the outcome of every reset are given in the Balalaika-FBC Interface.
+The engine count is the parameter ``NUM_ENGINES`` (default 3, legal 3 to 5).
+It was fixed at the first synthesis as the legal count that comes nearest the
+planned 50,000 standard cells. The flow's synthesis of the RTL of 20:48 gave
+125,892, 163,510 and 201,248 standard cells at three, four and five engines
+(Balalaika-FBC Engine Count Run). Every size in this document that depends on
+the engine count is given as a formula and evaluated at three engines. The
+ports, the register map, the memory image and the outcome of every reset are
+given in the Balalaika-FBC Interface.
+
+The block is about 2.2 times the planned size. At three engines the frozen
+RTL synthesizes to 111,868 standard cells (section 9.1). Each engine carries a
+256-bit row datapath, with the predictor, the alignment shifters, the packers
+and about 4,000 pipeline flops, and comes to about 35,000 cells. The plan had
+assumed about a third of that, and the three engines make up most of the
+block.
 
 2. Units and data flow
 ======================
@@ -145,16 +154,25 @@ when row 7 adds 300, completing words 1, 2 and 3 in that cycle. E6 therefore
 writes into a queue of three 256-bit words, whose head requests the slot port
 of its buffer.
 
+The queue is a circular buffer with one-hot read and write pointers. The
+slot port's grant arrives late in the cycle, so a pop moves only the read
+pointer, the valid bits, the count and the head flags, and the entries are
+written by pushes alone. A free entry is loaded with its share of every row
+in E6, and only its valid bit follows the number of words that the row
+pushes. The head's valid and buffer flags have flops of their own, so the
+word request leaves the engine from a flop.
+
 The stall of E1 to E6 is registered, so it is predicted a cycle ahead from
 bounds on the rows in E5 and E6. A row whose group widths are all below 8
 (at most 256 bits) completes at most one word, any other row two, and a
 pass's last row one more. Without a stall, the pipeline stalls in the next
 cycle when the bounds of the two rows add up to more than the queue's free
 places. During a stall it stays stalled while the bound of the row in E6
-alone exceeds them. Pops of
-the current cycle are not counted. The sequencer issues no read in a cycle
-that precedes a predicted stall, and the one row that E0 can still deliver in
-a stalled cycle is kept in a holding register until E1 takes it.
+alone exceeds them. The registered stall never credits a pop of the same
+cycle, which keeps the grant out of the stall logic at the cost of an
+occasional extra stall cycle. The sequencer issues no read in a cycle that
+precedes a predicted stall, and the one row that E0 can still deliver in a
+stalled cycle is kept in a holding register until E1 takes it.
 
 From the row at which a pass's running length passes 1,024 bits, E6 pushes no
 word, so no word past word 3 of a slot is ever written. The RTL asserts that
@@ -332,7 +350,8 @@ Slot buffer   ``fakeram7_64x256``  2                33.25 x 46.80  1,556.1 each
 Header queue  ``fakeram7_256x32``  1                8.36 x 42.00   351.1
 ============  ===================  ===============  =============  ============
 
-At four engines the macros cover 6 x 1,556.1 + 351.1 = 9,688 um2. Every
+The macros cover (``NUM_ENGINES`` + 2) x 1,556.1 + 351.1 um2, which is
+5 x 1,556.1 + 351.1 = 8,131.6 um2 at three engines. Every
 pin of both macros lies on M4 along one long edge (west in R0), and the
 macros block M1 to M4 over their whole area, so routes cross them on M5 and
 above.
@@ -345,21 +364,25 @@ above.
 
 Full rate is one tile every 8 cycles, one beat a cycle. With N engines and
 tiles averaging P passes, each engine receives a tile every 8N cycles and
-spends 8 tile buffer cycles writing it and 8P reading it. At P = N / 2 the
-port load is (8 + 4N) / 8N, which is 24 of 32 cycles (75%) at four engines,
-20 of 24 at three and 28 of 40 at five. The two contexts hide the
-turnaround of section 3.2, leaving at most one idle cycle in 17 while both
-hold multi-pass tiles. The port would saturate at P = N - 1, and the eight
-places of each tile buffer absorb runs of hard tiles.
+spends 8 tile buffer cycles writing it and 8P reading it. Full rate is
+required up to P = N / 2, where the port load is (8 + 4N) / 8N, which is 20
+of 24 cycles (83%) at three engines. The two contexts hide the turnaround of
+section 3.2, leaving at most one idle cycle in 17 while both hold multi-pass
+tiles. The port would saturate at P = N - 1, and the eight places of each
+tile buffer absorb runs of hard tiles.
 
 Each slot buffer serves about half the tiles, one every 16 cycles at full
 rate. A tile costs up to 4 writes for each failed pass, up to 4 for its final
 pass and up to 4 AXI reads, at most 4P + 4 port cycles. The load at P = N / 2
-is therefore (2N + 4) / 16, which is 12 of 16 cycles at four engines, 10 at
-three and 14 at five. The AXI master reads a word again only after
-``axi_wready`` was low, so these counts hold with a ready slave. The AXI W
-channel carries at most 5 beats a tile (4 of payload and the header), 5 of 8
-cycles.
+is therefore (2N + 4) / 16, which is 10 of 16 cycles at three engines. The
+AXI master reads a word again only after ``axi_wready`` was low, so these
+counts hold with a ready slave. The AXI W channel carries at most 5 beats a
+tile (4 of payload and the header), 5 of 8 cycles.
+
+Full rate must also hold when tiles of one pass alternate with tiles of
+N - 1 passes. That mix averages N / 2 passes, but the round-robin choice of
+engine can send the longer tiles to the same engines until their places
+fill, so it also tests that the tile writer skips a full engine.
 
 7.2 Six-pass tiles
 ------------------
@@ -367,32 +390,46 @@ cycles.
 When every tile takes all six passes, an engine needs 8 + 6 x 8 = 56 tile
 buffer cycles a tile. A context spends 5 x 17 + 8 = 93 cycles on the six
 passes and about 16 more to commit the tile and load the next, so two
-contexts could take a tile every 55 cycles and the port stays the limit. Four
-engines then accept about one tile every 14 cycles. The slot buffers need
-5 x 4 + 4 + 4 = 28 cycles a tile, split over two buffers, which is again one
-tile every 14 cycles. The requirement is one tile every 26 cycles, so the
-six-pass rate has a margin of about 11 cycles a tile.
+contexts could take a tile every 55 cycles and the port would stay the limit.
+Three engines would then accept a tile every 18.7 cycles. The slot buffers
+need 5 x 4 + 4 + 4 = 28 cycles a tile, split over two buffers, which is one
+tile every 14 cycles.
+
+The measured figure is 24.488 cycles a tile at three engines (section 7.3),
+so each engine takes about 73 cycles a tile, and the contexts do not overlap
+the turnarounds and commits as fully as this estimate assumes. The
+requirement is one tile every 26 cycles, which leaves a margin of about 1.5
+cycles a tile.
 
 7.3 Measurement
 ---------------
 
-The testbench measures both figures on a pixel source that offers a beat in
+The testbench measures the figures on a pixel source that offers a beat in
 every cycle, with consecutive tile addresses and an AXI slave that is ready in
-every cycle and returns each B response within 32 cycles. Tiles are numbered
-from 1 in the order in which their first beat is transferred. A window of W
-tiles opens at tile 65, after the start-up fill of the tile places, and the
-figure is (t_last - t_first) / W, where t_first is the cycle of the first
-beat of tile 65 and t_last that of the last beat of tile 64 + W. A stream that
-never stalls gives (8W - 1) / W, just under 8.0. The runs are listed below.
+every cycle and returns each B response at once. Tiles are numbered from 1 in
+the order in which their first beat is transferred. A window of W tiles opens
+at tile 65, after the start-up fill of the tile places, and the figure is
+(t_last - t_first) / W, where t_first is the cycle of the first beat of tile
+65 and t_last that of the last beat of tile 64 + W. A stream that never
+stalls gives (8W - 1) / W, just under 8.0.
 
-===================================  ===================================  ===  ========
-Figure line                          Run                                  W    Required
-===================================  ===================================  ===  ========
-``FIGURE tile_interval_cycles``      ``+test=workload``, tiles averaging  512  8.0 max
-                                     ``NUM_ENGINES`` / 2 passes
-``FIGURE six_pass_interval_cycles``  ``+test=six_pass``, every tile       256  26.0 max
-                                     takes six passes
-===================================  ===================================  ===  ========
+The runs are listed below with the figures measured at three engines by the
+top-level testbench on commit 8387345. The workload run queues its tiles in
+blocks of 64 that hold 32 x ``NUM_ENGINES`` passes in all.
+
+===================================  ======================  ===  ========  ========
+Figure line                          Run and tiles           W    Required  Measured
+===================================  ======================  ===  ========  ========
+``FIGURE tile_interval_cycles``      ``+test=workload``,     512  8.0 max   7.998
+                                     ``NUM_ENGINES`` / 2
+                                     passes on average
+``INFO alternate_interval_cycles``   ``+test=alternate``,    256  8.0 max   7.996
+                                     tiles of 1 and
+                                     ``NUM_ENGINES - 1``
+                                     passes alternating
+``FIGURE six_pass_interval_cycles``  ``+test=six_pass``,     256  26.0 max  24.488
+                                     six passes each
+===================================  ======================  ===  ========  ========
 
 8. Clocks, resets and modes
 ===========================
@@ -432,12 +469,20 @@ from the synchronizer output, and flops that hold only data have none. The
 valid, ready and acknowledge outputs are ANDed with the synchronizer output,
 so they fall as soon as the reset is asserted.
 
-The clock gates in the RTL, at each engine's root and in every SRAM wrapper,
-are held open while the core reset is asserted, so that the flops behind them
-see clock edges. Synthesis gates only flops without a synchronous reset, so no
-gate that it adds can hold off a reset. The core's synchronizer of the
-snapshot request has no reset, so it shows the request's true level as soon as
-the core reset ends.
+The register port's synchronizers of the core's snapshot acknowledge and
+ready flag are the one exception among control flops and have no reset. They
+then carry the core's true levels when a register reset ends, so a counter
+read raised right after it is answered with the count (Balalaika-FBC
+Interface, section 6.3). With a reset they would show the core unready for
+two cycles, and the port would answer 0. The IDLE synchronizer and the core's
+ENABLE and snapshot request synchronizers have a synchronous reset.
+
+Every clock gate whose flops have a synchronous reset takes that reset into
+its enable, so the flops see clock edges during the reset. These are the
+coarse gate of each engine, the gates of the SRAM wrappers and the gates of
+the pass controller's counters. Every other gate in the RTL drives flops that
+hold only data. The gates that synthesis adds are on flops without a
+synchronous reset, so none of them can hold off a reset.
 
 8.3 Minimum reset length
 ------------------------
@@ -452,44 +497,61 @@ synchronously reset flop therefore needs two edges with the reset present.
 The needs of each domain are these.
 
 * Core. The two edges clear the pipeline's valid flags, every queue pointer,
-  the busy table and the ENABLE synchronizer. The snapshot request
-  synchronizer needs two edges to show the true request level at the release.
-  The snapshot handshake needs no length, because the responder stays unready
+  the busy table and the ENABLE and snapshot request synchronizers. The
+  snapshot handshake needs no length, because the responder stays unready
   after the reset until it sees the request low, and the register port then
   ends the read by itself. The SRAMs need no reset, because their enables come
   from reset flops. The pixel source and the AXI fabric take the same reset
   and must meet their own minimum. Two edges are needed and six are given.
-* Register port. The two edges clear every flop, the synchronizers from the
-  core included. A counter read cut by the reset leaves the core's acknowledge high until the
-  core sees the request fall, within 4 ns. The port starts no counter read
-  while its acknowledge synchronizer shows high, so that acknowledge cannot
-  complete a later read. ENABLE stays 0 for at least 16 ns, which the core's
-  synchronizer always sees, so the core drains. Two edges are needed and six
-  are given.
+* Register port. The two edges clear every control flop and the IDLE
+  synchronizer, and the unreset synchronizers of the core's acknowledge and
+  ready flag flush in the same two edges. A counter read cut by the reset
+  leaves the core's acknowledge high until the core sees the request fall,
+  within 4 ns. The port starts no counter read while its acknowledge
+  synchronizer shows high, so that acknowledge cannot complete a later read.
+  ENABLE stays 0 for at least 16 ns, which the core's synchronizer always
+  sees, so the core drains. Two edges are needed and six are given.
 
 9. Floorplan
 ============
 
-9.1 Outline
------------
+9.1 Area and outline
+--------------------
 
-The die is a rectangle 1.5 times as tall as wide, sized for 48% starting
-utilization of the core by standard cells and macros. The standard-cell area
-is estimated at 6,800 um2 for about 50,000 cells (0.136 um2 on average,
-between a NAND2 at 0.058 um2 and a scan flop at 0.365 um2). The estimate
-includes the hold delay cells of section 11. The outline at each engine count
-follows, assuming about 1,200 um2 of cells for each engine.
+The outline is derived from the synthesized area at RTL freeze. The
+synthesis of the frozen RTL at three engines (``make synth`` on commit
+8387345) is summarized below. The counts exclude the SRAM macros, and the
+areas are the Liberty areas of the cells.
 
-=======  ===========  ============  ==========  ===============
-Engines  Cells (um2)  Macros (um2)  Core (um2)  Core W x H (um)
-=======  ===========  ============  ==========  ===============
-3        5,600        8,132         28,608      138.1 x 207.2
-4        6,800        9,688         34,350      151.3 x 227.0
-5        8,000        11,244        40,092      163.5 x 245.2
-=======  ===========  ============  ==========  ===============
+=======================  ============
+Item                     Value
+=======================  ============
+Standard cells           111,868
+Flops                    17,383
+Clock gates              97
+Buffers                  8,648
+Standard cells (um2)     14,118.1
+SRAM macros (um2)        8,131.6
+=======================  ============
 
-These are estimates. The exact outline is fixed from the synthesized area at
-RTL freeze and then held by the limits.
+The core is sized for 48% starting utilization by standard cells and macros,
+so its area is (14,118.1 + 8,131.6) / 0.48 = 46,353 um2. The die is 1.5 times
+as tall as wide, with a core margin of 3.24 um (12 rows) on every side. The
+width is solved from (W - 6.48)(1.5 W - 6.48) = 46,353 um2 and then rounded
+to the placement site and the height to the row. The outline at RTL freeze
+(``make floorplan`` on commit 8387345) is listed below.
+
+=================  ======================
+Item               Value
+=================  ======================
+Die                181.17 x 271.62 um
+Core               174.69 x 265.14 um
+Core area          46,317 um2
+Utilization        48.0% at the start
+=================  ======================
+
+The 52% left over takes the hold delay cells of section 11, the buffers of
+timing repair and the clock tree.
 
 9.2 Macro placement
 -------------------
@@ -497,44 +559,49 @@ RTL freeze and then held by the limits.
 The tile buffers stand in a column on the west edge, mirrored (MY) so that
 their pins face east, each level with its engine. Each engine fills a
 horizontal band east of its tile buffer, with E0 at the west end and E6 at
-the east. At four engines a band is 227.0 / 4 = 56.75 um tall, and the tile
-buffer stands at its middle with 4.98 um above and below. At five engines one
-column would need 5 x 46.8 = 234 um of the 245.2, leaving 11.2 um where the
-ten halos need 21.6 um, so the tile buffers form two columns (three and
-two). The arrangement is computed from ``NUM_ENGINES`` in the floorplan
-script.
+the east. A band is 265.14 / ``NUM_ENGINES`` um tall, 88.38 um at three
+engines, and the tile buffer stands at its middle. The tile buffers move into
+two columns, alternating by engine, once a band is shorter than
+46.8 + 2 x 2.16 + 4 = 55.1 um, which leaves too little room for the halos
+and pin access between neighbours. The floorplan script computes the
+arrangement from ``NUM_ENGINES``, and at three engines one column is used.
 
 The two slot buffers are stacked at mid-height on the east edge, unmirrored
-(R0) so that their pins face west, with two halos (4.32 um) between them. They
-span 2 x 46.8 + 4.32 = 97.9 um, from y = 64.5 to 162.5 um at four engines, so
-the engines' word buses converge on one point. The slot ports, the AXI master
-and the header queue (R0, pins west) lie west of them. The word buses of the outer
-engines run north and south through the east column above and below the slot
-buffers.
+(R0) so that their pins face west, 2.88 um apart, a gap that their two halos
+cover. They span 2 x 46.8 + 2.88 = 96.5 um, from y = 88.56 to 185.04 um, so
+the engines' word buses converge on one point. The header queue (R0, pins
+west) stands at mid-height 24 um west of them, across the slot buffers' pin
+face. The slot ports and the AXI master lie between them. The word buses of
+the outer engines run north and south through the east column above and below
+the slot buffers.
 
 Every macro has a halo of 2.16 um (eight cell rows). The gaps between stacked
-macros are placement blockages, to avoid stranded cells. The pin face of a
-64x256 macro carries 264 inputs with two hold delay cells each (31 um2), a 256-bit write register
-(93 um2) and a 256-bit read register (93 um2). That is 217 um2 along 46.8 um,
-a strip of about 7 um at 65% density, which is kept free of other macros.
+macros are placement blockages, to avoid stranded cells. Each macro is also
+placed on a row at which its M4 pins lie on the M4 routing tracks, because
+the detailed router cannot reach a pin between the tracks. The pin face of a
+64x256 macro carries 264 inputs with two hold delay cells each (31 um2), a
+256-bit write register (93 um2) and a 256-bit read register (93 um2). That is
+217 um2 along 46.8 um, a strip of about 7 um at 65% density, which is kept
+free of other macros.
 
 9.3 Pins
 --------
 
-Pins on the west and east edges use M4 and M6, those on the south and north
-edges M5 and M7. Where an edge runs past a macro only M6 is free, so the
-pins there are on M6. Pins are spaced every fourth M6 track (0.256 um) or
-every fourth M5 track (0.192 um). The spans are derived below.
+Pins on the west and east edges use M6, where the tile and slot buffers leave
+only M6 free. Pins on the south and north edges use M5 or M7. Pins are spaced
+every fourth track, which is 0.256 um on M6 and M7 and 0.192 um on M5. Each
+interface is placed within a region of its edge, and the AXI region is the
+span of the slot buffers. The pins as placed at RTL freeze (``make
+floorplan`` on commit 8387345) are listed below.
 
-==============  =====  ====  =====  =========  ================================
-Interface       Edge   Pins  Layer  Span (um)  Position
-==============  =====  ====  =====  =========  ================================
-Pixel stream    West   276   M6     70.7       Centred, over the tile buffers
-AXI write       East   348   M6     89.1       Within the slot buffers' 97.9 um
-Register port   South  75    M5     14.4       Centre
-Clocks, resets  South  4     M5     0.8        Beside the register port
-Scan            North  34    M7     8.7        Centre
-==============  =====  ====  =====  =========  ================================
+========================  =====  ====  =====  ================  =========
+Interface                 Edge   Pins  Layer  Region (um)       Span (um)
+========================  =====  ====  =====  ================  =========
+Pixel stream              West   276   M6     80.0, centred     70.4
+AXI write                 East   348   M6     88.56 to 185.04   88.8
+Register, clocks, resets  South  79    M7     40.0, centred     20.0
+Scan                      North  34    M5     20.0, centred     6.3
+========================  =====  ====  =====  ================  =========
 
 The pixel wires cross the tile buffer column on M6 (about 40 um) to the tile
 writer's input register beside the column's pin face. The AXI wires cross the
@@ -548,8 +615,9 @@ the drop needs, a mesh on M8 and M9, and its pins on M9. Signals use M1 to
 M7. The M5 straps also run over the macros, whose power straps are on M4, and
 connect them. Static IR drop is at most 3% for each rail, 21 mV at the
 nominal 0.7 V. For the analysis each 64x256 macro draws 5 mW and the 256x32
-2 mW, 6 x 5 + 2 = 32 mW at four engines. The grid is sized for 100 mW in all
-(143 mA at 0.7 V), which leaves 68 mW for standard cells and is checked
+2 mW, 5 x (``NUM_ENGINES`` + 2) + 2 = 27 mW at three engines. The grid is
+sized for 100 mW in all (143 mA at 0.7 V), which leaves 73 mW for standard
+cells and is checked
 against the workload's power at sign-off.
 
 LVT is the main threshold voltage. SLVT is used by timing repair alone, within
@@ -559,14 +627,26 @@ the share given in section 13.
 ==============
 
 The core clock enters at the middle of the south edge and is built first to
-the centre of the block and then to each unit. Each engine has a coarse clock
-gate at its root, open while a tile is offered to it or held in it and for
-one cycle after. Each SRAM has a gate in front of its clock pin in its
-wrapper, open with the chip enable. Synthesis adds a fine gate to every bank
-of at least four flops that share a load enable, which covers the pipeline
-stages, the queues and the port registers. At least 90% of the flops are
-behind a gate. Every gate's test enable is ``scan_en``, joined by the scan
-step.
+the centre of the block and then to each unit. The gates are instantiated in
+the RTL (``fbc_clock_gate``, an ``ICGx1_ASAP7_75t_L``), and each gate's test
+enable is ``scan_en``. Each engine has a coarse gate at its root, open during
+the core reset, while a tile is offered to the engine or held in it, and for
+one cycle after. Behind it, fine gates clock each of the stages E1 to E6, the
+holding register, the running length and pending word of E6, each word queue
+entry, each of the eight tile descriptors and the pass sequencer's read and
+commit registers. Each SRAM has a gate in front of its clock pin in its
+wrapper, open with the chip enable. The tile writer's input, skid, main and
+tile buffer write registers, the AXI master's AW and W output registers, AW
+skid and header stages, each slot port's write data and the pass controller's
+counters and snapshot have gates of their own.
+
+These wide registers are gated in the RTL because the synthesis pass that
+infers gates counts a wide register with one enable as a single cell, below
+its minimum of four, and leaves it ungated with a feedback multiplexer on
+every bit. Synthesis adds 8 gates on narrow banks. The frozen netlist has 97
+gates, and 16,719 of its 17,383 flops (96.2%) are behind one (gating script
+on ``make synth`` of commit 8387345), against the target of 90%. The
+register port's 203 flops are not gated.
 
 Insertion delay must be at most 350 ps and skew at most 80 ps at every
 corner, over every sink, the port registers and the SRAM clock pins
@@ -586,40 +666,39 @@ Total                                            270
 ===============================================  ==========
 
 That leaves 80 ps of the 350 ps for a leaf buffer where a bank is large.
-``reg_clk`` drives only the register port's flops (about 160) through a
-small tree of its own beside the register pins, with fine gates on its
-register banks like the core.
+``reg_clk`` drives only the register port's 159 flops through a small tree of
+its own beside the register pins, without gates.
 
 The SRAM clock pins are balanced with the flops, not clocked early. An SRAM
 input needs 50 ps x 1.1 + 10 ps = 65 ps of hold at FF, and a flop's clock to
-output there is about 43 ps. Each SRAM input therefore gets two hold delay
-cells (``HB1xp67_ASAP7_75t_L``, about 14 ps each at FF), for about 71 ps, and
-hold repair adds more where the local skew makes the SRAM clock late. The SRAM
-inputs are counted below, at four engines.
+output there is about 43 ps. Each SRAM input therefore needs about two hold
+delay cells (``HB1xp67_ASAP7_75t_L``, about 14 ps each at FF), for about
+71 ps, and more where the local skew makes the SRAM clock late. Synthesis
+does not use the HB cells, and hold repair after the clock tree inserts them.
+The SRAM inputs are counted below, at three engines.
 
 =====================  ========================================  =====  ======
 Macro                  Inputs besides the clock                  Count  Inputs
 =====================  ========================================  =====  ======
-``fakeram7_64x256``    256 data, 6 address, write and chip       6      1,584
+``fakeram7_64x256``    256 data, 6 address, write and chip       5      1,320
                        enable (264 each)
 ``fakeram7_256x32``    32 data, 8 address, write and chip        1      42
                        enable (42)
-Total                                                                   1,626
+Total                                                                   1,362
 =====================  ========================================  =====  ======
 
-In general the count is 264 x (``NUM_ENGINES`` + 2) + 42. At four engines
-that is 3,252 delay cells, about 190 um2, placed in the pin-face strips of
-section 9.2.
+In general the count is 264 x (``NUM_ENGINES`` + 2) + 42. At three engines
+that is about 2,724 delay cells, about 160 um2, placed in the pin-face strips
+of section 9.2.
 
 12. Scan
 ========
 
-There are sixteen scan chains. Fifteen hold the ``core_clk`` flops and are
-balanced in length, and the sixteenth holds the ``reg_clk`` flops (about 160),
+There are sixteen scan chains. Fifteen hold the 17,222 ``core_clk`` flops,
+1,148 or 1,149 to a chain, and the sixteenth holds the 157 ``reg_clk`` flops,
 so no chain changes clock. The four reset synchronizer flops are not scanned.
-The registers of the RTL add up to about 22,000 core flops before synthesis,
-so a core chain is about 1,470 flops long, 14.7 us of shift at 100 MHz.
-Chains are stitched by placement after global placement.
+A core chain takes 11.5 us to shift at 100 MHz. The chains are stitched in
+placement order after global placement (``make place`` on commit 8387345).
 
 13. Targets
 ===========
@@ -641,6 +720,7 @@ Insertion delay, skew  Section 11                                Clock-skew scri
 Gated flops            Section 11                                Gating script
 Scan                   Section 12                                Shift simulation, CI scan check
 Throughput             Section 7.3                               ``+test=workload``,
+                                                                 ``+test=alternate``,
                                                                  ``+test=six_pass``
 Results                Bit-exact against the model               Every bench run
 Idle power             15% of full load max                      Power script
@@ -648,5 +728,6 @@ Quarter-load power     40% of full load max                      Power script
 SLVT cells             35% max                                   Threshold script
 Outline, pins          Sections 9.1 and 9.3                      CI floorplan check
 Layers, IR drop        Section 10                                CI floorplan check, sign-off IR
-Size                   Section 1                                 Synthesis report
+Size                   50,000 standard cells planned, 111,868    Synthesis report
+                       at RTL freeze (sections 1 and 9.1)
 =====================  ========================================  ================================
