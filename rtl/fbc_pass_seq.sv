@@ -116,7 +116,10 @@ module fbc_pass_seq (
   logic [2:0]  place      [2];
   logic [17:0] addr       [2];
   logic [2:0]  q          [2];
-  logic [10:0] length     [2];
+  // Packed, because synthesis numbers the kept bits of an unpacked array
+  // from 0 once it drops the two constant low bits, and the register names
+  // would then no longer match the RTL.
+  logic [1:0][10:0] length;
 
   // Loading
   logic load;
