@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile: fbc build from RTL to the clock tree
+# Makefile: fbc build from RTL to GDS and hand-off views
 # ----------------------------------------------------------------------------
 
 export FLOW_HOME   ?= /opt/orfs/flow
@@ -15,7 +15,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 OPENROAD  := openroad -no_init -no_splash -exit -threads 8
 STAMP     := python3 scripts/stamp.py
 
-.PHONY: synth floorplan pdn place cts early check-floorplan ci
+.PHONY: synth floorplan pdn place cts route final gds image handoff signoff early check-floorplan ci
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -115,6 +115,83 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	    $(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
 
 # ============================================================================
+# Routing
+# ============================================================================
+
+route: $(BUILD)/5_route.odb
+
+$(STAMPS)/route: FORCE $(BUILD)/4_cts.odb
+	@$(STAMP) $@ $(BUILD)/4_cts.odb $(SDC_FILES) flow/route.tcl flow/open.tcl $(SETTINGS)@Routing
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	DB_IN=$(BUILD)/4_cts.odb DB_OUT=$@ SDC_FUNC=$(SDC_FUNC) REPORT_DIR=$(REPORTS) \
+	    $(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
+
+# ============================================================================
+# Final database, parasitics and GDS
+# ============================================================================
+
+# An ECO stage, when there is one, sits between the route and the final
+# database (ROUTED=build/fbc/5_3_eco.odb).
+ROUTED ?= $(BUILD)/5_route.odb
+
+final: $(BUILD)/6_final.odb
+
+$(STAMPS)/final: FORCE $(ROUTED)
+	@$(STAMP) $@ $(ROUTED) $(SDC_FILES) flow/final.tcl flow/open.tcl $(SETTINGS)@Final
+
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	DB_IN=$(ROUTED) STEM=$(BUILD)/6_final SDC_FUNC=$(SDC_FUNC) REPORT_DIR=$(REPORTS) \
+	    $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
+
+KIT      := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram7_256x32.lef
+GDS_CELLS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(KIT)/KLayout/asap7.lyt $(BUILD)/6_final.def fbc $@ \
+	    "$(GDS_LEFS)" "$(GDS_CELLS)" 2>&1 | tee $(LOGS)/6_stream.log
+	@test -s $@
+
+image: $(BUILD)/6_final.png
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_image.py
+	python3 scripts/layout_image.py $(BUILD)/6_final.def $@
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF := build/handoff
+
+handoff: $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	    DB_IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef SDC_FUNC=$(SDC_FUNC) CORNER=$$corner \
+	        OUT=$(HANDOFF) $(OPENROAD) -log $(LOGS)/7_handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	done
+	cp $(BUILD)/6_final.gds $(HANDOFF)/fbc.gds
+	cp $(BUILD)/6_final.v $(HANDOFF)/fbc.v
+	cp $(BUILD)/6_final.spef $(HANDOFF)/fbc.spef
+	cp $(SDC_FILES) $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off run, then the project's own target checks on the
+# final database; the target fails if either does.
+signoff: $(BUILD)/6_final.gds
+	status=0; \
+	signoff run signoff/fbc.toml -j 8 || status=1; \
+	$(MAKE) -k check-floorplan checks CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef || status=1; \
+	exit $$status
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -127,7 +204,42 @@ check-floorplan: $(BUILD)/3_place.odb
 
 ci:
 	python3 -m unittest discover -s model
-	signoff run signoff/fbc.toml -j 8 --only lock,design,bench,mutants --out build/signoff-ci
+	python3 model/gen_cases.py --check
+	bash tests/engine/run.sh
+	bash tests/xcheck/run.sh
+	signoff run signoff/fbc.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# ============================================================================
+# Target checks
+# ============================================================================
+
+CHECKS    := build/checks
+CHECK_DB  ?= $(BUILD)/6_final.odb
+SPEF      ?=
+CHECK_RUN := openroad -no_init -no_splash -exit -threads 2
+
+.PHONY: check-clock check-gating check-vt check-power check-shift checks
+
+check-clock: $(CHECK_DB)
+	DB=$(CHECK_DB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) SPEF=$(SPEF) \
+	    $(CHECK_RUN) scripts/check_clock.tcl
+
+check-gating: $(CHECK_DB)
+	python3 scripts/check_gating.py $(CHECK_DB) --work $(CHECKS)
+
+check-vt: $(CHECK_DB)
+	DB=$(CHECK_DB) $(CHECK_RUN) scripts/check_vt.tcl
+
+check-power: $(CHECK_DB)
+	tests/power/run.sh $(CHECK_DB) $(CHECKS)/power
+	DB=$(CHECK_DB) SDC_FUNC=$(SDC_FUNC) SPEF=$(SPEF) VCD_FULL=$(CHECKS)/power/full.vcd \
+	    VCD_QUARTER=$(CHECKS)/power/quarter.vcd VCD_IDLE=$(CHECKS)/power/idle.vcd \
+	    $(CHECK_RUN) scripts/check_power.tcl
+
+check-shift: $(CHECK_DB)
+	tests/shift/run.sh $(CHECK_DB) $(CHECKS)/shift
+
+checks: check-vt check-gating check-shift check-power check-clock

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts.tcl: clock trees, SRAM clocks on the register tree, repair
+# cts.tcl: clock trees, branch balance, setup and hold repair
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] open.tcl]
@@ -10,27 +10,209 @@ source $platform_dir/setRC.tcl
 set_dont_use $synth_dont_use
 
 set report_dir $::env(REPORT_DIR)
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+# An ICGx1 drives the root wire of its own subtree at 86 ps of slew, so
+# every gate is upsized before the trees are built.
+set gate_master [$db findMaster $cts_gate_cell]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+        $inst swapMaster $gate_master
+        incr upsized
+    }
+}
+puts "cts: $upsized clock gates upsized to $cts_gate_cell"
+detailed_placement
 
 # ============================================================================
 # Trees
 # ============================================================================
 
-# The SRAM clock pins stay on their wrapper gates. Taken off for the build,
-# they left the gates without sinks, and the builder padded those branches
-# with about 1 ns of delay buffers.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
-    -apply_ndr none
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -apply_ndr none
+
+# The builder's latency balance misjudges the gated branches. Its chains
+# left the unit gates and the free flops up to 100 ps after the engine
+# stages, so they are taken out and the branches are balanced below.
+set delay_chain {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        lappend delay_chain [$inst getName]
+    }
+}
+puts "cts: [llength $delay_chain] latency buffers of the builder removed"
+if {[llength $delay_chain]} {
+    remove_buffers {*}$delay_chain
+}
 set_propagated_clock [all_clocks]
-
-# Port budgets count from the built tree
-set ::clock_tree_built 1
-read_mode_sdc $::env(SDC_FUNC)
-
 estimate_parasitics -placement
 repair_clock_nets
+
+# ============================================================================
+# Branch balance
+# ============================================================================
+
+# A branch is the largest subtree above a group of sinks that holds no
+# clock gate: it starts at the clock pin of the gate nearest the sinks, or
+# at a tree buffer. Delay put there reaches those sinks alone.
+proc feeds_gate {net} {
+    global gate_below
+    if {[info exists gate_below($net)]} {
+        return $gate_below($net)
+    }
+    set found 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+            set found 1
+        } elseif {[string match BUF* [$master getName]]} {
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] ne "NULL" && [feeds_gate [$output getNet]]} {
+                set found 1
+            }
+        }
+    }
+    set gate_below($net) $found
+    return $found
+}
+
+proc branch_entry {iterm} {
+    set entry ""
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![feeds_gate $net]} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set entry $input
+        set net [$input getNet]
+    }
+    return $entry
+}
+
+proc sink_latencies {clock} {
+    set found {}
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    dict for {pin corners} [dict get $all $clock] {
+        lappend found $pin $corners
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [get_pins [$inst getName]/clk]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $times $clock]} {
+            lappend found $pin [dict get $times $clock]
+        }
+    }
+    return $found
+}
+
+proc branches {clock} {
+    set groups {}
+    foreach {pin corners} [sink_latencies $clock] {
+        set entry [branch_entry [lindex [sta::sta_to_db_pin $pin] 0]]
+        if {$entry eq ""} continue
+        dict for {corner time} $corners {
+            set times {}
+            if {[dict exists $groups $entry $corner]} {
+                set times [dict get $groups $entry $corner]
+            }
+            dict set groups $entry $corner [lappend times $time]
+        }
+    }
+    return $groups
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# k delay buffers ahead of one entry pin, at the pin's own location
+proc delay_entry {entry count} {
+    global block db cts_delay_buffer delay_index
+    set master [$db findMaster $cts_delay_buffer]
+    lassign [[$entry getInst] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set old [$entry getNet]
+        set name clkdelay_[incr delay_index]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $entry disconnect
+        $entry connect $net
+        [$buffer findITerm A] connect $old
+        [$buffer findITerm Y] connect $net
+    }
+}
+
+# Each branch is brought up to the latest one at the slow corner. The first
+# round rounds down, and the later ones measure again and add the rest.
+set delay_index 0
+set delay_unit  [expr {$cts_delay_step * 1e-12}]
+foreach round {down nearest last} {
+    array unset gate_below
+    set groups [branches core_clk]
+    set target 0.0
+    dict for {entry corners} $groups {
+        set target [expr {max($target, [mean [dict get $corners slow]])}]
+    }
+    set table [open $report_dir/4_cts_branches_$round.txt w]
+    dict for {entry corners} $groups {
+        puts $table [format "%8.1f %8.1f %6d  %s/%s" [expr {[mean [dict get $corners slow]] * 1e12}] \
+            [expr {[mean [dict get $corners fast]] * 1e12}] [llength [dict get $corners slow]] \
+            [[$entry getInst] getName] [[$entry getMTerm] getName]]
+    }
+    close $table
+    set added 0
+    dict for {entry corners} $groups {
+        set short [expr {($target - [mean [dict get $corners slow]]) / $delay_unit}]
+        set count [expr {$round eq "down" ? int(floor($short)) : int(round($short))}]
+        if {$count > 0} {
+            delay_entry $entry $count
+            incr added $count
+        }
+    }
+    puts [format "cts: balance round %s, %d branches, target %.1f ps, %d delay buffers" \
+        $round [dict size $groups] [expr {$target * 1e12}] $added]
+    estimate_parasitics -placement
+}
+detailed_placement
+global_connect
+
+# ============================================================================
+# Port budgets and repair
+# ============================================================================
+
+set ::clock_tree_built 1
+read_mode_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -sequence $setup_moves
+
+# The SRAM inputs need about 65 ps of hold at the fast corner, which the
+# plain buffers reach only in long chains, so the HB delay cells are freed
+# from the synthesis don't-use list here.
+unset_dont_use $hold_cells
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
+global_connect
 write_stage $::env(DB_OUT)
 
 # ============================================================================
@@ -38,11 +220,35 @@ write_stage $::env(DB_OUT)
 # ============================================================================
 
 estimate_parasitics -placement
-report_clock_skew -digits 1                   >  $report_dir/4_cts_clock.txt
-report_clock_latency -digits 1                >> $report_dir/4_cts_clock.txt
+set clock_report $report_dir/4_cts_clock.txt
+set channel [open $clock_report w]
+puts $channel [format "%-10s %-6s %8s %8s %8s %8s" clock corner sinks "min ps" "max ps" "skew ps"]
+foreach clock {core_clk reg_clk} {
+    set times {}
+    foreach {pin corners} [sink_latencies $clock] {
+        dict for {corner time} $corners {
+            dict lappend times $corner [expr {$time * 1e12}]
+        }
+    }
+    dict for {corner values} $times {
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        puts $channel [format "%-10s %-6s %8d %8.1f %8.1f %8.1f" $clock $corner [llength $values] \
+            $low $high [expr {$high - $low}]]
+    }
+}
+close $channel
+report_clock_skew -scenes slow -digits 1 >> $clock_report
+report_clock_skew -scenes fast -digits 1 >> $clock_report
+
 set summary $report_dir/4_cts_timing.txt
 report_worst_slack -max -digits 1 >  $summary
 report_tns -max -digits 1         >> $summary
 report_worst_slack -min -digits 1 >> $summary
 report_tns -min -digits 1         >> $summary
-puts [exec cat $summary]
+puts [exec cat $clock_report $summary]
+
+report_checks -scenes slow -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_setup_paths.txt
+report_checks -scenes fast -path_delay min -group_path_count $report_paths -endpoint_path_count 1 \
+    -digits 1 > $report_dir/4_cts_hold_paths.txt

@@ -84,12 +84,43 @@ if {$engines != $::env(NUM_ENGINES) || [dict size $slots] != 2 || [llength $queu
     error "floorplan: found $engines tile buffers, [dict size $slots] slot buffers, [llength $queue] header queues"
 }
 
+# The SRAM pins stand at the M4 pitch on the macro's edge. A macro whose
+# pins fall between the M4 tracks leaves some of them without access, and
+# the detailed router stops on them (DRT-0255), so every macro row is also
+# a multiple of the track pitch away from the pin tracks.
+set m4_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin [lindex [$m4_grid getGridPatternY 0] 0]
+set m4_pitch  [lindex [$m4_grid getGridPatternY 0] 2]
+
+proc pin_offset {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+            return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    error "floorplan: [$master getName] has no signal pin"
+}
+
 proc place_on_grid {inst x y orient} {
-    global core_x0 core_y0 site_w row_h dbu
+    global core_x0 core_y0 site_w row_h dbu m4_origin m4_pitch
     set x [expr {$core_x0 + round(($x - $core_x0) / $site_w) * $site_w}]
-    set y [expr {$core_y0 + round(($y - $core_y0) / $row_h) * $row_h}]
+    set row [expr {round(($y - $core_y0) / $row_h)}]
+    set offset [pin_offset [$inst getMaster]]
+    set best ""
+    for {set step 0} {$step < 64} {incr step} {
+        foreach candidate [list [expr {$row + $step}] [expr {$row - $step}]] {
+            set y_dbu [expr {round(($core_y0 + $candidate * $row_h) * $dbu)}]
+            if {$best eq "" && ($y_dbu + $offset - $m4_origin) % $m4_pitch == 0} {
+                set best $y_dbu
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "floorplan: no row puts the pins of [$inst getName] on the M4 tracks"
+    }
     $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setLocation [expr {round($x * $dbu)}] $best
     $inst setPlacementStatus FIRM
 }
 
@@ -113,8 +144,16 @@ set slot_master [[dict get $slots 0] getMaster]
 set slot_w [expr {[$slot_master getWidth] / double($dbu)}]
 set slot_h [expr {[$slot_master getHeight] / double($dbu)}]
 set slot_x [expr {$core_x1 - $slot_w}]
+# The upper one is stacked on the lower at exactly the gap, which the two
+# halos cover. Snapped apart on their own, the gap grew to 5 um and left
+# two rows between the halos for taps inside the keep-out.
 place_on_grid [dict get $slots 0] $slot_x [expr {$mid_y - $slot_gap / 2 - $slot_h}] R0
-place_on_grid [dict get $slots 1] $slot_x [expr {$mid_y + $slot_gap / 2}] R0
+set slot_top [expr {[[[dict get $slots 0] getBBox] yMax] / double($dbu)}]
+place_on_grid [dict get $slots 1] $slot_x [expr {$slot_top + $slot_gap}] R0
+set placed_gap [expr {[[[dict get $slots 1] getBBox] yMin] / double($dbu) - $slot_top}]
+if {$placed_gap > 2 * $macro_halo} {
+    error "floorplan: slot buffers $placed_gap um apart, more than their halos cover"
+}
 
 # Header queue west of them, across the pin-face channel
 set queue_master [$queue getMaster]

@@ -15,31 +15,40 @@ foreach macro $macro_masters {
     read_lef $lef_dir/$macro.lef
 }
 
-# Setup at SS, hold at FF. The SRAMs have a typical view only.
-define_corners slow fast
-foreach lib [kit_libs LVT SS] {
-    read_liberty -corner slow $lib
+# Setup at SS, hold at FF. The SRAMs have a typical view only. A view for
+# the next level is written with one corner loaded (CORNER), since a
+# session with both gives the fast view the slow clock-to-output.
+set corners {slow SS fast FF}
+if {[info exists ::env(CORNER)]} {
+    set corners [list $::env(CORNER) [dict get $corners $::env(CORNER)]]
 }
-foreach lib [kit_libs LVT FF] {
-    read_liberty -corner fast $lib
-}
+define_corners {*}[dict keys $corners]
+
 # The fast corner reads a run-time copy of each SRAM view under its own
 # library name, because a second read of one library is dropped.
 set kit_copy [file normalize [file join [file dirname [info script]] .. build flow kit]]
 file mkdir $kit_copy
-foreach macro $macro_masters {
-    read_liberty -corner slow $lib_dir/$macro.lib
-    set copy $kit_copy/${macro}_fast.lib
-    if {![file exists $copy]} {
-        set text [read [set channel [open $lib_dir/$macro.lib]]]
-        close $channel
-        regsub {library\s*\(\s*\w+\s*\)} $text "library (${macro}_fast)" text
-        set channel [open $copy.tmp w]
-        puts -nonewline $channel $text
-        close $channel
-        file rename -force $copy.tmp $copy
+dict for {corner kit_corner} $corners {
+    foreach lib [kit_libs LVT $kit_corner] {
+        read_liberty -corner $corner $lib
     }
-    read_liberty -corner fast $copy
+    foreach macro $macro_masters {
+        if {$corner eq "slow"} {
+            read_liberty -corner slow $lib_dir/$macro.lib
+            continue
+        }
+        set copy $kit_copy/${macro}_fast.lib
+        if {![file exists $copy]} {
+            set text [read [set channel [open $lib_dir/$macro.lib]]]
+            close $channel
+            regsub {library\s*\(\s*\w+\s*\)} $text "library (${macro}_fast)" text
+            set channel [open $copy.tmp w]
+            puts -nonewline $channel $text
+            close $channel
+            file rename -force $copy.tmp $copy
+        }
+        read_liberty -corner fast $copy
+    }
 }
 
 # ============================================================================
@@ -106,6 +115,16 @@ proc check_macros {} {
         }
         if {([$box xMin] - [$core xMin]) % $site_w || ([$box yMin] - [$core yMin]) % $row_h} {
             lappend errors "$name is off the placement grid"
+        }
+        set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+        lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            set pin [[$inst findITerm [$mterm getName]] getBBox]
+            if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch} {
+                lappend errors "$name has pin [$mterm getName] off the M4 tracks"
+                break
+            }
         }
         foreach other $macros {
             if {$other eq $inst} continue

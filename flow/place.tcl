@@ -28,6 +28,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Repair and legal placement
 # ============================================================================
 
+# Every switching port gets a buffer of its own
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 # A fan-out limit of the flow's own makes repair_design build trees for
 # scan_en and the resets, which it would otherwise buffer as one long chain.

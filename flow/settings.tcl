@@ -55,7 +55,7 @@ set core_margin      3.24
 set macro_halo       2.16
 set tile_channel     12.0
 set slot_channel     24.0
-set slot_gap         4.0
+set slot_gap         2.88
 set min_row_gap      14.0
 set tap_distance     25
 
@@ -132,3 +132,29 @@ set report_paths     20
 
 set cts_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer  BUFx24_ASAP7_75t_L
+set cts_gate_cell    ICGx4_ASAP7_75t_L
+set cts_delay_buffer BUFx4_ASAP7_75t_L
+set cts_delay_step   22.0
+set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin      10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route_adjustments {
+    M2     0.5
+    M3     0.4
+    M4-M7  0.2
+}
+set route_iterations 30
+
+# ============================================================================
+# Final
+# ============================================================================
+
+set fill_cells       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                      DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules        $platform_dir/rcx_patterns.rules
+set cell_gds         $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds
+set klayout_tech     $platform_dir/KLayout/asap7.lyt

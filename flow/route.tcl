@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# route.tcl: global route, antennas and detailed route
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $::env(DB_IN)
+set ::clock_tree_built 1
+read_mode_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+
+set report_dir $::env(REPORT_DIR)
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# Slew, setup and hold are repaired again on the routed estimate, since
+# the placement estimate left 453 slews over the SS limit after routing.
+estimate_parasitics -global_routing
+set_dont_use $synth_dont_use
+unset_dont_use $hold_cells
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -sequence $setup_moves
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+set summary $report_dir/5_1_grt_timing.txt
+report_worst_slack -max -digits 1 >  $summary
+report_tns -max -digits 1         >> $summary
+report_worst_slack -min -digits 1 >> $summary
+report_tns -min -digits 1         >> $summary
+puts [exec cat $summary]
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The kit's LEF carries no antenna rules and the library no diode, so the
+# check stands alone.
+check_antennas -report_file $report_dir/5_1_antennas.txt
+
+# ============================================================================
+# Filler and detailed route
+# ============================================================================
+
+# Fill goes in ahead of the router, which then keeps its wires clear of the
+# decap cells' metal.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
+    -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $report_dir/5_2_antennas.txt
+write_stage $::env(DB_OUT)
