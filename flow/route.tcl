@@ -26,12 +26,15 @@ global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set_dont_use $synth_dont_use
 unset_dont_use $hold_cells
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -sequence $setup_moves
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
-global_route -end_incremental
+
+# The repaired netlist is routed again from the start. Incremental global
+# routing around repair_timing stopped with GRT-0228 (an edge usage of
+# 65535) on this block.
+global_route -congestion_report_file $report_dir/5_1_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 
 set summary $report_dir/5_1_grt_timing.txt
