@@ -49,7 +49,8 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # Walk from the port through buffers, inverters and clock gates. Every clock
-# pin of a flop, a gate or a macro is a sink.
+# pin of a flop or a macro is a sink. A clock gate is a node of the tree,
+# not a sink, so its own clock pin is counted in neither insertion nor skew.
 proc clock_sinks {port} {
     global block
     set bterm [$block findBTerm $port]
@@ -77,7 +78,6 @@ proc clock_sinks {port} {
                 || [string match {HB*} $name]} {
                 set next [[$inst findITerm Y] getNet]
             } elseif {[string match {ICG*} $name]} {
-                lappend sinks $iterm
                 set next [[$inst findITerm GCLK] getNet]
             } elseif {[$master isBlock] || [$master isSequential]} {
                 lappend sinks $iterm
