@@ -23,10 +23,16 @@ cts_balance        clock tree   -47.4   -158.4  +7.0    n/a       n/a  n/a     2
 route              final, GDS   -69.0   -11.0   -35.7   0         0    17,471  24 Dec 23:42  8387345
 signoff_1          sign-off     -69     -13.2   -24.9   n/a       0    17,471  24 Dec 23:44  8387345
 signoff_2          timing only  -69     -13.2   -24.9   n/a       n/a  17,471  24 Dec 23:58  8387345
+route_repair       global rt.   -11.5   -0.8    -15.3   0         n/a  n/a     25 Dec 00:42  998ee57
+route_repair       final, GDS   +3.5    0.0     -16.4   0         0    17,437  25 Dec 01:02  998ee57
+signoff_full       sign-off     +2.4    0.0     -16.4   n/a       0    17,437  25 Dec 01:20  998ee57
 =================  ===========  ======  ======  ======  ========  ===  ======  ============  =======
 
 2. Records
 ==========
 
-The runs are described in runs/cts_balance.rst (clock tree) and
-runs/route.rst (route and sign-off).
+The runs are described in runs/cts_balance.rst (clock tree),
+runs/cts_slvt_trial.rst (SLVT tree cells, not adopted), runs/route.rst
+(first route and sign-off) and runs/signoff_full.rst (repair at global
+route and the whole sign-off run). The route_repair rows were built from
+the files of commit 2929f39.

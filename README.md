@@ -16,57 +16,69 @@ Each figure names the run that produced it and the commit it was measured on.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz at SS, setup WNS >= 0 | -69 ps (571 endpoints) | first route, `signoff --only timing` | 8387345 |
-| Hold at FF and SS | >= 0 | -24.9 ps (scan_in to SI, 55 endpoints) | first route, `signoff --only timing` | 8387345 |
+| Setup, func, SS | slack >= 0 at 1.0 GHz | +2.4 ps | whole sign-off run | 2929f39 |
+| Hold, every corner and mode | slack >= 0 | -16.4 ps at FF (16 scan shift paths) | whole sign-off run | 2929f39 |
 | Placed WNS, func SS | >= -50 ps | -25.4 ps | `make place` | 8387345 |
-| Tile interval, workload | <= 8.0 cycles | 7.998 | bench `+test=workload` | 998ee57 |
-| Six-pass interval | <= 26.0 cycles | 24.488 | bench `+test=six_pass` | 998ee57 |
-| Alternating mix at NUM_ENGINES/2 passes | <= 8.0 cycles | 7.996 | bench `+test=alternate` | 998ee57 |
-| Standard cells | about 50,000 | 111,868 at three engines | `make synth` | 8387345 |
-| Clock insertion, SS | <= 350 ps | 504 to 593 ps | clock tree balance run | 8387345 |
-| Clock skew, SS / FF | <= 80 ps | 89.7 / 68.3 ps | clock tree balance run | 8387345 |
-| Flops behind clock gates | >= 90% | 96.2% | `scripts/check_gating.py` on the synthesized netlist | 8387345 |
-| SLVT share | <= 35% | 0% | `scripts/check_vt.tcl`, placed database | 8387345 |
-| Static IR drop | <= 3% per rail | 1.81% | first route, `signoff --only layout` | 8387345 |
-| Outline | 1.5 x, 48% start | 181.17 x 271.62 um, 48.0% | `make floorplan` | 8387345 |
-| Routing | no overflow, no violations | 0 overflow, 0 violations | first route | 8387345 |
-| DRC, LVS | clean | pass | first route, `signoff --only decks` | 8387345 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff --only mutants` | 998ee57 |
-| Coverage | 90% lines and branches | 99.8% / 99.8% | `signoff --only coverage` | 8387345 |
-| Idle / quarter power vs full | <= 15% / 40% | 3.8% / 24.2% before the clock tree | `scripts/check_power.tcl`, placed database | 8387345 |
+| Tile interval, workload | <= 8.0 cycles | 7.998 | whole sign-off run (bench) | 2929f39 |
+| Six-pass interval | <= 26.0 cycles | 24.488 | whole sign-off run (bench) | 2929f39 |
+| Alternating mix at NUM_ENGINES/2 passes | <= 8.0 cycles | 7.996 | `tests/bench/run.sh` | 998ee57 |
+| Standard cells | about 50,000 | 111,899 at three engines | `make synth` | 998ee57 |
+| Clock insertion, SS / TT / FF | <= 350 ps | 569.9 / 436.9 / 359.7 ps | `make check-clock` on the final database | cd9a69e |
+| Clock skew, SS / TT / FF | <= 80 ps | 74.2 / 65.0 / 58.0 ps | `make check-clock` on the final database | cd9a69e |
+| Flops behind clock gates | >= 90% | 96.18% | `make check-gating` on the final database | 2929f39 |
+| SLVT share | <= 35% | 0% | `make check-vt` on the final database | 2929f39 |
+| Idle / quarter power vs full, TT | <= 15% / 40% | 7.1% / 26.1% (2.70 / 9.98 / 38.16 mW) | `make check-power` on the final database | 2929f39 |
+| Static IR drop | <= 3% per rail | 5.98% on VSS | whole sign-off run | 2929f39 |
+| Outline | 1.5 x, 48% start | 181.22 x 271.89 um die, 48.0% start, 55.4% final | `make floorplan`, sign-off | 2929f39 |
+| Routing | no overflow, no violations | 0 overflow, 0 violations | `make route` | 2929f39 |
+| DRC, LVS | clean | pass (no class beyond a stock block's) | whole sign-off run | 2929f39 |
+| Scan | 16 chains, 15 balanced on core_clk | 15 x 1,148 to 1,149, 1 x 157; shift simulation passes | `make check-shift`, `make check-floorplan` | 2929f39 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | whole sign-off run | 2929f39 |
+| Coverage | 90% lines and branches | 99.8% / 99.8% | whole sign-off run | 2929f39 |
+
+The SRAM timing and power views are typical-only, so figures on paths
+through the SRAMs, the power and the IR drop are estimates. The die of the
+RTL freeze (commit 8387345) was 181.17 x 271.62 um; the final build's
+synthesis, after the one change since the freeze, gives 181.22 x 271.89 um.
 
 ## Status
 
-The block is not signed off. Sign-off has run on the first routed build of
-the frozen RTL; every miss stands in `signoff/pending` with its figure and
-cause.
+The block is not signed off: the whole sign-off run on commit 2929f39 ends
+in SIGNOFF FAIL with four checks failing, each listed in `signoff/pending`
+with its figure and cause, beside two targets of the project's own.
 
 Closed:
 - specification, interface, integration notes and the review table, with
   each finding's test or run;
 - bit-exact reference model and its case files;
-- RTL at full size with three engines, frozen at commit 8387345 (one later
-  change, 998ee57, with its reason in the commit message);
-- top-level testbench: all twelve runs pass, mutants 26 of 30 and 20 of 20,
-  coverage 99.8% of lines and branches;
-- the flow from RTL to GDS, driven by make, with routing, DRC, LVS, IR drop,
-  power grid, crossings, structure, equivalence and gate-level simulation
-  passing in sign-off;
-- CI (`.ci/run`) passes on a clean checkout.
+- RTL at full size with three engines, frozen at commit 8387345, with one
+  later change (998ee57) whose reason is in its commit message;
+- top-level testbench: twelve runs pass, mutants 26 of 30 and 20 of 20,
+  coverage 99.8% of lines and branches, gate-level runs pass;
+- flow from RTL to GDS, driven by make; setup met at every corner; routing,
+  DRC, LVS, power grid, crossings, structure, equivalence with the
+  synthesized netlist and with the RTL pass in sign-off;
+- clock skew, gated flops, SLVT share and the idle and quarter power ratios
+  meet their targets;
+- CI (`.ci/run`) passed on a clean checkout of e98e8ed with an empty HOME.
 
 Open:
+- hold misses by up to 16.4 ps on 16 scan shift paths, 358 pins exceed the
+  320 ps slew limit at SS, the VSS drop reaches 5.98% at an east port buffer,
+  and one clock pin's slew is 60.9 ps at TT against 60; none has had an ECO
+  round yet;
 - the cell count is 2.2 times the planned 50,000 at the smallest legal
-  engine count (each engine's 256-bit row datapath is about 35,000 cells);
-- setup at SS and hold on the scan inputs miss in sign-off, and the slew,
-  port-skew and clock-slew items of sign-off fail;
-- clock insertion (504 to 593 ps at SS) misses 350 ps, and skew at SS
-  (89.7 ps) misses 80 ps: the two levels of clock gates in each engine set
-  the depth, and three tree builds (the builder's own balance, the flow's
-  branch balance, and SLVT tree cells) all missed;
-- the power ratios were measured before the clock tree existed;
+  engine count, because each engine's 256-bit row datapath is about 35,000
+  cells;
+- clock insertion (569.9 ps at SS) misses 350 ps: the two levels of clock
+  gates in each engine set the depth, and three tree builds (the builder's
+  own balance, the flow's branch balance and SLVT tree cells) all missed;
 - one mutant in the engine's word-queue stall (`e5_quiet`) survives, and
   needs a generated case with an over-length pass followed at once by a
-  pass whose second row completes two words.
+  pass whose second row completes two words;
+- the review rows for five engines (DR-6 and DR-7 at five) are covered only
+  at the chosen count of three, and the hand-off views are not yet checked
+  against the final SDC.
 
 ## Tools
 
