@@ -60,7 +60,8 @@ Closed:
   synthesized netlist and with the RTL pass in sign-off;
 - clock skew, gated flops, SLVT share and the idle and quarter power ratios
   meet their targets;
-- CI (`.ci/run`) passed on a clean checkout of e98e8ed with an empty HOME.
+- CI (`.ci/run`) passed on a clean checkout of 7c96572 with an empty HOME
+  and a dumb terminal, in about 11 minutes.
 
 Open:
 - hold misses by up to 16.4 ps on 16 scan shift paths, 358 pins exceed the
