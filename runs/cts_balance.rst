@@ -107,7 +107,7 @@ scan enables, worst -47.4 ps and TNS -158 ns (every one of the 20 worst
 paths starts at scan_en). Its pin is on the north edge and engine 0 lies at
 the south end of a 272 um die, and the fan-out tree built at placement
 (fan-out 24, BUFx6f) is slow. After routing these paths no longer led the
-setup report (runs/route.rst).
+setup report (Balalaika-FBC First Route Run, section 1).
 
 Hold repair inserted 8,612 buffers at 8,579 endpoints, which was not
 analysed by path type.

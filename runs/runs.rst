@@ -31,8 +31,8 @@ signoff_full       sign-off     +2.4    0.0     -16.4   n/a       0    17,437  2
 2. Records
 ==========
 
-The runs are described in runs/cts_balance.rst (clock tree),
-runs/cts_slvt_trial.rst (SLVT tree cells, not adopted), runs/route.rst
-(first route and sign-off) and runs/signoff_full.rst (repair at global
-route and the whole sign-off run). The route_repair rows were built from
-the files of commit 2929f39.
+The runs are described in their records: Balalaika-FBC Engine Count Run,
+Balalaika-FBC Clock Tree Balance Run, Balalaika-FBC SLVT Clock Tree Trial
+Run (not adopted), Balalaika-FBC First Route Run, and Balalaika-FBC Second
+Route and Sign-off (repair at global route and the whole sign-off run). The
+route_repair rows were built from the files of commit 2929f39.
