@@ -26,29 +26,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_util}]
-
-# Die width W from (W - 2m)(aspect W - 2m) = core area
 set m $core_margin
-set a $die_aspect
-set die_width [expr {(2*$m*(1 + $a) + sqrt(pow(2*$m*(1 + $a), 2) - 4*$a*(4*$m*$m - $core_area))) / (2*$a)}]
-
-foreach lib [[ord::get_db] getLibs] {
-    set found [$lib findSite $site_name]
-    if {$found ne "NULL"} {
-        set site $found
-    }
-}
-set site_w    [expr {[$site getWidth] / double($dbu)}]
-set row_h     [expr {[$site getHeight] / double($dbu)}]
-set die_width  [expr {round($die_width / $site_w) * $site_w}]
-set die_height [expr {round($a * $die_width / $row_h) * $row_h}]
-
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+set site    [[lindex [$block getRows] 0] getSite]
+set site_w  [expr {[$site getWidth] / double($dbu)}]
+set row_h   [expr {[$site getHeight] / double($dbu)}]
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -56,8 +42,9 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_h  [expr {$core_y1 - $core_y0}]
 set mid_y   [expr {($core_y0 + $core_y1) / 2}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
-    $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($core_x1 - $core_x0) * $core_h}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # ============================================================================
 # Macros

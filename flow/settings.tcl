@@ -86,12 +86,15 @@ set sram_m5_pitch    5.4
 set m6_width         0.288
 set m6_spacing       0.096
 set m6_pitch         10.8
+# The M7 and M9 pitch puts a strap within 3 um of both core edges. With a
+# 21.6 um pitch the east 20 um had none, and the port buffers there dropped
+# 6% on VSS.
 set m7_width         0.544
-set m7_pitch         21.6
+set m7_pitch         21.09
 set m8_width         1.6
 set m8_pitch         21.6
 set m9_width         1.6
-set m9_pitch         21.6
+set m9_pitch         21.09
 
 # Cut pitches that keep the upper via arrays legal on ASAP7
 set v6_cut_pitch     0.078

@@ -7,8 +7,7 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set aspect_tolerance 0.01
-set util_tolerance   0.01
+set util_limit       0.50
 set chain_spread     2
 set halo_required    2.0
 
@@ -49,10 +48,9 @@ proc um {value} {
 
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
-set aspect [expr {$die_h / $die_w}]
-note [format "die %.3f x %.3f um, aspect %.4f" $die_w $die_h $aspect]
-if {abs($aspect - $die_aspect) > $aspect_tolerance * $die_aspect} {
-    fail [format "aspect %.4f is not %.2f within %.0f%%" $aspect $die_aspect [expr {100 * $aspect_tolerance}]]
+note [format "die %.3f x %.3f um, %.1f um2" $die_w $die_h [expr {$die_w * $die_h}]]
+if {abs($die_w - $die_width) > 0.001 || abs($die_h - $die_height) > 0.001} {
+    fail [format "die %.3f x %.3f um is not the fixed outline %.3f x %.3f um" $die_w $die_h $die_width $die_height]
 }
 
 set summary {}
@@ -72,8 +70,8 @@ foreach key {cell_area_um2 macro_area_um2} {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set start_util [expr {([dict get $summary cell_area_um2] + [dict get $summary macro_area_um2]) / $core_area}]
 note [format "starting utilization %.4f of %.1f um2 core" $start_util $core_area]
-if {abs($start_util - $target_util) > $util_tolerance} {
-    fail [format "starting utilization %.3f is not %.2f within %.2f" $start_util $target_util $util_tolerance]
+if {$start_util > $util_limit} {
+    fail [format "starting utilization %.3f is over %.2f" $start_util $util_limit]
 }
 
 set placed_area 0.0

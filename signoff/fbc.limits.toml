@@ -94,3 +94,11 @@ max    = 8.0
 [[goal]]
 figure = "bench_six_pass_interval_cycles"
 max    = 26.0
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 1.5:1 at 48% starting utilization
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 49300

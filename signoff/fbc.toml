@@ -6,10 +6,13 @@ include = "signoff/fbc.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+build = "build/fbc"
+
 [files]
-synth = "build/fbc/1_synth.v"
-odb   = "build/fbc/6_final.odb"
-gds   = "build/fbc/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
