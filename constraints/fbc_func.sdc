@@ -56,14 +56,20 @@ set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 set_output_delay {*}$reg_outside  -max 500 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_outside  -min 0   [get_ports {scan_out[15]}]
 
-# The scan enable reaches the reg_clk chain too. Its budget counts from the
-# core tree, whose 530 ps of latency the 1,000 ps crossing bound would take
-# in, so its crossing into reg_clk gets a bound of its own. That bound is
-# two core cycles, or half a reg_clk cycle.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
+# ============================================================================
+# Test controls
+# ============================================================================
 
-# The clock gates sit 300 ps up the tree from the flops, which leaves their
-# test enable no room inside the scan enable's budget. Functional operation
-# holds scan_en low, so the gates' test enables are held low here and their
-# switching is left to shift mode. The flops' scan enables stay timed.
-set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input && name == SE"]
+# Functional operation holds the scan enable and the scan mode low, so the
+# flops' scan inputs and the clock gates' test enables are timed in shift
+# mode only, where scan_en switches against the 10 ns clocks.
+#
+# The flow sets flow_scan_timed to keep the scan shift paths in its hold
+# repair. It then holds only the clock gates' test enables, and drops setup
+# from scan_en, whose transitions shift mode times.
+if {[info exists ::flow_scan_timed] && $::flow_scan_timed} {
+    set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input && name == SE"]
+    set_false_path -setup -from [get_ports {scan_en scan_mode}]
+} else {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}

@@ -7,13 +7,6 @@ set reg_period  10000
 source [file join [file dirname [info script]] fbc_common.sdc]
 
 # ============================================================================
-# Test mode
-# ============================================================================
-
-# Shift holds the scan enable and the scan mode high from the tester.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
-
-# ============================================================================
 # Port budgets
 # ============================================================================
 
@@ -21,7 +14,8 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside  [at_mean_arrival reg_clk]
 
-# Core domain ports, chains 0 to 14
+# Core domain ports, chains 0 to 14. The scan enable is not held, so its
+# transitions are timed here and this mode covers a slow capture too.
 set core_inputs [get_ports {pix_valid pix_data[*] pix_tile[*]
                             axi_awready axi_wready axi_bvalid axi_bresp[*]
                             scan_en scan_mode
@@ -46,3 +40,9 @@ set_input_delay  {*}$reg_outside -max 5000 $reg_inputs
 set_input_delay  {*}$reg_outside -min 0    $reg_inputs
 set_output_delay {*}$reg_outside -max 5000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0    $reg_outputs
+
+# The scan enable is budgeted against core_clk and also reaches the reg_clk
+# chain, where the crossing bound of one core cycle would take in its 5 ns
+# input delay. Both clocks come from the tester at 10 ns in this mode, so
+# that path gets the same half period as every other port.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set ::flow_scan_timed 1
 
 # ============================================================================
 # Views
