@@ -146,8 +146,9 @@ $(BUILD)/6_final.odb: $(STAMPS)/final
 
 KIT      := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
             $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram7_256x32.lef
-GDS_CELLS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_CELLS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 gds: $(BUILD)/6_final.gds
 
@@ -165,19 +166,29 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_image.py
 # Hand-off views
 # ============================================================================
 
-HANDOFF := build/handoff
+# The constraints of each mode are written first. Each corner's timing model
+# is then written in a session of its own from the functional constraints
+# so written. The kit has no SRAM layout, so the macros stay empty cells in
+# the GDS and the check reports them.
+HANDOFF    ?= build/handoff
+HANDOFF_DB := DB_IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef
 
 handoff: $(BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	    DB_IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef SDC_FUNC=$(SDC_FUNC) CORNER=$$corner \
-	        OUT=$(HANDOFF) $(OPENROAD) -log $(LOGS)/7_handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	$(HANDOFF_DB) CORNER=slow SDC=$(SDC_FUNC) SDC_OUT=$(HANDOFF)/fbc_func.sdc LEF=$(HANDOFF)/fbc.lef \
+	    NETLIST_PHYSICAL=$(HANDOFF)/fbc_physical.v $(OPENROAD) -log $(LOGS)/7_handoff_func.log flow/handoff.tcl
+	$(HANDOFF_DB) CORNER=slow SDC=$(SDC_SHIFT) SDC_OUT=$(HANDOFF)/fbc_shift.sdc \
+	    $(OPENROAD) -log $(LOGS)/7_handoff_shift.log flow/handoff.tcl
+	for corner in slow typical fast; do \
+	    $(HANDOFF_DB) CORNER=$$corner SDC=$(HANDOFF)/fbc_func.sdc LIBERTY=$(HANDOFF)/fbc_$$corner.lib \
+	        $(OPENROAD) -log $(LOGS)/7_handoff_$$corner.log flow/handoff.tcl || exit 1; \
 	done
 	cp $(BUILD)/6_final.gds $(HANDOFF)/fbc.gds
 	cp $(BUILD)/6_final.v $(HANDOFF)/fbc.v
 	cp $(BUILD)/6_final.spef $(HANDOFF)/fbc.spef
-	cp $(SDC_FILES) $(HANDOFF)/
-	ls -l $(HANDOFF)
+	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF) $(KIT)/KLayout/asap7.lyt --black-box 'fakeram7_*' \
+	    > $(LOGS)/7_handoff_check.log 2>&1; status=$$?; cat $(LOGS)/7_handoff_check.log; exit $$status
 
 # ============================================================================
 # Sign-off

@@ -12,16 +12,18 @@ set ::flow_scan_timed 1
 
 read_lef $tech_lef
 read_lef $cell_lef
+read_lef $tree_lef
 foreach macro $macro_masters {
     read_lef $lef_dir/$macro.lef
 }
 
 # Setup at SS, hold at FF. The SRAMs have a typical view only. A view for
-# the next level is written with one corner loaded (CORNER), since a
-# session with both gives the fast view the slow clock-to-output.
+# the next level is written with one corner loaded (CORNER: slow, typical
+# or fast), since a session with both gives the fast view the slow
+# clock-to-output.
 set corners {slow SS fast FF}
 if {[info exists ::env(CORNER)]} {
-    set corners [list $::env(CORNER) [dict get $corners $::env(CORNER)]]
+    set corners [list $::env(CORNER) [dict get {slow SS typical TT fast FF} $::env(CORNER)]]
 }
 define_corners {*}[dict keys $corners]
 
@@ -31,6 +33,10 @@ set kit_copy [file normalize [file join [file dirname [info script]] .. build fl
 file mkdir $kit_copy
 dict for {corner kit_corner} $corners {
     foreach lib [kit_libs LVT $kit_corner] {
+        read_liberty -corner $corner $lib
+    }
+    # SLVT buffers and clock gates, for the clock tree only
+    foreach lib [lmap index {1 end} {lindex [kit_libs SLVT $kit_corner] $index}] {
         read_liberty -corner $corner $lib
     }
     foreach macro $macro_masters {
@@ -48,7 +54,7 @@ dict for {corner kit_corner} $corners {
             close $channel
             file rename -force $copy.tmp $copy
         }
-        read_liberty -corner fast $copy
+        read_liberty -corner $corner $copy
     }
 }
 

@@ -11,6 +11,7 @@ set lib_dir          $platform_dir/lib/NLDM
 set lef_dir          $platform_dir/lef
 set tech_lef         $lef_dir/asap7_tech_1x_201209.lef
 set cell_lef         $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+set tree_lef         $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 set macro_masters    {fakeram7_64x256 fakeram7_256x32}
 set site_name        asap7sc7p5t
 set tap_cell         TAPCELL_ASAP7_75t_L
