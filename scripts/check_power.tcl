@@ -1,15 +1,19 @@
 # ----------------------------------------------------------------------------
-# check_power.tcl: standard-cell power at idle, quarter and full load
+# check_power.tcl: power at full, quarter and idle load
 # ----------------------------------------------------------------------------
 
 # openroad -exit scripts/check_power.tcl, with DB, SDC_FUNC, VCD_FULL,
-# VCD_QUARTER, VCD_IDLE and optionally SPEF, VCD_SCOPE and CORNER in the
+# VCD_QUARTER, VCD_IDLE and optionally SPEF, LIMITS and CORNER in the
 # environment.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set idle_limit    0.15
 set quarter_limit 0.40
+
+# Pins without activity from the runs fall back to a default toggle rate,
+# which would swamp the idle figure. The share is the one that sign-off's
+# own power figure needs (annotated_pins_pct in the locked limits).
 set coverage_min  0.95
 
 proc fail {message} {
@@ -33,7 +37,22 @@ foreach name $inputs {
     }
 }
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "TT"}]
-set scope  [expr {[info exists ::env(VCD_SCOPE)] ? $::env(VCD_SCOPE) : "power_tb/dut"}]
+set limits [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : "signoff/fbc.limits.toml"}]
+set scopes {full workload_replay/dut quarter power_tb/dut idle power_tb/dut}
+
+# Sign-off adds a fixed figure to each SRAM instance on top of its Liberty
+# power, so the table does the same with the locked values.
+if {![file exists $limits]} {
+    fail "missing limits file $limits"
+}
+set stream [open $limits]
+set macro_adder {}
+foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*macro_mw\.(\S+)\s*=\s*([0-9.eE+-]+)} $line -> master value]} {
+        dict set macro_adder $master $value
+    }
+}
+close $stream
 
 # ============================================================================
 # Design
@@ -46,6 +65,20 @@ foreach macro $macro_masters {
 }
 read_db $::env(DB)
 set block [ord::get_db_block]
+
+set macro_fixed_mw 0.0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $macro_masters $master] < 0} continue
+    if {![dict exists $macro_adder $master]} {
+        fail "no macro_mw for $master in $limits"
+    }
+    set macro_fixed_mw [expr {$macro_fixed_mw + [dict get $macro_adder $master]}]
+    dict incr macro_count $master
+}
+if {![info exists macro_count]} {
+    fail "no SRAM macro in $::env(DB)"
+}
 
 # Liberty of every threshold flavour placed
 set flavours {}
@@ -82,18 +115,20 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         fail "missing SPEF $::env(SPEF)"
     }
     read_spef $::env(SPEF)
-    note "parasitics from $::env(SPEF)"
+    set parasitics "extracted ([file tail $::env(SPEF)])"
 } else {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
-    note "parasitics estimated from placement, no SPEF given"
+    set parasitics "estimated from placement, no SPEF given"
 }
+note "parasitics $parasitics"
 
 # ============================================================================
 # Activity and power by load
 # ============================================================================
 
-# Standard cells only: the SRAM macros fall in the Macro group.
+# Standard cells are the Sequential, Combinational and Clock groups, and the
+# SRAM macros fall in the Macro group.
 proc cell_power {} {
     set text [sta::redirect_string_begin; report_power -digits 6; sta::redirect_string_end]
     set found {}
@@ -138,48 +173,79 @@ proc annotation {} {
     return [list $annotated [expr {$annotated + $unannotated}] $text]
 }
 
-set power {}
+proc figure {name value} {
+    if {![string is double -strict $value]} {
+        fail "figure $name missing or not a number: '$value'"
+    }
+    puts [format "FIGURE %s %.3f" $name $value]
+}
+
+set figures {}
 foreach load $loads {
     set vcd $::env(VCD_[string toupper $load])
+    set scope [dict get $scopes $load]
     read_vcd -scope $scope $vcd
     lassign [annotation] annotated total text
     set coverage [expr {double($annotated) / $total}]
-    puts "FIGURE power_${load}_annotated_pct [format %.1f [expr {100 * $coverage}]]"
     if {$coverage < $coverage_min} {
         puts $text
-        fail [format "%s: activity of only %d of %d pins annotated from %s" $load $annotated $total $vcd]
+        fail [format "%s: activity of only %d of %d pins annotated from %s under %s" $load $annotated $total $vcd $scope]
     }
     lassign [cell_power] cells macro
-    lassign $cells internal switching leakage total_w
-    puts [format "FIGURE power_%s_mw %.3f" $load [expr {1e3 * $total_w}]]
-    puts [format "FIGURE power_%s_internal_mw %.3f" $load [expr {1e3 * $internal}]]
-    puts [format "FIGURE power_%s_switching_mw %.3f" $load [expr {1e3 * $switching}]]
-    puts [format "FIGURE power_%s_leakage_mw %.3f" $load [expr {1e3 * $leakage}]]
-    note [format "%s: macros %.3f mW, not counted" $load [expr {1e3 * $macro}]]
-    dict set power $load $total_w
+    lassign $cells internal switching leakage cell_total
+    set sram [expr {1e3 * $macro + $macro_fixed_mw}]
+    dict set figures $load [dict create \
+        annotated_pct [expr {100 * $coverage}] \
+        internal_mw   [expr {1e3 * $internal}] \
+        switching_mw  [expr {1e3 * $switching}] \
+        leakage_mw    [expr {1e3 * $leakage}] \
+        cells_mw      [expr {1e3 * $cell_total}] \
+        sram_mw       $sram \
+        total_mw      [expr {1e3 * $cell_total + $sram}]]
+    foreach {name value} [dict get $figures $load] {
+        figure power_${load}_$name $value
+    }
 }
 
 # ============================================================================
-# Ratios
+# Table and ratios
 # ============================================================================
 
-set full [dict get $power full]
+set full [dict get $figures full cells_mw]
 if {$full <= 0} {
-    fail "full-load power is not positive"
+    fail "full-load standard-cell power is not positive"
 }
-set idle_ratio    [expr {[dict get $power idle] / $full}]
-set quarter_ratio [expr {[dict get $power quarter] / $full}]
-puts [format "FIGURE power_idle_ratio_pct %.1f" [expr {100 * $idle_ratio}]]
-puts [format "FIGURE power_quarter_ratio_pct %.1f" [expr {100 * $quarter_ratio}]]
+set ratios {}
+foreach {load limit} [list idle $idle_limit quarter $quarter_limit] {
+    dict set ratios $load [expr {[dict get $figures $load cells_mw] / $full}]
+    figure power_${load}_ratio_pct [expr {100 * [dict get $ratios $load]}]
+}
+
+puts ""
+puts "Power at $corner, parasitics $parasitics, in mW"
+puts "SRAM: Liberty power plus [format %.1f $macro_fixed_mw] mW fixed ([join [lmap {m n} $macro_count {format "%d x %s" $n $m}] {, }])"
+puts [format "%-8s %9s %9s %9s %9s %9s %9s %9s %9s" Load Annotated Internal Switching Leakage Cells SRAM Total "Of full"]
+foreach load $loads {
+    set row [dict get $figures $load]
+    set share [expr {$load eq "full" ? "" : [format "%.1f%%" [expr {100 * [dict get $ratios $load]}]]}]
+    puts [format "%-8s %8.1f%% %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9s" $load \
+        [dict get $row annotated_pct] [dict get $row internal_mw] [dict get $row switching_mw] \
+        [dict get $row leakage_mw] [dict get $row cells_mw] [dict get $row sram_mw] [dict get $row total_mw] $share]
+}
+puts ""
 
 set errors {}
-if {$idle_ratio > $idle_limit} {
-    lappend errors [format "idle at %.1f%% of full load, over %.0f%%" [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}]]
+foreach {load limit} [list idle $idle_limit quarter $quarter_limit] {
+    set ratio [dict get $ratios $load]
+    set verdict [expr {$ratio > $limit ? "FAIL" : "PASS"}]
+    puts [format "%-8s standard cells at %5.1f%% of full load, target at most %.0f%%  %s" $load \
+        [expr {100 * $ratio}] [expr {100 * $limit}] $verdict]
+    if {$ratio > $limit} {
+        lappend errors [format "%s standard-cell power at %.1f%% of full load, over %.0f%%" $load \
+            [expr {100 * $ratio}] [expr {100 * $limit}]]
+    }
 }
-if {$quarter_ratio > $quarter_limit} {
-    lappend errors [format "quarter load at %.1f%% of full load, over %.0f%%" [expr {100 * $quarter_ratio}] \
-        [expr {100 * $quarter_limit}]]
-}
+puts ""
 foreach message $errors {
     note $message
 }

@@ -10,13 +10,12 @@ module power_tb;
   localparam real REG_PERIOD  = 4.0;
   localparam real INPUT_DELAY = 0.1;
   localparam int  CASES       = 512;
-  localparam int  ENGINES     = 3;
 
   // ==========================================================================
   // Options
   // ==========================================================================
 
-  string load = "full";
+  string load = "quarter";
   string vcd  = "power.vcd";
   int    warmup_cycles = 600;
   int    window_cycles = 1000;
@@ -26,7 +25,7 @@ module power_tb;
     if ($value$plusargs("vcd=%s", vcd)) ;
     if ($value$plusargs("warmup=%d", warmup_cycles)) ;
     if ($value$plusargs("window=%d", window_cycles)) ;
-    if (load != "full" && load != "quarter" && load != "idle") begin
+    if (load != "quarter" && load != "idle") begin
       $display("POWER_TB FAIL unknown load %s", load);
       $finish;
     end
@@ -173,24 +172,6 @@ module power_tb;
     return by_passes[passes][$urandom % pass_cases[passes]];
   endfunction
 
-  // Blocks of 64 tiles with 32 passes for each engine, one to six passes a tile
-  int block_cases [64];
-  task automatic fill_block();
-    int passes [64];
-    int extra;
-    int pick;
-    for (int i = 0; i < 64; i++) passes[i] = 1;
-    extra = 32 * ENGINES - 64;
-    while (extra > 0) begin
-      pick = $urandom % 64;
-      if (passes[pick] < 6) begin
-        passes[pick]++;
-        extra--;
-      end
-    end
-    for (int i = 0; i < 64; i++) block_cases[i] = pick_case(passes[i]);
-  endtask
-
   // ==========================================================================
   // Pixel source
   // ==========================================================================
@@ -219,12 +200,7 @@ module power_tb;
     write_register(8'h00, 32'h0000_0001);
     repeat (8) @(posedge core_clk);
 
-    if (load == "full") begin
-      forever begin
-        fill_block();
-        for (int i = 0; i < 64; i++) send_tile(block_cases[i]);
-      end
-    end else if (load == "quarter") begin
+    if (load == "quarter") begin
       forever begin
         while (cycle % 32 != 0) @(posedge core_clk);
         send_tile(pick_case(1));

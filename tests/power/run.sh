@@ -21,7 +21,10 @@ fail() {
 }
 
 [ -f "$design" ] || fail "missing input $design"
-mkdir -p "$out/models"
+for tool in verilator iverilog vvp; do
+    command -v $tool > /dev/null || fail "$tool not found"
+done
+mkdir -p "$out/models" "$out/record"
 
 # Netlist from a database
 netlist=$design
@@ -31,6 +34,31 @@ if [[ $design == *.odb ]]; then
     openroad -no_init -no_splash -exit -threads 2 "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
         || fail "openroad could not write a netlist from $design"
 fi
+
+# ============================================================================
+# Full load: the testbench's workload run
+# ============================================================================
+
+# The testbench needs Verilator, and the netlist's activity needs a
+# simulator that dumps it by instance, so the workload run on the RTL records
+# the block's ports, and the netlist replays them under Icarus with every
+# output compared.
+rtl_files="rtl/fbc_pkg.sv $(ls rtl/*.sv | grep -v '/fbc_pkg.sv$') sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv sim/ICGx1_ASAP7_75t_L.sv"
+bench_files="tb/fbc_tb_axi_slave.sv tb/fbc_tb.sv tests/power/workload_record.sv"
+record=$out/record/Vrecord
+if [ ! -x "$record" ] || [ -n "$(find $rtl_files $bench_files -newer "$record")" ]; then
+    verilator --binary --timing -Wno-fatal -j 3 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
+        --top-module fbc_tb -Mdir "$out/record/obj" -o ../Vrecord $rtl_files $bench_files \
+        > "$out/record/build.log" 2>&1 || { tail -20 "$out/record/build.log"; fail "workload recording build"; }
+fi
+"$record" +test=workload +period_ns=1.0 +trace="$out/workload.trace" > "$out/record/workload.log" 2>&1 || true
+last=$(grep -v '^- ' "$out/record/workload.log" | grep -v '^$' | tail -1)
+[ "$last" = "BENCH PASS" ] || { tail -5 "$out/record/workload.log"; fail "testbench workload run"; }
+grep "^FIGURE" "$out/record/workload.log" | sed "s/^/workload: /"
+
+# ============================================================================
+# Quarter load and idle: the short runs of power_tb
+# ============================================================================
 
 # Kit models under each threshold suffix
 # The kit ships its models under the RVT suffix only, so each flavour placed
@@ -45,28 +73,30 @@ for model in "$kit"/asap7sc7p5t_*.v "$kit"/empty.v; do
     done
 done
 
-iverilog -g2012 -s power_tb -o "$out/power.vvp" \
-    tests/power/power_tb.sv "$netlist" "$out"/models/*.v \
-    sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv \
+gate_files="$netlist $out/models/*.v sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv"
+iverilog -g2012 -s workload_replay -o "$out/replay.vvp" tests/power/workload_replay.sv $gate_files \
+    > "$out/compile_replay.log" 2>&1 || { grep -v "sorry: ifnone" "$out/compile_replay.log" | tail -20; fail "compile"; }
+iverilog -g2012 -s power_tb -o "$out/power.vvp" tests/power/power_tb.sv $gate_files \
     > "$out/compile.log" 2>&1 || { grep -v "sorry: ifnone" "$out/compile.log" | tail -20; fail "compile"; }
 
-# Two runs at a time
-run_load() {
-    vvp -n "$out/power.vvp" +load="$1" +vcd="$out/$1.vcd" +warmup="$warmup" +window="$window" \
-        > "$out/$1.log" 2>&1
-}
-run_load full &
+# ============================================================================
+# Runs, two at a time
+# ============================================================================
+
+vvp -n "$out/replay.vvp" +trace="$out/workload.trace" +vcd="$out/full.vcd" > "$out/full.log" 2>&1 &
 full=$!
-run_load quarter || true
-run_load idle || true
+for load in quarter idle; do
+    vvp -n "$out/power.vvp" +load=$load +vcd="$out/$load.vcd" +warmup="$warmup" +window="$window" \
+        > "$out/$load.log" 2>&1 || true
+done
 wait $full || true
 
 status=0
 for load in full quarter idle; do
-    if grep -q "^POWER_TB PASS" "$out/$load.log" && ! grep -q "POWER_TB FAIL" "$out/$load.log"; then
-        grep "^POWER_TB" "$out/$load.log" | sed "s/^/$load: /"
+    if grep -q "^[A-Z_]* PASS" "$out/$load.log" && ! grep -q "^[A-Z_]* FAIL" "$out/$load.log"; then
+        grep -E "^(POWER_TB|WORKLOAD_REPLAY)" "$out/$load.log" | sed "s/^/$load: /"
     else
-        tail -5 "$out/$load.log"
+        tail -12 "$out/$load.log"
         echo "power run: $load did not finish"
         status=1
     fi

@@ -1,0 +1,68 @@
+=======================
+Balalaika-FBC Power Run
+=======================
+
+1. Run
+======
+
+The power check (``make check-power`` with ``SPEF`` set) was run on the final
+database of the second routed build, built from the files of commit 2929f39,
+with its extracted parasitics, at TT (0.7 V, 25 C), the corner at which
+sign-off judges power. Full load is the testbench's workload run
+(``+test=workload``) over its own interval window, tiles 65 to 576, which ran
+from 683.0 to 4,778.8 ns (4,096 cycles). The run was recorded at the block's
+ports on the RTL and replayed on the final netlist, which matched every
+output in every cycle. Quarter load (one single-pass tile every 32 cycles)
+and idle (enabled, no tiles) are the power bench's own runs, each over 1,000
+cycles after 1,000 cycles of warm-up. The quarter-load window took 31 tiles.
+
+2. Result
+=========
+
+The table below gives the power at each load in mW. Cells are the standard
+cells (internal, switching and leakage), and the SRAM column counts the six
+macros as sign-off does, their Liberty power plus the locked 5 mW for each
+64x256 macro and 2 mW for the 256x32 (27 mW in all). Every pin of the design
+(449,253) took its activity from the runs.
+
+=======  =========  ========  =========  =======  ======  ======  ======
+Load     Annotated  Internal  Switching  Leakage  Cells   SRAM    Total
+=======  =========  ========  =========  =======  ======  ======  ======
+Full     100%       25.390    15.958     0.152    41.500  38.386  79.885
+Quarter  100%       6.386     3.424      0.167    9.977   29.970  39.947
+Idle     100%       1.935     0.596      0.163    2.695   27.773  30.468
+=======  =========  ========  =========  =======  ======  ======  ======
+
+The ratios of standard-cell power, from the check's report:
+
+.. code-block:: text
+
+    idle     standard cells at   6.5% of full load, target at most 15%  PASS
+    quarter  standard cells at  24.0% of full load, target at most 40%  PASS
+
+Before this run the check took its full load from the power bench's own
+mix of blocks of 64 tiles over a 1,000-cycle window. The testbench's workload
+window carries more passes, and the ratios fall accordingly.
+
+================================  ===================  ==================
+Figure                            Power bench mix      Testbench workload
+================================  ===================  ==================
+Full load, standard cells (mW)    38.16                41.50
+Idle / full                       7.1%                 6.5%
+Quarter / full                    26.1%                24.0%
+================================  ===================  ==================
+
+3. Estimates and what was not checked
+=====================================
+
+The SRAM figures rest on the macros' typical-only Liberty and on the fixed
+figures of the locked limits, so the SRAM and total columns are estimates.
+The standard-cell figures are at TT only. The netlist simulation has no
+delays, so glitch power is not counted, as in sign-off. Sign-off's own power
+figure takes the whole workload run, reset and drain included (5,023 ns),
+and is lower than the window above for that reason.
+
+The check was seen to fail on swapped activity files, once with the idle
+activity given as full load (no pin annotated under the replay's scope) and
+once with the quarter-load and idle files exchanged (idle at 24.0% of full
+load).
