@@ -95,8 +95,11 @@ Port            Dir  Width  Function
 1.5 Test
 --------
 
-The scan ports are used in the ``shift`` mode only. In functional operation
-``scan_en`` and ``scan_mode`` must be 0, and ``scan_in`` is ignored.
+The scan ports are used in test only. In functional operation ``scan_en``
+and ``scan_mode`` must be 0, and ``scan_in`` is ignored. ``scan_mode`` is not
+read by the logic and sets only the mode of the constraints. The chains and
+the test settings are given in the Balalaika-FBC Integration Notes, section
+8.
 
 ==============  ===  =====  ===============================================
 Port            Dir  Width  Function
@@ -121,8 +124,14 @@ with ``pix_data`` and ``pix_tile`` unchanged, until the beat is transferred.
 A tile is eight consecutive beats, row 0 first. The block counts beats, so the
 first beat after a core reset is row 0 of a tile, and every eighth beat after
 it starts a new tile. ``pix_tile`` must be the same for the eight beats of a
-tile. Pixel ``c`` (0 to 7, left to right) of a row occupies
-``pix_data[32c+31:32c]`` with its channels laid out as follows.
+tile. The block marks the busy table (section 5.2) with bits [5:0] of the
+first beat's ``pix_tile`` and takes the memory address, the header and the
+busy table's release from the last beat's, so a tile that breaks this rule
+can leave a busy entry set until the next core reset, and every later tile
+with those bits then waits.
+
+Pixel ``c`` (0 to 7, left to right) of a row occupies ``pix_data[32c+31:32c]``
+with its channels laid out as follows.
 
 =======  ============================  ==========
 Channel  Bits                          Range
@@ -196,12 +205,15 @@ bursts' AW transfers, and ``axi_wlast`` is high on the last beat of each
 burst. The AW transfer of a burst may come before, with or after its first W
 beat. Once ``axi_awvalid`` or ``axi_wvalid`` is high, it stays high with its
 payload unchanged until the transfer. Up to 32 bursts can await their B
-response, and ``axi_bready`` is high while any burst awaits one. Responses are
-taken in order.
+response, and no further AW is issued while 32 await. ``axi_bready`` is high
+while any burst awaits its response and low otherwise, so a B response
+offered with none outstanding is not taken. At most one response is taken in
+a cycle, and responses are matched to the bursts in the order of their AW
+transfers.
 
 BRESP values OKAY (0) and EXOKAY (1) are success, and SLVERR (2) and DECERR (3)
-are errors. The order of the writes and the outcome of an error are given in
-section 5.2.
+are errors, which the block tells apart by ``axi_bresp[1]`` alone. The order
+of the writes and the outcome of an error are given in section 5.2.
 
 4. Register port
 ================
@@ -212,12 +224,14 @@ section 5.2.
 Accesses use a four-phase handshake on ``reg_clk``:
 
 1. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
-   ``reg_wdata`` valid, and holds them until ``reg_ack`` is high.
+   ``reg_wdata`` valid, and holds them until ``reg_ack`` is high. The block
+   samples them at the first rising edge of ``reg_clk`` at which ``reg_req``
+   is high.
 2. The block performs the access and raises ``reg_ack``. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high. For a write it is 0.
 3. The requester drops ``reg_req``.
 4. The block drops ``reg_ack``. A new request can start once ``reg_ack`` is
-   low.
+   low, and must not start before.
 
 The block raises ``reg_ack`` within the bounds below, counted in ``reg_clk``
 cycles from the first rising edge at which ``reg_req`` is high, with both
@@ -343,15 +357,30 @@ registers, is given below.
 |                                        | a tile accepted earlier whose header         |
 |                                        | response has not been taken waits in the     |
 |                                        | input buffer until that response is taken.   |
-|                                        | Memory always ends with the later tile. A    |
-|                                        | match of bits [5:0] alone also waits, which  |
-|                                        | costs time only. At most 64 tiles are in the |
-|                                        | block.                                       |
+|                                        | Every write of the later tile therefore      |
+|                                        | follows every response of the earlier one,   |
+|                                        | and memory ends with the later tile's header |
+|                                        | and its ceil(L / 256) payload words. Payload |
+|                                        | words past those keep the earlier contents.  |
+|                                        | A match of bits [5:0] alone also waits,      |
+|                                        | which costs time only. At most 64 tiles are  |
+|                                        | in the block.                                |
 +----------------------------------------+----------------------------------------------+
-| AXI error response                     | Each adds one to ERROR_COUNT. No write is    |
-|                                        | retried. A payload with an error is still    |
-|                                        | followed by its header write, and a header   |
-|                                        | with an error still completes its tile.      |
+| AXI error response                     | Each adds one to ERROR_COUNT, which stops at |
+|                                        | 0xFFFF. No write is retried. A payload with  |
+|                                        | an error is still followed by its header     |
+|                                        | write, and a header with an error still      |
+|                                        | completes its tile and releases its address  |
+|                                        | from the busy table.                         |
++----------------------------------------+----------------------------------------------+
+| Areas of different tiles overlap in    | Order free. The bytes written by both hold   |
+| memory (bases so chosen, or addresses  | either tile's data. Software keeps the       |
+| wrapped modulo 2^40)                   | payload area (128 x 2^18 bytes from          |
+|                                        | PAYLOAD_BASE) and the header area (4 x 2^18  |
+|                                        | bytes from HEADER_BASE) apart.               |
++----------------------------------------+----------------------------------------------+
+| Writes of different copies to one      | No order between copies. The GPU gives each  |
+| address                                | copy its own areas.                          |
 +----------------------------------------+----------------------------------------------+
 | Base write while ENABLE is 1           | Kept and read back at once, used only from   |
 |                                        | the next rise of ENABLE (section 4.3).       |
@@ -364,6 +393,42 @@ registers, is given below.
 | Tile transferred while the core sees   | Whether it belongs to the old or the new     |
 | ENABLE change                          | enable period is free (a window of three     |
 |                                        | core_clk cycles).                            |
++----------------------------------------+----------------------------------------------+
+
+5.3 Register port
+-----------------
+
+The outcome of register accesses that meet the block's own use of a register
+is given below.
+
++----------------------------------------+----------------------------------------------+
+| Case                                   | Outcome                                      |
++========================================+==============================================+
+| Write to STATUS, a counter or an       | Ignored, acknowledged within the bound of a  |
+| unmapped address                       | local register (section 4.1).                |
++----------------------------------------+----------------------------------------------+
+| CTRL.ENABLE written with the value it  | No effect. Writing 1 while ENABLE is 1 does  |
+| has                                    | not capture the bases again.                 |
++----------------------------------------+----------------------------------------------+
+| CTRL written 0 and then 1              | ENABLE stays 0 for at least one reg_clk      |
+|                                        | cycle, which the core always sees, so the    |
+|                                        | core sees a fall and then a rise. The bases  |
+|                                        | are captured at the rise (section 4.3).      |
++----------------------------------------+----------------------------------------------+
+| Base write while ENABLE is 1           | Section 5.2.                                 |
++----------------------------------------+----------------------------------------------+
+| Counter read while the counter counts  | The value is the count at the snapshot, with |
+|                                        | events in the crossing window included or    |
+|                                        | not (section 4.1). Two reads of one counter  |
+|                                        | never return a smaller value unless it       |
+|                                        | wrapped, or a core reset came between them.  |
++----------------------------------------+----------------------------------------------+
+| Counter read after a register reset    | Starts only once the core has dropped the    |
+| cut short an earlier counter read      | earlier acknowledge, within the bound of     |
+|                                        | section 6.3.                                 |
++----------------------------------------+----------------------------------------------+
+| STATUS read while IDLE changes         | Old or new value, with the lag of section    |
+|                                        | 4.3.                                         |
 +----------------------------------------+----------------------------------------------+
 
 6. Resets
