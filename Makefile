@@ -232,7 +232,7 @@ CHECK_DB  ?= $(BUILD)/6_final.odb
 SPEF      ?=
 CHECK_RUN := openroad -no_init -no_splash -exit -threads 2
 
-.PHONY: check-clock check-gating check-vt check-power check-shift checks
+.PHONY: check-clock check-gating check-vt check-power check-shift check-hold-cells checks
 
 check-clock: $(CHECK_DB)
 	DB=$(CHECK_DB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) SPEF=$(SPEF) \
@@ -243,6 +243,9 @@ check-gating: $(CHECK_DB)
 
 check-vt: $(CHECK_DB)
 	DB=$(CHECK_DB) $(CHECK_RUN) scripts/check_vt.tcl
+
+check-hold-cells: $(CHECK_DB)
+	DB=$(CHECK_DB) $(CHECK_RUN) scripts/count_hold_cells.tcl
 
 check-power: $(CHECK_DB)
 	tests/power/run.sh $(CHECK_DB) $(CHECKS)/power
