@@ -10,11 +10,13 @@ area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Only
 faults shown by a failing case are kept. Rows DR-1 to DR-10 come from the
 review of the first plan, R2-1 to R2-4 from the review of the revised plan,
-and SP-1 to SP-4 were found while the specification was written. The
-specification contains every fix, and the RTL frozen at commit 8387345, the
-testbenches and the flow follow them. The cases of the second review were already handled by
-the design as it stood and needed no change. The severity is high where a
-tile is lost or written wrong.
+SP-1 to SP-4 were found while the specification was written, and CR-1 to
+CR-5 come from the review of the clock plan. The specification contains every
+fix, and the RTL frozen at commit 8387345, the testbenches and the flow follow
+them. The cases of the second review were already handled by the design as
+it stood and needed no change. The severity is high where a tile is lost or
+written wrong, and among the clock rows where the insertion limit is out of
+reach.
 
 Runs named ``+test=NAME`` are runs of the top-level testbench. The engine
 unit testbench runs every case tile through one engine with randomly
@@ -22,7 +24,9 @@ throttled tile buffer writes, slot port grants and commits, and its directed
 runs fill the word queue (``queue_fill_*``) and end passes with rows of three
 words (``last_row_*``) under random, periodic, starved and burst grants. The
 table names the test or check that holds each case, and a case marked not yet
-covered has none in the repository. The findings are listed below.
+covered has none in the repository. A result marked pending needs a run
+that has not yet been made on the present clock tree. The findings are
+listed below.
 
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | ID      | Failing case                               | Severity | Fix, or reason for none                  | Covered by                         |
@@ -137,6 +141,37 @@ covered has none in the repository. The findings are listed below.
 |         | synchronizer of the core's ready flag      |          | no reset, so the read returns the count. |                                    |
 |         | restarts at 0, so the read is answered at  |          |                                          |                                    |
 |         | once with 0 instead of the count.          |          |                                          |                                    |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| CR-1    | With LVT cells the trunk alone costs about | High     | The gates and the tree buffers are SLVT, | Stage-by-stage record at clock     |
+|         | 0.84 ps/um, and the balanced LVT tree      |          | a BUFx24 at the clock pin drives the     | tree synthesis (Balalaika-FBC      |
+|         | reached 504 to 593 ps at SS (Balalaika-FBC |          | trunk, and gate copies near their loads  | Clock Tree Structure Run). Clock   |
+|         | Clock Tree Balance Run, section 1) against |          | take the place of buffer levels          | script (scripts/check_clock.tcl)   |
+|         | the cap of 350 ps.                         |          | (Balalaika-FBC Specification, section    | at SS, TT and FF on the final      |
+|         |                                            |          | 11.2).                                   | database. Results pending.         |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| CR-2    | A leaf gate with 64 sinks exceeds 60 ps of | Medium   | Each leaf gate is cloned into copies of  | Sign-off clocks check on the final |
+|         | clock-pin slew at TT (81 ps for ICGx4).    |          | at most 32 sinks, each an ICGx8DC at the | database. Result pending.          |
+|         |                                            |          | centre of its cluster.                   |                                    |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| CR-3    | Gate delays range from 29 to 85 ps at SS.  | Medium   | The balance is at the mean arrival of    | Skew of the clock script           |
+|         | With the balance point at the gates'       |          | the flop pins, with each gate's delay    | (scripts/check_clock.tcl), branch  |
+|         | inputs, that spread lies below it and eats |          | counted, because each branch starts at a | report of the balance at clock     |
+|         | most of the 80 ps skew.                    |          | gate's clock pin.                        | tree synthesis. Results pending.   |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| CR-4    | An SRAM input needs 65 ps of hold at FF,   | Medium   | Hold is met by delay cells alone,        | Count of hold cells by path class  |
+|         | plus OCV and the local skew. Scan links    |          | inserted by hold repair at clock tree    | (SRAM inputs, scan, functional) at |
+|         | between gate copies of unequal load miss   |          | synthesis and in the ECO stage. The SRAM | clock tree synthesis and after the |
+|         | hold by about 21 ps.                       |          | clocks are not scheduled early, and the  | ECO stage                          |
+|         |                                            |          | scan chains keep their placement order.  | (scripts/count_hold_cells.tcl, not |
+|         |                                            |          |                                          | yet in the repository). Hold in    |
+|         |                                            |          |                                          | func and shift in sign-off.        |
+|         |                                            |          |                                          | Results pending.                   |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| CR-5    | Without a gate for each engine, the        | Medium   | The engine gates are kept, as cloned     | Power script                       |
+|         | buffers that drive an idle engine's leaf   |          | copies that share the enable and drive   | (scripts/check_power.tcl), idle    |
+|         | gates keep switching, and idle power could |          | the leaf gates directly.                 | and full load, after clock tree    |
+|         | reach 15 to 22% of full load against the   |          |                                          | synthesis and on the final         |
+|         | limit of 15%.                              |          |                                          | database. Results pending.         |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 
 The grant path that placement found between the slot ports and the engines'

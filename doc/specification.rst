@@ -13,20 +13,22 @@ carries eight copies. Each is one flat hard macro, top module ``fbc``, on
 ASAP7 at 1.0 GHz, with ``NUM_ENGINES`` + 3 SRAM macros.
 
 The engine count is the parameter ``NUM_ENGINES`` (default 3, legal 3 to 5).
-It was fixed at the first synthesis as the legal count that comes nearest the
-planned 50,000 standard cells. The flow's synthesis of the RTL of 20:48 gave
-125,892, 163,510 and 201,248 standard cells at three, four and five engines
-(Balalaika-FBC Engine Count Run). Every size in this document that depends on
-the engine count is given as a formula and evaluated at three engines. The
+It was fixed at the first synthesis as the smallest legal count, which comes
+nearest the planned size. Every size in this document that depends on the
+engine count is given as a formula and evaluated at three engines. The
 ports, the register map, the memory image and the outcome of every reset are
 given in the Balalaika-FBC Interface.
 
-The block is about 2.2 times the planned size. At three engines the frozen
-RTL synthesizes to 111,868 standard cells (section 9.1). Each engine carries a
+At three engines the block has about 112,000 standard cells, 111,899 in the
+synthesis of the frozen RTL with its one later change (commit 998ee57). The
+block was planned at about 50,000 standard cells, so it is about 2.2 times
+the planned size. The difference lies in the engines. Each engine carries a
 256-bit row datapath, with the predictor, the alignment shifters, the packers
-and about 4,000 pipeline flops, and comes to about 35,000 cells. The plan had
-assumed about a third of that, and the three engines make up most of the
-block.
+and their pipeline flops. The flow's synthesis of the early RTL, before the
+engine was made smaller, gave 125,892, 163,510 and 201,248 standard cells at
+three, four and five engines (Balalaika-FBC Engine Count Run, section 1), so
+each engine came to about 37,600 cells. The three engines of the frozen RTL
+still make up most of the block.
 
 2. Units and data flow
 ======================
@@ -437,9 +439,8 @@ Figure line                          Run and tiles           W    Required  Meas
 8.1 Clocks and modes
 --------------------
 
-The block has two clocks, asynchronous to each other, and two modes. In
-``shift``, ``scan_en`` and ``scan_mode`` are held at 1 by case analysis. The
-periods are listed below.
+The block has two clocks, asynchronous to each other, and two modes,
+``func`` and ``shift``. The periods are listed below.
 
 =============  =============  ============  ===========================
 Clock          ``func``       ``shift``     Domain
@@ -457,6 +458,18 @@ The only crossings are in the register port. They are listed below.
 * The counter snapshot, a four-phase request and acknowledge through two-flop
   synchronizers. The counter select is held with the request, and the data is
   held stable while the acknowledge is high.
+
+Every crossing path is bounded at 1.0 ns of delay, one core cycle in
+``func``, and its hold check is removed.
+
+In ``func``, ``scan_en`` and ``scan_mode`` are held at 0 by case analysis.
+In ``shift`` neither is held. ``scan_en`` is then timed like the other core
+inputs, against the 10 ns clocks with a 5 ns input budget, to every scan
+flop and clock gate, and both its rise and its fall are timed. Its paths
+into the ``reg_clk`` chain would fall under the 1.0 ns crossing bound, which
+leaves no room for the 5 ns budget, so they are bounded at 10 ns instead.
+A capture at the 10 ns period is a ``shift`` cycle with ``scan_en`` low, so
+the ``shift`` mode covers a slow capture as well.
 
 8.2 Resets
 ----------
@@ -550,7 +563,7 @@ Core area          46,317 um2
 Utilization        48.0% at the start
 =================  ======================
 
-The 52% left over takes the hold delay cells of section 11, the buffers of
+The 52% left over takes the hold delay cells of section 11.5, the buffers of
 timing repair and the clock tree.
 
 9.2 Macro placement
@@ -620,25 +633,27 @@ sized for 100 mW in all (143 mA at 0.7 V), which leaves 73 mW for standard
 cells and is checked
 against the workload's power at sign-off.
 
-LVT is the main threshold voltage. SLVT is used by timing repair alone, within
-the share given in section 13.
+LVT is the main threshold voltage. SLVT is used by the clock tree alone
+(section 11.2), within the share given in section 13.
 
 11. Clock tree
 ==============
 
-The core clock enters at the middle of the south edge and is built first to
-the centre of the block and then to each unit. The gates are instantiated in
-the RTL (``fbc_clock_gate``, an ``ICGx1_ASAP7_75t_L``), and each gate's test
-enable is ``scan_en``. Each engine has a coarse gate at its root, open during
-the core reset, while a tile is offered to the engine or held in it, and for
-one cycle after. Behind it, fine gates clock each of the stages E1 to E6, the
-holding register, the running length and pending word of E6, each word queue
-entry, each of the eight tile descriptors and the pass sequencer's read and
-commit registers. Each SRAM has a gate in front of its clock pin in its
-wrapper, open with the chip enable. The tile writer's input, skid, main and
-tile buffer write registers, the AXI master's AW and W output registers, AW
-skid and header stages, each slot port's write data and the pass controller's
-counters and snapshot have gates of their own.
+11.1 Clock gates
+----------------
+
+The gates are instantiated in the RTL (``fbc_clock_gate``, an
+``ICGx1_ASAP7_75t_L``), and each gate's test enable is ``scan_en``. Each
+engine has a coarse gate at its root, open during the core reset, while a
+tile is offered to the engine or held in it, and for one cycle after. Behind
+it, fine gates clock each of the stages E1 to E6, the holding register, the
+running length and pending word of E6, each word queue entry, each of the
+eight tile descriptors and the pass sequencer's read and commit registers.
+Each SRAM has a gate in front of its clock pin in its wrapper, open with the
+chip enable. The tile writer's input, skid, main and tile buffer write
+registers, the AXI master's AW and W output registers, AW skid and header
+stages, each slot port's write data and the pass controller's counters and
+snapshot have gates of their own.
 
 These wide registers are gated in the RTL because the synthesis pass that
 infers gates counts a wide register with one enable as a single cell, below
@@ -648,34 +663,102 @@ gates, and 16,719 of its 17,383 flops (96.2%) are behind one (gating script
 on ``make synth`` of commit 8387345), against the target of 90%. The
 register port's 203 flops are not gated.
 
-Insertion delay must be at most 350 ps and skew at most 80 ps at every
-corner, over every sink, the port registers and the SRAM clock pins
-included. The budget at SS is estimated below from the kit's Liberty at
-loads of 10 to 20 fF.
+11.2 Structure
+--------------
 
-===============================================  ==========
-Segment                                          Delay (ps)
-===============================================  ==========
-South pin to centre (about 115 um), two buffers  70
-Branch to the unit, one buffer                   35
-Coarse gate (``ICGx1_ASAP7_75t_L``)              50
-Branch to the bank, one buffer                   35
-Fine gate                                        50
-Wire                                             30
-Total                                            270
-===============================================  ==========
+The ``core_clk`` tree is built at clock tree synthesis, after placement.
+Every clock gate is mapped there to ``ICGx8DC_ASAP7_75t_SL``. The coarse gate
+of each engine drives other gates and is called the engine gate. Every other
+gate drives flops or an SRAM clock pin only and is called a leaf gate.
 
-That leaves 80 ps of the 350 ps for a leaf buffer where a bank is large.
+Each leaf gate is cloned, one copy for each cluster of at most 32 of its
+sinks (``cts_leaf_sinks``). The clusters are cut across the longer side of
+the sinks' spread, and each copy is placed at the centre of its cluster. A
+copy drives its sinks with no buffer, because the tree builder skips the
+nets of every gate copy. Each engine gate is then cloned over the leaf gate
+copies of its band and the flops that it clocks directly, one copy for at
+most 6 loads (``cts_engine_loads``). Gate loads and flop loads go to
+separate copies. An engine gate copy therefore stands in place of the
+buffers that would drive its loads, and it still stops the band in idle,
+because every copy of a gate shares the gate's enable and test enable.
+
+A ``BUFx24_ASAP7_75t_SL`` stands at the ``core_clk`` pin on the south edge
+and drives the trunk to the first level of the tree. The builder's root
+buffers are taken out, and the trunk is repeated where it is longer than the
+wire length limit of the clock net repair. The upper tree, from the trunk to
+the engine gate copies, the other leaf gate copies and the flops that no
+gate covers, is built by the tool with ``BUFx12f_ASAP7_75t_SL`` and
+``BUFx16f_ASAP7_75t_SL``. The levels from the pin to a flop of an engine
+stage are listed below.
+
+=================  ==========================  ===============================
+Level              Cell                        Drives
+=================  ==========================  ===============================
+Pin buffer         ``BUFx24_ASAP7_75t_SL``     The trunk, repeated where it is
+                                               long
+Upper tree         ``BUFx12f_ASAP7_75t_SL``,   Engine gate copies, other leaf
+                   ``BUFx16f_ASAP7_75t_SL``    gate copies, ungated flops
+Engine gate copy   ``ICGx8DC_ASAP7_75t_SL``    At most 6 leaf gate copies, or
+                                               at most 6 flops
+Balance buffers    ``BUFx4_ASAP7_75t_L``       The head of one branch, none or
+                                               a chain
+Leaf gate copy     ``ICGx8DC_ASAP7_75t_SL``    At most 32 flops, or one SRAM
+                                               clock pin
+=================  ==========================  ===============================
+
 ``reg_clk`` drives only the register port's 159 flops through a small tree of
-its own beside the register pins, without gates.
+its own beside the register pins, built by the tool without gates.
 
-The SRAM clock pins are balanced with the flops, not clocked early. An SRAM
-input needs 50 ps x 1.1 + 10 ps = 65 ps of hold at FF, and a flop's clock to
-output there is about 43 ps. Each SRAM input therefore needs about two hold
-delay cells (``HB1xp67_ASAP7_75t_L``, about 14 ps each at FF), for about
-71 ps, and more where the local skew makes the SRAM clock late. Synthesis
-does not use the HB cells, and hold repair after the clock tree inserts them.
-The SRAM inputs are counted below, at three engines.
+11.3 Balance
+------------
+
+The branches are balanced at SS once the tree is built. A branch starts at
+the clock pin of the gate copy nearest its sinks (a leaf gate copy, or an
+engine gate copy that drives flops), or at the root of the subtree of the
+flops that no gate covers. The figure of a branch is the mean arrival at its
+sinks' clock pins, so the delay of its own gate is counted. Each branch is
+brought up to the latest one by ``BUFx4_ASAP7_75t_L`` delay buffers at its
+head, in three rounds, each measured again. The first two rounds round the
+number of buffers down, because a buffer costs 25 to 45 ps with its wire,
+and the last rounds it to the nearest. The builder's own latency buffers are
+removed before the first round, because they balance the gated branches
+wrongly.
+
+11.4 Budget
+-----------
+
+Insertion delay must be at most 350 ps and skew at most 80 ps at SS, TT and
+FF on the final database with its extracted parasitics, over every sink of
+``core_clk``, the port registers and the SRAM clock pins included. The slew
+at every clock pin must be at most 60 ps at TT. At clock tree synthesis the
+tree is judged on placement parasitics against an insertion of about 300 to
+330 ps at SS, which leaves 20 to 50 ps for the routed wires. The gates and
+the tree buffers are SLVT, because a tree of LVT cells cannot reach 350 ps
+(Balalaika-FBC Design Review, CR-1). The balance buffers are LVT. The
+figures are given in the Balalaika-FBC Clock Tree Structure Run and listed
+below.
+
+=======================================  ==============  ==================
+Figure                                   Limit           Measured
+=======================================  ==============  ==================
+Insertion at SS, placement parasitics    300 to 330 ps   See the run record
+Insertion at SS, TT and FF               350 ps max      See the run record
+Skew at SS, TT and FF                    80 ps max       See the run record
+Clock pin slew at TT                     60 ps max       See the run record
+=======================================  ==============  ==================
+
+11.5 SRAM clocks and hold
+-------------------------
+
+The SRAM clock pins are not scheduled early. They are balanced with the
+flops and counted in the skew. An early SRAM clock was planned and was not
+built. Hold at the SRAM inputs is met by delay cells alone. An SRAM input
+needs 50 ps x 1.1 + 10 ps = 65 ps of hold at FF, and a flop's clock to
+output there is about 43 ps. Each SRAM input therefore needs about
+two hold delay cells (``HB1xp67_ASAP7_75t_L``, about 14 ps each at FF), for
+about 71 ps, and more where OCV and the local skew make the SRAM clock late.
+Synthesis does not use the HB cells, and hold repair after clock tree
+synthesis inserts them. The SRAM inputs are counted below, at three engines.
 
 =====================  ========================================  =====  ======
 Macro                  Inputs besides the clock                  Count  Inputs
@@ -690,6 +773,10 @@ Total                                                                   1,362
 In general the count is 264 x (``NUM_ENGINES`` + 2) + 42. At three engines
 that is about 2,724 delay cells, about 160 um2, placed in the pin-face strips
 of section 9.2.
+
+The scan chains are stitched by placement (section 12), not by gate copy, so
+a scan link can join flops of two gate copies with unequal loads. Hold on
+such links is also met by delay cells.
 
 12. Scan
 ========
@@ -716,8 +803,9 @@ Clocks                 Section 8.1, at SS 0.63 V 100 C with 5%   Sign-off timing
                        OCV, hold also at FF
 Clock uncertainty      30 ps setup, 10 ps hold                   Sign-off timing
 Port budgets           Integration Notes, section 2.1            Sign-off port budgets
-Insertion delay, skew  Section 11                                Clock-skew script
-Gated flops            Section 11                                Gating script
+Insertion delay, skew  Section 11.4                              Clock-skew script
+Clock pin slew         Section 11.4                              Sign-off clocks check
+Gated flops            Section 11.1                              Gating script
 Scan                   Section 12                                Shift simulation, CI scan check
 Throughput             Section 7.3                               ``+test=workload``,
                                                                  ``+test=alternate``,
@@ -728,6 +816,6 @@ Quarter-load power     40% of full load max                      Power script
 SLVT cells             35% max                                   Threshold script
 Outline, pins          Sections 9.1 and 9.3                      CI floorplan check
 Layers, IR drop        Section 10                                CI floorplan check, sign-off IR
-Size                   50,000 standard cells planned, 111,868    Synthesis report
-                       at RTL freeze (sections 1 and 9.1)
+Size                   About 50,000 standard cells planned,      Synthesis report
+                       111,899 measured (section 1)
 =====================  ========================================  ================================
