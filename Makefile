@@ -121,11 +121,27 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 route: $(BUILD)/5_route.odb
 
 $(STAMPS)/route: FORCE $(BUILD)/4_cts.odb
-	@$(STAMP) $@ $(BUILD)/4_cts.odb $(SDC_FILES) flow/route.tcl flow/open.tcl $(SETTINGS)@Routing
+	@$(STAMP) $@ $(BUILD)/4_cts.odb $(SDC_FILES) flow/route.tcl flow/open.tcl $(SETTINGS)@Final
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	DB_IN=$(BUILD)/4_cts.odb DB_OUT=$@ SDC_FUNC=$(SDC_FUNC) REPORT_DIR=$(REPORTS) \
 	    $(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+.PHONY: eco
+eco: $(BUILD)/5_3_eco.odb
+
+$(STAMPS)/eco: FORCE $(BUILD)/5_route.odb
+	@$(STAMP) $@ $(BUILD)/5_route.odb $(SDC_FILES) flow/eco.tcl flow/open.tcl $(SETTINGS)@ECO
+
+# Six threads keep the detailed router under 24 GB with both corners'
+# parasitics loaded.
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	DB_IN=$(BUILD)/5_route.odb DB_OUT=$@ SDC_FUNC=$(SDC_FUNC) REPORT_DIR=$(REPORTS) THREADS=6 \
+	    $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
 
 # ============================================================================
 # Final database, parasitics and GDS

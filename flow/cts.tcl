@@ -17,26 +17,175 @@ set block [ord::get_db_block]
 # Clock gates
 # ============================================================================
 
-# An ICGx1 drives the root wire of its own subtree at 86 ps of slew, so
-# every gate is upsized before the trees are built.
+# A stage gate drives up to 846 flops across an engine's band, and the
+# builder put three buffer levels below it. Every leaf gate is cloned
+# instead, one copy for each cluster of at most cts_leaf_sinks sinks, placed
+# at the cluster's centre and driving it with no buffer. The copies share
+# the enable and the test enable.
 set gate_master [$db findMaster $cts_gate_cell]
-set upsized 0
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
-        $inst swapMaster $gate_master
-        incr upsized
+
+proc gate_loads {gate} {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc drives_gate {gate} {
+    foreach iterm [gate_loads $gate] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+}
+
+# Sinks split into count clusters by cuts across the longer side. A cluster
+# wider than cts_leaf_span is halved again, since a leaf copy with 30 sinks
+# spread over 67 um reached 77 ps of clock slew at TT.
+proc split_sinks {iterms count} {
+    global cts_leaf_span
+    set points {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found px py
+        lappend points [list $iterm $px $py]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$count <= 1} {
+        if {$span <= $cts_leaf_span || [llength $iterms] < 2} {
+            return [list $iterms]
+        }
+        set count 2
+    }
+    set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    set first [expr {$count / 2}]
+    set cut [expr {round([llength $points] * double($first) / $count)}]
+    set low  [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
+    set high [lmap point [lrange $points $cut end] {lindex $point 0}]
+    concat [split_sinks $low $first] [split_sinks $high [expr {$count - $first}]]
+}
+
+# Copies of one gate, each driving one cluster of its loads
+proc clone_gate {gate limit} {
+    global block gate_master
+    set gates {}
+    set flops {}
+    foreach iterm [gate_loads $gate] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates $iterm
+        } else {
+            lappend flops $iterm
+        }
+    }
+
+    # Gates and flops go to separate copies, so that each flop branch can
+    # be balanced on its own.
+    set clusters {}
+    foreach loads [list $gates $flops] {
+        if {[llength $loads]} {
+            set count [expr {([llength $loads] + $limit - 1) / $limit}]
+            lappend clusters {*}[split_sinks $loads $count]
+        }
+    }
+    $gate setLocation {*}[centre [lindex $clusters 0]]
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+        set name [$gate getName]_copy[incr index]
+        set copy [odb::dbInst_create $block $gate_master $name]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $cluster {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation {*}[centre $cluster]
+        $copy setPlacementStatus PLACED
+        lappend nets $net
+    }
+    return $nets
+}
+
+set gated_nets {}
+set engine_gates {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    $gate swapMaster $gate_master
+    if {[drives_gate $gate]} {
+        lappend engine_gates $gate
+    } else {
+        lappend gated_nets {*}[clone_gate $gate $cts_leaf_sinks]
     }
 }
-puts "cts: $upsized clock gates upsized to $cts_gate_cell"
+set leaf_count [llength $gated_nets]
+
+# Each engine gate is cloned in turn over its band's leaf gates and free
+# flops, so that it stands in place of the buffers that would drive them.
+foreach gate $engine_gates {
+    lappend gated_nets {*}[clone_gate $gate $cts_engine_loads]
+}
+puts "cts: $leaf_count leaf gates and [expr {[llength $gated_nets] - $leaf_count}] engine gates after cloning"
 detailed_placement
 
 # ============================================================================
 # Trees
 # ============================================================================
 
+# The gated nets get no buffers, so the builder sees the gates as the
+# sinks of the upper tree. The names are passed as one string, since a
+# list would lose the backslashes of the escaped names.
 set_wire_rc -clock -layer M5
+unset_dont_use [concat $cts_buffers $cts_root_buffer $cts_pin_buffer]
+set_cts_config -skip_nets [join [lmap net $gated_nets {$net getName}] " "]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_enable -apply_ndr none
+    -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
+    -dont_use_dummy_load -apply_ndr none
+
+# The port's driver reached the root buffers at 120 ps at SS over the wire
+# from the south edge, so a buffer now stands at the pin.
+set clock_port [$block findBTerm core_clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / double([$block getDbUnitsPerMicron])}]
+set pin_y [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron]) + 1.0}]
+insert_buffer -net core_clk -buffer_cell $cts_pin_buffer -location [list $pin_x $pin_y] \
+    -buffer_name clkpin_core_clk -net_name core_clk_pin
+
+# The builder's root buffers at the centre of the core are taken out, so the
+# pin buffer drives the first level over the trunk, repeated below.
+set pin_buffer [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+set roots {}
+foreach iterm [[[$pin_buffer findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend roots [$inst getName]
+    }
+}
+puts "cts: root buffers [join $roots {, }] taken out"
+if {[llength $roots]} {
+    remove_buffers {*}$roots
+}
 
 # The builder's latency balance misjudges the gated branches. Its chains
 # left the unit gates and the free flops up to 100 ps after the engine
@@ -54,6 +203,7 @@ if {[llength $delay_chain]} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+set_dont_use [concat $cts_buffers $cts_root_buffer $cts_pin_buffer]
 
 # ============================================================================
 # Branch balance
@@ -160,11 +310,12 @@ proc delay_entry {entry count} {
     }
 }
 
-# Each branch is brought up to the latest one at the slow corner. The first
-# round rounds down, and the later ones measure again and add the rest.
+# Each branch is brought up to the latest one at the slow corner. Every
+# round measures again. The first two round down, since a buffer costs 25 to
+# 45 ps with its wire, and the last rounds to the nearest.
 set delay_index 0
 set delay_unit  [expr {$cts_delay_step * 1e-12}]
-foreach round {down nearest last} {
+foreach round {down again last} {
     array unset gate_below
     set groups [branches core_clk]
     set target 0.0
@@ -181,7 +332,7 @@ foreach round {down nearest last} {
     set added 0
     dict for {entry corners} $groups {
         set short [expr {($target - [mean [dict get $corners slow]]) / $delay_unit}]
-        set count [expr {$round eq "down" ? int(floor($short)) : int(round($short))}]
+        set count [expr {$round eq "last" ? int(round($short)) : int(floor($short))}]
         if {$count > 0} {
             delay_entry $entry $count
             incr added $count

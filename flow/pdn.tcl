@@ -43,7 +43,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # The SRAM supplies are M4 rails across the whole macro. Straps of its own
 # on M5 join them, since the 8.4 um header queue falls between core straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_m5_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

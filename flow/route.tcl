@@ -23,10 +23,12 @@ global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 # Slew, setup and hold are repaired again on the routed estimate, since
 # the placement estimate left 453 slews over the SS limit after routing.
+# The margin covers the rise from this estimate to extraction, which left
+# 358 slews over the limit on the tile buffers' write data at no margin.
 estimate_parasitics -global_routing
 set_dont_use $synth_dont_use
 unset_dont_use $hold_cells
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -sequence $setup_moves
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement

@@ -44,14 +44,17 @@ set abc_driver       BUFx2_ASAP7_75t_L
 set abc_load_ff      3.9
 
 # DFFHQx4 and DFFLQx4 have no scan twin, and the weak xp cells crowd the rows.
-set synth_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# The SLVT cells are kept for the clock tree.
+set synth_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 
 # ============================================================================
 # Floorplan
 # ============================================================================
 
-set target_util      0.48
-set die_aspect       1.5
+# The outline was fixed at the RTL freeze, at 48% starting utilization and
+# an aspect of 1.5, so that later netlist changes do not move it.
+set die_width        181.224
+set die_height       271.890
 set core_margin      3.24
 set macro_halo       2.16
 set tile_channel     12.0
@@ -80,6 +83,12 @@ set pin_spacing      4
 
 set rail_width       0.018
 set rail_pitch       0.54
+# The core straps stop short of the SRAM grid's halo by their spacing. At
+# the placement halo of 2.16 um the M5 straps ended 0.5 um below the last
+# row's rail, which then had no via for 35 um under the slot buffers and
+# dropped 6% at the port buffers there. The grid's halo is smaller, so the
+# straps cross that rail.
+set grid_halo        1.35
 set m5_width         0.12
 set m5_spacing       0.072
 set m5_pitch         10.8
@@ -87,9 +96,7 @@ set sram_m5_pitch    5.4
 set m6_width         0.288
 set m6_spacing       0.096
 set m6_pitch         10.8
-# The M7 and M9 pitch puts a strap within 3 um of both core edges. With a
-# 21.6 um pitch the east 20 um had none, and the port buffers there dropped
-# 6% on VSS.
+# The M7 and M9 pitch puts a strap within 3 um of both core edges.
 set m7_width         0.544
 set m7_pitch         21.09
 set m8_width         1.6
@@ -134,11 +141,15 @@ set report_paths     20
 # Clock tree
 # ============================================================================
 
-set cts_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer  BUFx24_ASAP7_75t_L
-set cts_gate_cell    ICGx4_ASAP7_75t_L
+set cts_buffers      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer  BUFx24_ASAP7_75t_SL
+set cts_pin_buffer   BUFx24_ASAP7_75t_SL
+set cts_gate_cell    ICGx8DC_ASAP7_75t_SL
+set cts_leaf_sinks   32
+set cts_leaf_span    50
+set cts_engine_loads 6
 set cts_delay_buffer BUFx4_ASAP7_75t_L
-set cts_delay_step   22.0
+set cts_delay_step   30.0
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin      10
 
@@ -152,13 +163,43 @@ set route_adjustments {
     M4-M7  0.2
 }
 set route_iterations 30
+set route_slew_margin 20
 
 # ============================================================================
 # Final
 # ============================================================================
 
+# The filler takes the implant of its neighbours, so the SLVT tree cells
+# need fill of their own flavour.
 set fill_cells       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                      DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+                      DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                      DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+                      DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rcx_rules        $platform_dir/rcx_patterns.rules
 set cell_gds         $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds
+set tree_gds         $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds
 set klayout_tech     $platform_dir/KLayout/asap7.lyt
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+set eco_slew_margin       15
+set eco_cap_margin        15
+set eco_hold_margin       5
+set eco_route_attempts    2
+
+# Signal wire estimate for repaired nets, capacitance fitted to extraction
+set eco_signal_rc         {3.23151E-02 2.6E-01}
+
+# Clock pin slew at TT and the SS to TT ratio of the clock leaves. Driver
+# sizes are given without the threshold suffix, which is kept.
+set eco_clock_slew_limit  60
+set eco_clock_slew_margin 5
+set eco_clock_slew_scale  1.23
+set eco_clock_upsize {
+    BUFx8    BUFx12f
+    BUFx12f  BUFx16f
+    BUFx16f  BUFx24
+    ICGx4    ICGx5
+}

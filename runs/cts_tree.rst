@@ -1,0 +1,165 @@
+==========================================
+Balalaika-FBC Clock Tree Structure Run
+==========================================
+
+1. Result
+=========
+
+The clock tree of ``core_clk`` was rebuilt with cloned clock gates, SLVT tree
+cells and a buffer at the clock pin. Each build below was judged at clock
+tree synthesis (``make cts``) on the placed database of the RTL of commit
+998ee57, with placement parasitics and M5 clock wires. The figures are the
+flow's own report, ``4_cts_clock.txt``, over all 17,230 sinks of
+``core_clk`` at SS. A sink's latency is the mean of its early and late
+arrival, over both edges, with the derates in, as in the sign-off port
+budgets. The latest branch is the branch mean before balance, from
+``4_cts_branches_down.txt``.
+
+The first table compares the tree of the second routed build with the one
+adopted.
+
+=============================  ==================  ==================
+Figure at CTS, SS              LVT, two gate       Cloned gates, SLVT
+                               levels (before)     (adopted)
+=============================  ==================  ==================
+Latest branch before balance   503 ps              299.6 ps
+Insertion, min to max          509.9 to 551.7 ps   276.9 to 320.1 ps
+Skew                           41.8 ps             43.2 ps
+Insertion at FF, max           340.9 ps            226.9 ps
+Clock gates                    97                  709 (562 leaf,
+                                                   147 engine)
+Balance buffers                601                 1,089
+Setup WNS, func, SS            -47.4 ps            0.0 ps
+Hold WNS, func, FF             +7.0 ps             +5.1 ps
+=============================  ==================  ==================
+
+The insertion limit of 350 ps is judged on the final database with
+extracted parasitics. The last build with extraction rose by 18 ps from
+this stage (551.7 to 569.9 ps), which puts the adopted tree near 340 ps.
+
+2. Cause
+========
+
+The old tree had, below the ``core_clk`` pin, a root buffer reached at
+120 ps, three buffers, the engine gate, three buffers, a stage gate driving
+up to 846 flops across the engine's band, and three more buffers. With the
+balance, every branch came to the depth of the engine stages. Faster cells
+alone took about 100 ps off that structure (Balalaika-FBC SLVT Clock Tree
+Trial Run) and still missed.
+
+3. Structure
+============
+
+flow/cts.tcl now builds the tree as follows:
+
+- every clock gate is an ICGx8DC SLVT cell;
+- each leaf gate is cloned after placement, one copy for each cluster of at
+  most 32 sinks, cut across the longer side of the sinks' spread, and
+  placed at the cluster's centre; the builder skips these nets, so each copy
+  drives its sinks with no buffer;
+- each engine gate is cloned over its band's leaf gates and free flops, one
+  copy for at most 6 loads, with gate loads and flop loads in separate
+  copies so that a flop branch can be balanced alone;
+- the upper tree is built by the builder with BUFx12f and BUFx16f SLVT
+  buffers, the clock gates clustered 8 at a time within 40 um;
+- a BUFx24 SLVT buffer stands at the ``core_clk`` pin, the builder's root
+  buffers are taken out, and the pin buffer drives the first level over a
+  trunk that the wire repair repeats once;
+- branches are balanced at SS with BUFx4 delay buffers at the head of each
+  branch, in three rounds.
+
+4. Builds
+=========
+
+Seven builds were made in turn, each from the one before, on the same
+placement.
+
+====  =================================================  ========  ==============  =====
+No.   Change                                             Latest    Insertion       Skew
+                                                         branch    min to max
+====  =================================================  ========  ==============  =====
+1     leaf gates cloned (40 sinks), SLVT tree, pin        429       446.6 to 487.5  40.9
+      buffer
+2     engine gates cloned (16 loads), escaped names       338       224.4 to 416.1  191.7
+      passed to the builder's skip list
+3     gate and flop loads apart, balance step of 30 ps,   348       310.8 to 361.2  50.4
+      clusters of 16 within 60 um
+4     builder's root buffers taken out, engine copies     332       284.6 to 353.1  68.6
+      of 10 loads
+5     engine copies of 6 loads                            313       275.9 to 330.9  55.0
+6     leaf clusters of 32 sinks                           313       294.1 to 331.8  37.7
+7     gate clusters of 8 within 40 um (adopted)           300       276.9 to 320.1  43.2
+====  =================================================  ========  ==============  =====
+
+In the first build the skip list was given as a Tcl list, whose escaped
+names (``gen_engine\[2\]...``) lost their backslashes, so the builder still
+put two buffer levels below most leaf gates. In the second, engine copies
+mixed flops with gates, so those flops had no branch of their own and went
+unbalanced, and a balance step of 22 ps against the 25 to 45 ps that a
+buffer really adds overshot by two rounds.
+
+5. Latest branch, stage by stage
+================================
+
+A late branch of the first build, from the tool's clock path report at SS
+(delay in ps, after balance; its two delay buffers came from the balance):
+
+.. code-block:: text
+
+   Fanout  Cap   Slew  Delay  Time  Description
+        1  16.2  16.4   25.1  30.8  clkpin_core_clk2305/Y (BUFx24_ASAP7_75t_SL)
+        2  16.5  23.3   41.4  72.2  wire2306/Y (BUFx12f_ASAP7_75t_L)
+        2  16.5  20.7   45.3 117.5  clkbuf_0_core_clk/Y (BUFx24_ASAP7_75t_SL)
+       13  63.6  67.1   34.6 152.1  clkbuf_1_1_0_core_clk/Y (BUFx12f_ASAP7_75t_SL)
+        4  23.4  42.9   78.9 231.0  clkbuf_leaf_11_core_clk/Y (BUFx8_ASAP7_75t_SL)
+        2   8.2  16.6   24.5 255.5  gen_engine[2].u_engine.u_clock_gate.u_cell/GCLK
+        2  11.7  16.1   25.7 281.3  clkbuf_0_gen_engine[2].u_engine.engine_clk/Y
+        9  38.4  33.5   32.2 313.4  clkbuf_1_1__f_gen_engine[2].u_engine.engine_clk/Y
+        7  24.1  40.7   46.4 359.8  clkbuf_leaf_9_gen_engine[2].u_engine.engine_clk/Y
+        1   0.6  12.3   37.6 397.4  clkdelay_1512/Y (BUFx4_ASAP7_75t_L)
+        1   6.1  26.9   34.9 432.3  clkdelay_1513/Y (BUFx4_ASAP7_75t_L)
+        1   2.6   8.8   16.4 448.8  ..gen_stage_gate[6].u_gate.u_cell_leaf5/GCLK
+        4  10.8  15.6   23.3 472.0  clkbuf_0_..._leaf5_gclk/Y (BUFx24_ASAP7_75t_SL)
+        8   7.4  14.0   24.8 496.8  clkbuf_2_2__f_..._leaf5_gclk/Y (BUFx24_ASAP7_75t_SL)
+
+The same report for the latest branch of the adopted build. The pin
+buffer drives the trunk, the repeater drives the first level, and one
+engine copy and one leaf copy stand below the upper tree:
+
+.. code-block:: text
+
+   Fanout  Cap   Slew  Delay  Time  Description
+        1  13.7  15.9   22.2  26.4  clkpin_core_clk2239/Y (BUFx24_ASAP7_75t_SL)
+        3  26.4  18.6   30.5  56.9  wire2240/Y (BUFx16f_ASAP7_75t_SL)
+        2  14.9  22.3   52.9 109.8  clkbuf_1_1_0_core_clk/Y (BUFx16f_ASAP7_75t_SL)
+       15  69.7  61.8   36.6 146.4  clkbuf_2_2_0_core_clk/Y (BUFx16f_ASAP7_75t_SL)
+        8  18.7  24.2   38.4 184.8  clkbuf_leaf_4_core_clk/Y (BUFx16f_ASAP7_75t_SL)
+        6  11.5  20.2   25.7 210.4  gen_engine[1].u_engine.u_clock_gate.u_cell_copy11/GCLK
+        1   3.9  20.4   32.2 242.6  clkdelay_795/Y (BUFx4_ASAP7_75t_L)
+       29  25.6  39.6   22.3 265.0  gen_engine[1].u_engine.u_hold_gate.u_cell_copy8/GCLK
+                  41.2    4.1 269.1  gen_engine[1].u_engine.hold_ctx_reg/CLK
+
+The trunk from the pin on the south edge to the first level costs about
+110 ps, and the two upper levels about 75 ps. These and the first level's
+long wire (52.9 ps into 14.9 fF) are now the largest parts.
+
+6. What was not built
+=====================
+
+The plan's M6 and M7 trunk with a double-width rule was not built, because
+the builder's non-default rules have stopped the repair before on this
+block (ODB-0445), so the clock wires are estimated on M5. The SRAM clock
+pins are not scheduled ahead of the flops. Scan chains are stitched by
+placement before the tree, not by gate copy.
+
+7. Command
+==========
+
+.. code-block:: sh
+
+   make cts
+
+The build number 7 was run from a copy of flow/ under build/ with the one
+clustering change, which then went into flow/cts.tcl. The per-branch
+tables are build/fbc/reports/4_cts_branches_*.txt, and the stage reports
+above came from a scratch script that prints the clock path of one sink.
