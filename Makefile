@@ -147,9 +147,9 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 # Final database, parasitics and GDS
 # ============================================================================
 
-# An ECO stage, when there is one, sits between the route and the final
-# database (ROUTED=build/fbc/5_3_eco.odb).
-ROUTED ?= $(BUILD)/5_route.odb
+# The final database is made from the ECO stage's routed database. Setting
+# ROUTED=$(BUILD)/5_route.odb skips the ECO.
+ROUTED ?= $(BUILD)/5_3_eco.odb
 
 final: $(BUILD)/6_final.odb
 
