@@ -13,6 +13,7 @@ import numpy as np
 
 LEFS = (
     "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram7_64x256.lef",
     "fakeram7_256x32.lef",
 )

@@ -83,6 +83,20 @@ modes  = ["func"]
 reason = "asynchronous assertion, release through the register reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["core_rst_n_sync_reg", "u_core_reset_sync.meta_reg"]
+modes  = ["shift"]
+reason = "the core reset synchronizer is not scanned; in shift the tester holds the reset released, and an assertion clears the synchronizer and is released through it as in func"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["reg_rst_n_sync_reg", "u_reg_reset_sync.meta_reg"]
+modes  = ["shift"]
+reason = "the register reset synchronizer is not scanned; in shift the tester holds the reset released, and an assertion clears the synchronizer and is released through it as in func"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["core_idle_reg", "core_ready_reg", "snap_ack_reg", "u_reg_port.ctrl_enable_reg",
           "u_reg_port.snap_req_q_reg"]
