@@ -106,24 +106,24 @@ clocked at the block's clock latency. The blend unit's and the cache fabric's
 port registers must therefore be balanced to the insertion delay of the
 block's ``core_clk`` tree, measured from the ``core_clk`` pin. The last
 measured figures are listed below. They come from the clock check (``make
-check-clock``) on the final database of the second routed build, built from
-the files of commit 2929f39, with extracted parasitics.
+check-clock``) on the final database of the third routed build, built from
+the files of commit 8a60df3, with extracted parasitics.
 
 ======  ==================  ==========
 Corner  Insertion (ps)      Skew (ps)
 ======  ==================  ==========
-SS      569.9               74.2
-TT      436.9               65.0
-FF      359.7               58.0
+SS      364.4               64.3
+TT      291.1               52.4
+FF      252.3               46.3
 ======  ==================  ==========
 
 The insertion delay is that of the latest sink, and the sinks spread over the
 skew below it. The target of the Balalaika-FBC Specification, section 11
-(350 ps) is missed at every corner, so the far side must carry the full
-figure, and a tree that meets the target will change it. A far-side register
+(350 ps) is met at TT and FF and missed at SS by 14.4 ps, so the far side
+must carry the full figure. A far-side register
 that is clocked earlier or later than the block's reference register eats
 into its side's budget by the difference, and across the corners that
-difference moves by up to 569.9 - 359.7 = 210.2 ps unless the far side's
+difference moves by up to 364.4 - 252.3 = 112.1 ps unless the far side's
 tree tracks the block's. The ``reg_clk`` tree is small and has not been
 measured on its own, and its 2.0 ns budgets leave room for it.
 
@@ -356,7 +356,7 @@ macros as empty cells.
 The block has sixteen scan chains of muxed scan flops, stitched in placement
 order. Every flop is scanned except the four of the two reset synchronizers.
 The chains as traced by the shift check (``make check-shift``) on the final
-database of the second routed build are listed below. Every scan flop
+database of the third routed build are listed below. Every scan flop
 (``SDFHx1_ASAP7_75t_L``) passes its data on from its inverting output, so a
 chain of odd length (parity 1) presents its input inverted at ``scan_out``.
 
@@ -403,6 +403,5 @@ Every figure that passes through them is therefore an estimate:
 * the block's area and timing wherever a real SRAM differs in size, pins or
   delay.
 
-The clock insertion delay of section 2.2 is that of the second routed build
-and will change with the tree of the final build. The power and IR figures
+The clock insertion delay of section 2.2 is that of the third routed build. The power and IR figures
 of section 4 are at the typical corner only.

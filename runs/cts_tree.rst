@@ -34,8 +34,23 @@ Hold WNS, func, FF             +7.0 ps             +5.1 ps
 =============================  ==================  ==================
 
 The insertion limit of 350 ps is judged on the final database with
-extracted parasitics. The last build with extraction rose by 18 ps from
-this stage (551.7 to 569.9 ps), which puts the adopted tree near 340 ps.
+extracted parasitics. The third routed build (commit b6d3546) carries the
+adopted tree with one more rule, a leaf cluster of at most 50 um of
+half-perimeter (build 8 below), and ``scripts/check_clock.tcl`` read on its
+final database with its SPEF:
+
+======  ==================  =========  ===========
+Corner  Insertion, min-max  Skew       Limit
+======  ==================  =========  ===========
+SS      300.1 to 364.4 ps   64.3 ps    350 / 80 ps
+TT      238.7 to 291.1 ps   52.4 ps    350 / 80 ps
+FF      206.0 to 252.3 ps   46.3 ps    350 / 80 ps
+======  ==================  =========  ===========
+
+Insertion at SS misses by 14.4 ps, and every other figure is met. The
+sign-off clocks check passed, with a worst clock pin slew of 54.7 ps at TT
+against 60 ps. The tree of the second routed build read 569.9, 436.9 and
+359.7 ps.
 
 2. Cause
 ========
@@ -71,8 +86,9 @@ flow/cts.tcl now builds the tree as follows:
 4. Builds
 =========
 
-Seven builds were made in turn, each from the one before, on the same
-placement.
+Eight builds were made in turn, each from the one before, on the same
+placement (build 8 on the placement of the third routed build, whose grid
+had changed).
 
 ====  =================================================  ========  ==============  =====
 No.   Change                                             Latest    Insertion       Skew
@@ -89,7 +105,15 @@ No.   Change                                             Latest    Insertion    
 5     engine copies of 6 loads                            313       275.9 to 330.9  55.0
 6     leaf clusters of 32 sinks                           313       294.1 to 331.8  37.7
 7     gate clusters of 8 within 40 um (adopted)           300       276.9 to 320.1  43.2
+8     leaf clusters also at most 50 um of half-perimeter  310       296.9 to 340.6  43.7
 ====  =================================================  ========  ==============  =====
+
+Build 8 was added after the sign-off of a routed build of build 6 found 91
+clock pins over 60 ps at TT, worst 76.6 ps. They sat in four leaf
+clusters spread over 58 to 134 um of half-perimeter (30 sinks of
+``u_axi_wr.job_queue`` over 67 x 67 um, for one). The rule costs about
+10 ps on the latest branch, and the routed build with it passed the clock
+pin slew limit.
 
 In the first build the skip list was given as a Tcl list, whose escaped
 names (``gen_engine\[2\]...``) lost their backslashes, so the builder still

@@ -52,7 +52,33 @@ Idle / full                       7.1%                 6.5%
 Quarter / full                    26.1%                24.0%
 ================================  ===================  ==================
 
-3. Estimates and what was not checked
+3. Third routed build
+=====================
+
+The same check on the final database of the third routed build (files of
+commit 8a60df3, the cloned clock tree) gave the table below, in mW.
+
+=======  =========  ========  =========  =======  ======  ======  ======
+Load     Annotated  Internal  Switching  Leakage  Cells   SRAM    Total
+=======  =========  ========  =========  =======  ======  ======  ======
+Full     100%       25.176    17.377     0.211    42.765  38.386  81.150
+Quarter  100%       8.482     4.960      0.222    13.664  29.970  43.634
+Idle     100%       4.332     2.038      0.217     6.587  27.773  34.360
+=======  =========  ========  =========  =======  ======  ======  ======
+
+.. code-block:: text
+
+    idle     standard cells at  15.4% of full load, target at most 15%  FAIL
+    quarter  standard cells at  32.0% of full load, target at most 40%  PASS
+
+Idle power rose from 2.70 to 6.59 mW with the new tree. The upper tree now
+reaches 763 gate clock pins instead of the engine gates and a few dozen
+unit gates, and the 1,089 balance buffers sit at the branch heads, ahead of
+the gates, so all of them switch while the block is idle. This is the case
+of the review row CR-5, and it stays open. Balance buffers placed below the
+gates would stop with them, but were not built.
+
+4. Estimates and what was not checked
 =====================================
 
 The SRAM figures rest on the macros' typical-only Liberty and on the fixed

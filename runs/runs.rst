@@ -26,6 +26,14 @@ signoff_2          timing only  -69     -13.2   -24.9   n/a       n/a  17,471  2
 route_repair       global rt.   -11.5   -0.8    -15.3   0         n/a  n/a     25 Dec 00:42  998ee57
 route_repair       final, GDS   +3.5    0.0     -16.4   0         0    17,437  25 Dec 01:02  998ee57
 signoff_full       sign-off     +2.4    0.0     -16.4   n/a       0    17,437  25 Dec 01:20  998ee57
+eco_second         ECO          +16.8   0.0     +4.0    n/a       0    n/a     25 Dec 03:40  998ee57
+cts_tree_7         clock tree   0.0     0.0     +5.1    n/a       n/a  n/a     25 Dec 03:37  998ee57
+trial_route_6      final, GDS   +23.7   0.0     -1.5    0         0    n/a     25 Dec 04:03  998ee57
+cts_tree_8         clock tree   +0.3    0.0     +5.3    n/a       n/a  n/a     25 Dec 04:45  998ee57
+route_third        global rt.   -3.2    0.0     +6.3    0         n/a  n/a     25 Dec 04:55  998ee57
+route_third        final, GDS   +10.3   0.0     -0.6    0         0    17,416  25 Dec 06:12  998ee57
+eco_third          ECO          failed  n/a     n/a     n/a       n/a  n/a     25 Dec 06:10  998ee57
+signoff_third      sign-off     +10.3   0.0     -0.6    n/a       0    17,416  25 Dec 07:00  998ee57
 =================  ===========  ======  ======  ======  ========  ===  ======  ============  =======
 
 2. Records
@@ -36,3 +44,13 @@ Balalaika-FBC Clock Tree Balance Run, Balalaika-FBC SLVT Clock Tree Trial
 Run (not adopted), Balalaika-FBC First Route Run, and Balalaika-FBC Second
 Route and Sign-off (repair at global route and the whole sign-off run). The
 route_repair rows were built from the files of commit 2929f39.
+
+The later runs are described in Balalaika-FBC Clock Tree Structure Run (the
+cts_tree rows, and the trial route of tree build 6, whose sign-off found the
+clock pin slews and the IR drop at the east edge), Balalaika-FBC IR Drop
+Run, Balalaika-FBC ECO Run (eco_second on a copy of the second routed
+build, eco_third on the third, where the detailed route stopped on
+DRT-1231), Balalaika-FBC Power Run and Balalaika-FBC Third Route and
+Sign-off. The third routed build was made from the files of commit 8a60df3
+with the final database taken from the route stage, and signed off on
+commit 4e64af5.

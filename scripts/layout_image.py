@@ -89,9 +89,10 @@ def write_png(path, pixels):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: layout_image.py DEF PNG")
-    def_path, png_path = sys.argv[1:]
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: layout_image.py DEF PNG [WIDTH]")
+    def_path, png_path = sys.argv[1:3]
+    width = int(sys.argv[3]) if len(sys.argv) == 4 else WIDTH
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     sizes = master_sizes(lef_dir)
     die, placed = read_def(def_path)
@@ -99,9 +100,9 @@ def main():
         sys.exit(f"layout_image.py: no placed components in {def_path}")
 
     x0, y0, x1, y1 = die
-    scale = WIDTH / (x1 - x0)
+    scale = width / (x1 - x0)
     height = int(round((y1 - y0) * scale))
-    layers = {kind: np.zeros((height, WIDTH), dtype=np.float32) for kind, _ in KINDS}
+    layers = {kind: np.zeros((height, width), dtype=np.float32) for kind, _ in KINDS}
 
     missing = set()
     for name, master, x, y, orient in placed:
@@ -123,13 +124,15 @@ def main():
     if missing:
         sys.exit(f"layout_image.py: no LEF size for {sorted(missing)[:5]}")
 
-    pixels = np.full((height, WIDTH, 3), 255, dtype=np.float32)
+    pixels = np.full((height, width, 3), 255, dtype=np.float32)
     for kind, colour in KINDS:
         cover = np.clip(layers[kind], 0.0, 1.0)[:, :, None]
         if kind == "macro":
             cover = np.where(cover > 0, 1.0, 0.0)
         pixels = pixels * (1 - cover) + np.array(colour, dtype=np.float32) * cover
-    write_png(png_path, np.clip(pixels, 0, 255).astype(np.uint8))
+    # Channels at 16 levels keep the picture small for the repository
+    pixels = np.round(np.clip(pixels, 0, 255) / 17) * 17
+    write_png(png_path, pixels.astype(np.uint8))
 
 
 main()

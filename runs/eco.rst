@@ -1,0 +1,129 @@
+=======================
+Balalaika-FBC ECO Run
+=======================
+
+1. Purpose
+==========
+
+The whole sign-off run of the second routed build (files of commit 2929f39)
+failed on hold at 16 scan shift paths, on 358 pins over the slew limit at
+SS, and on one clock pin's slew at TT. flow/eco.tcl repairs these on the
+routed database with extracted parasitics, as a stage of make
+(``make eco``, ``5_3_eco.odb``). It was first run on a copy of the routed
+database of that build, and then as part of the third routed build.
+
+2. Causes
+=========
+
+The slew misses came from the repair at global route, which ran at no
+margin. The worst net drives about 120 um up the west column to the three
+tile buffers' write registers. It read 22.1 fF at global route and 34.2 fF
+extracted, so its slew rose from 294 ps to 450 ps. Over 108 sampled nets
+extraction read only 9% above the estimate, so the excess sits on the long
+parallel buses. The route stage now repairs slew with a 20% margin, and the
+ECO stage repairs what remains on extracted parasitics with 15%.
+
+The hold misses were left by the route stage, which repairs hold and then
+routes the whole block again globally, with no repair afterwards. Its own
+report showed -15.3 ps there.
+
+3. Stage
+========
+
+The stage reads the routed database and its extraction, made in a session
+of its own (extraction in the same session rewrote the routed wires without
+the router's patches, and the detailed router then found hundreds of broken
+nets and crashed at 28.8 GB). Unchanged nets keep their extracted values,
+and nets that the repair changes are estimated from placement with their
+capacitance raised to 0.26 fF/um. The stage upsizes the driver of every
+clock net whose sink slew at SS is over the TT limit scaled to SS, repairs
+slew and capacitance at a 15% margin, then setup, then hold at a 5 ps
+margin with both corners loaded. A 10 ps margin would have added 494 hold
+buffers instead of 26. Only new and resized cells are placed. Every net
+whose pins changed, moved or were resized loses its wires, and the block is
+routed again incrementally. Where the router stops on a pin without access
+(DRT-1231) on a net the ECO did not touch, every signal wire is destroyed
+and routed again along the kept guides. Violations that the router's own
+iterations leave are routed again in a fresh session.
+
+4. Result on the second routed build
+=====================================
+
+The table gives the stage's own report before and after, in ps
+(``5_3_eco_before.txt`` and ``5_3_eco_after.txt``).
+
+=========================================  =============  ==========
+Figure                                     Before         After
+=========================================  =============  ==========
+Setup WNS at SS                            +14.1          +16.8
+Hold WNS at FF                             -16.4          +4.0
+Hold WNS at SS                             -3.9           +16.7
+Slew, capacitance, fanout violators, SS    358            0
+Worst clock pin slew at SS                 74.9           52.2
+Worst clock pin slew at TT                 60.9           49.3
+Routing violations                         0              185, then 0
+=========================================  =============  ==========
+
+The stage added 603 cells (550 slew buffers, 26 hold buffers and one setup
+buffer), resized 92 and upsized one clock driver (a BUFx8 to a BUFx12f).
+It routed 406 nets again. The router stopped on DRT-1231 at a flop that the
+ECO had not touched, so every signal net was routed again. That pass left
+185 violations (55 shorts and 82 V6 cut-spacing among them, 138 on the new
+buffers' nets), which stayed at 185 from iteration 5 to 30. A fresh session
+that destroyed the wires of the 159 nets in the report and routed them
+again reached 0 violations in four iterations (470, 14, 8, 0), in about
+10 minutes. The stage took 47 minutes on six threads, at a peak of 23.4 GB.
+
+On a final database made from the first pass, the sign-off timing,
+electrical and clock checks passed: setup +16.8 ps, hold +4.0 ps, clock pin slew 49.3 ps
+at TT.
+
+5. Result on the third routed build
+===================================
+
+On the routed database of the third routed build (commit b6d3546, the
+cloned clock tree) the stage read before its repair:
+
+.. code-block:: text
+
+   before slow   setup  wns     10.3 tns       0.0
+   before fast   hold   wns     -0.6 tns      -1.1
+   before slow   slew, cap and fanout violators 49
+   before slow   worst clock sink slew 61.3 ps at axi_wdata\[23\]_reg/CLK
+
+It added 236 cells and destroyed the wires of 160 nets. The detailed router
+then stopped at once on a pin that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_axi_wr.job_word\[20\]_reg/SE does not have access point
+   eco: detailed route stopped (DRT-1231), every signal net is routed again
+
+The reroute of every signal net stayed at 1,224 violations from about the
+sixth iteration to the thirtieth (647 shorts, 312 end-of-line keep-outs,
+140 cut spacing). The second pass destroyed the wires of 683 nets and
+stopped on DRT-1231 at ``u_axi_wr.job_queue[126]_reg/SE``, so the stage
+failed and left no database. A further run that kept a site of padding on
+each new and resized cell stopped on the same pin as the first, and was
+ended by hand, so the padding was not kept. Why that scan enable pin loses
+its access points after the ECO, while the route stage reached it, was not
+found. The final database of the third routed build was therefore made from
+the route stage (``make gds ROUTED=build/fbc/5_route.odb``), and its hold
+and slew misses stand in the pending list.
+
+6. Open points
+===============
+
+The figures after the repair are read from the first routing pass. The
+clock slew threshold scales the TT limit by 1.23, the ratio measured at
+free_buf_reg, while the worst pin after the ECO read 52.2 ps at SS and
+49.3 ps at TT (1.06), so the threshold is conservative. The stage reports
+routing violations that remain after the second pass but does not stop on
+them, and the sign-off DRC and routing checks judge them.
+
+7. Command
+==========
+
+.. code-block:: sh
+
+   make eco
