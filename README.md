@@ -49,8 +49,9 @@ SRAM layout, so the macros are empty cells in the GDS.
 ## Status
 
 The block is not signed off. The whole sign-off run on commit 4e64af5
-fails only on items listed in `signoff/pending` (hold and slew), and two
-targets of the project's own are missed.
+ends in `SIGNOFF OPEN fbc (not signed off): 26 passed; open: slack,
+electrical` (Balalaika-FBC Third Route and Sign-off): the two open checks
+are on the pending list, with two targets of the project's own.
 
 Closed:
 - specification, interface, integration notes and the review table, with
