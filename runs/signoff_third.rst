@@ -89,4 +89,13 @@ Hold cells by class   1,845 SRAM, 6,462 scan, 784 functional      PASS
 
 The ECO stage, which repaired hold and slew on the second routed build,
 did not complete here, so the hold and slew misses stand. No release run
-was made, and the hand-off views were not written from this build.
+was made.
+
+The hand-off views were written from this build (``make handoff
+ROUTED=build/fbc/5_route.odb``), and their check passed:
+
+.. code-block:: text
+
+   check_handoff: NOTE build/handoff/fbc.gds: fakeram7_64x256 has no layout in the kit and is an empty cell; its layout must be merged at integration
+   check_handoff: NOTE build/handoff/fbc.gds: fakeram7_256x32 has no layout in the kit and is an empty cell; its layout must be merged at integration
+   check_handoff: 10 views agree; 737 ports, 126350 cells, 160936 physical-only cells, clocks core_clk reg_clk

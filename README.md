@@ -69,7 +69,8 @@ Closed:
   Structure Run): insertion at TT and FF, skew at every corner, gated
   flops, SLVT share and the quarter-load power ratio meet their targets;
 - the IR drop under the slot buffers (Balalaika-FBC IR Drop Run);
-- hand-off views with their check (`make handoff`), power at three loads
+- hand-off views with their check (`make handoff`), written from the third
+  routed build with the check passing, power at three loads
   (Balalaika-FBC Power Run), hold cells counted by path class;
 - CI (`.ci/run`) passed on a clean checkout of 8a60df3 with an empty HOME
   and a dumb terminal, in about 12 minutes.
