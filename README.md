@@ -72,7 +72,7 @@ Closed:
 - hand-off views with their check (`make handoff`), written from the third
   routed build with the check passing, power at three loads
   (Balalaika-FBC Power Run), hold cells counted by path class;
-- CI (`.ci/run`) passed on a clean checkout of 8a60df3 with an empty HOME
+- CI (`.ci/run`) passed on a clean checkout of 07e208f with an empty HOME
   and a dumb terminal, in about 12 minutes.
 
 Open:
