@@ -310,11 +310,83 @@ proc delay_entry {entry count} {
     }
 }
 
+# Loads of a clock net, and the net that a tree cell drives from one of them
+proc tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc tree_output {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+    } elseif {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [$inst findITerm Y]
+    } else {
+        return NULL
+    }
+    return [$output getNet]
+}
+
+# Delay buffers that every sink below a pin needs. A sink outside any branch
+# (a flop beside a gate on one net) needs none, so nothing is hoisted over it.
+proc delay_below {iterm} {
+    global branch_delay delay_memo
+    if {[dict exists $branch_delay $iterm]} {
+        return [dict get $branch_delay $iterm]
+    }
+    if {[info exists delay_memo($iterm)]} {
+        return $delay_memo($iterm)
+    }
+    set net [tree_output $iterm]
+    set least 0
+    if {$net ne "NULL"} {
+        set loads [tree_loads $net]
+        if {[llength $loads]} {
+            set least [tcl::mathfunc::min {*}[lmap load $loads {delay_below $load}]]
+        }
+    }
+    set delay_memo($iterm) $least
+    return $least
+}
+
+# The buffers go at the highest pin above which every sink needs them, so
+# that branches under one driver share them. In the third routed build every
+# branch had its own chain, 1,738 buffers in all, and these switched while
+# the block was idle: 2.95 of its 6.59 mW (Balalaika-FBC Power Run).
+proc place_delays {iterm already} {
+    global branch_delay
+    set need [expr {[delay_below $iterm] - $already}]
+    set added 0
+    if {$need > 0} {
+        delay_entry $iterm $need
+        set added $need
+        incr already $need
+    }
+    if {[dict exists $branch_delay $iterm]} {
+        return $added
+    }
+    set net [tree_output $iterm]
+    if {$net ne "NULL"} {
+        foreach load [tree_loads $net] {
+            incr added [place_delays $load $already]
+        }
+    }
+    return $added
+}
+
 # Each branch is brought up to the latest one at the slow corner. Every
 # round measures again. The first two round down, since a buffer costs 25 to
 # 45 ps with its wire, and the last rounds to the nearest.
 set delay_index 0
 set delay_unit  [expr {$cts_delay_step * 1e-12}]
+set clock_root  [[$block findBTerm core_clk] getNet]
 foreach round {down again last} {
     array unset gate_below
     set groups [branches core_clk]
@@ -329,17 +401,21 @@ foreach round {down again last} {
             [[$entry getInst] getName] [[$entry getMTerm] getName]]
     }
     close $table
-    set added 0
+    set branch_delay {}
+    set needed 0
     dict for {entry corners} $groups {
         set short [expr {($target - [mean [dict get $corners slow]]) / $delay_unit}]
         set count [expr {$round eq "last" ? int(round($short)) : int(floor($short))}]
-        if {$count > 0} {
-            delay_entry $entry $count
-            incr added $count
-        }
+        dict set branch_delay $entry [expr {max($count, 0)}]
+        incr needed [expr {max($count, 0)}]
     }
-    puts [format "cts: balance round %s, %d branches, target %.1f ps, %d delay buffers" \
-        $round [dict size $groups] [expr {$target * 1e12}] $added]
+    array unset delay_memo
+    set added 0
+    foreach load [tree_loads $clock_root] {
+        incr added [place_delays $load 0]
+    }
+    puts [format "cts: balance round %s, %d branches, target %.1f ps, %d delay buffers for %d branch delays" \
+        $round [dict size $groups] [expr {$target * 1e12}] $added $needed]
     estimate_parasitics -placement
 }
 detailed_placement
@@ -364,6 +440,30 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 global_connect
+
+# ============================================================================
+# Upper tree wires
+# ============================================================================
+
+# The trunk and the upper levels run long wires between few buffers: on the
+# third routed build the first level's stage took 51 ps and the leaf
+# buffer's 48 ps at SS, mostly wire. Double width and spacing on the clock
+# layers halve their resistance. A trial on that build's SPEF with half the
+# resistance and 15% more capacitance on these 118 nets read 340.4 ps of
+# insertion at SS instead of 364.4. The rule is assigned after the repair,
+# since the builder's rules have stopped the repair on this block (ODB-0445).
+create_ndr -name clock_upper -width $cts_upper_rule -spacing $cts_upper_rule
+set upper_rule [$block findNonDefaultRule clock_upper]
+set upper_nets 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]
+        || [lsearch -exact [concat $cts_buffers $cts_root_buffer $cts_pin_buffer] [[$inst getMaster] getName]] < 0} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    $net setNonDefaultRule $upper_rule
+    incr upper_nets
+}
+puts "cts: double width and spacing on $upper_nets upper tree nets"
 write_stage $::env(DB_OUT)
 
 # ============================================================================

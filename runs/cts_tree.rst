@@ -90,23 +90,25 @@ Eight builds were made in turn, each from the one before, on the same
 placement (build 8 on the placement of the third routed build, whose grid
 had changed).
 
-====  =================================================  ========  ==============  =====
-No.   Change                                             Latest    Insertion       Skew
-                                                         branch    min to max
-====  =================================================  ========  ==============  =====
-1     leaf gates cloned (40 sinks), SLVT tree, pin        429       446.6 to 487.5  40.9
+====  ===================================================  ========  ==============  =====
+No.   Change                                               Latest    Insertion       Skew
+                                                           branch    min to max
+====  ===================================================  ========  ==============  =====
+1     leaf gates cloned (40 sinks), SLVT tree, pin         429       446.6 to 487.5  40.9
       buffer
-2     engine gates cloned (16 loads), escaped names       338       224.4 to 416.1  191.7
+2     engine gates cloned (16 loads), escaped names        338       224.4 to 416.1  191.7
       passed to the builder's skip list
-3     gate and flop loads apart, balance step of 30 ps,   348       310.8 to 361.2  50.4
+3     gate and flop loads apart, balance step of 30 ps,    348       310.8 to 361.2  50.4
       clusters of 16 within 60 um
-4     builder's root buffers taken out, engine copies     332       284.6 to 353.1  68.6
+4     builder's root buffers taken out, engine copies      332       284.6 to 353.1  68.6
       of 10 loads
-5     engine copies of 6 loads                            313       275.9 to 330.9  55.0
-6     leaf clusters of 32 sinks                           313       294.1 to 331.8  37.7
-7     gate clusters of 8 within 40 um (adopted)           300       276.9 to 320.1  43.2
-8     leaf clusters also at most 50 um of half-perimeter  310       296.9 to 340.6  43.7
-====  =================================================  ========  ==============  =====
+5     engine copies of 6 loads                             313       275.9 to 330.9  55.0
+6     leaf clusters of 32 sinks                            313       294.1 to 331.8  37.7
+7     gate clusters of 8 within 40 um (adopted)            300       276.9 to 320.1  43.2
+8     leaf clusters also at most 50 um of                  310       296.9 to 340.6  43.7
+      half-perimeter
+9     balance buffers shared, upper tree rule (section 6)  310       285.2 to 335.7  50.5
+====  ===================================================  ========  ==============  =====
 
 Build 8 was added after the sign-off of a routed build of build 6 found 91
 clock pins over 60 ps at TT, worst 76.6 ps. They sat in four leaf
@@ -167,16 +169,77 @@ The trunk from the pin on the south edge to the first level costs about
 110 ps, and the two upper levels about 75 ps. These and the first level's
 long wire (52.9 ps into 14.9 fF) are now the largest parts.
 
-6. What was not built
+6. Shared balance buffers and the upper tree rule (build 9)
+===========================================================
+
+Two causes on the third routed build led to build 9.
+
+Insertion: the latest sink at SS on the final database with its SPEF
+(``gen_engine[1].u_engine.u_word_queue.data[310]_reg``, a scratch clock path
+report) spent 51.3 ps in the first level's stage and 47.8 ps in the leaf
+buffer's stage, mostly wire, and 90.3 ps in three balance buffers. A trial
+on that build's SPEF, with the resistance of the 118 nets driven by the
+tree's buffers halved and their capacitance raised by 15% (what double
+width and spacing give), read with ``scripts/check_clock.tcl``:
+
+======  ==================  ==================  ===========
+Corner  As extracted        Trial               Limit
+======  ==================  ==================  ===========
+SS      300.1 to 364.4 ps   273.6 to 340.4 ps   350 / 80 ps
+TT      238.7 to 291.1 ps   212.7 to 263.8 ps   350 / 80 ps
+FF      206.0 to 252.3 ps   180.4 to 222.9 ps   350 / 80 ps
+======  ==================  ==================  ===========
+
+Idle power: the idle activity on the same database, summed by cell class
+with ``report_power -instances`` at TT, gave 2.95 mW in the 1,738 balance
+buffers and 2.36 mW in the 118 tree buffers, of 6.59 mW of standard-cell
+power. The other classes, which the parser read only in part, were below
+0.2 mW each. Every balance buffer switched, since the engine gates stay
+open while the block is enabled.
+
+Build 9 changes two things in flow/cts.tcl:
+
+- each balance round computes the buffers that each branch needs and puts
+  them at the highest pin of the tree above which every sink needs at
+  least that many, so that branches under one driver share them (a sink
+  outside any branch blocks the hoist above it);
+- after the repair, the nets driven by the tree's buffers get a rule of
+  double width and spacing on M4 to M7 (``clock_upper``); the router and
+  the extraction see it, the placement estimate does not.
+
+At clock tree synthesis on the placement of the third routed build, from
+the flow's own reports (``4_cts_clock.txt`` and the stage log):
+
+===================================  ==================  ==================
+Figure at CTS                        Build 8             Build 9
+===================================  ==================  ==================
+Balance buffers                      1,738               700
+Insertion at SS, min to max          296.9 to 340.6 ps   285.2 to 335.7 ps
+Skew at SS                           43.7 ps             50.5 ps
+Insertion at FF, max                 235.7 ps            235.7 ps
+Setup WNS, func, SS                  +0.3 ps             -1.8 ps
+Hold WNS, func, FF                   +5.3 ps             +0.9 ps
+Idle / full standard-cell power      16.4%               14.5%
+===================================  ==================  ==================
+
+The power figures come from ``tests/power/run.sh`` and
+``scripts/check_power.tcl`` on each CTS database with placement
+parasitics (build 8's is the third routed build's own): idle 7.03 of
+42.82 mW, and 5.83 of 40.17 mW. The three rounds put 301, 203 and 196
+buffers for 676, 330 and 500 branch delays.
+
+7. What was not built
 =====================
 
-The plan's M6 and M7 trunk with a double-width rule was not built, because
-the builder's non-default rules have stopped the repair before on this
-block (ODB-0445), so the clock wires are estimated on M5. The SRAM clock
+The upper tree's double-width rule is built from build 9 on, assigned after
+the repair, since the builder's own rules have stopped the repair before on
+this block (ODB-0445). It is not held to M6 and M7: the router takes the
+clock nets on M4 to M7, and the flow has no layer range for one net. The
+clock wires are still estimated on M5 at placement. The SRAM clock
 pins are not scheduled ahead of the flops. Scan chains are stitched by
 placement before the tree, not by gate copy.
 
-7. Command
+8. Command
 ==========
 
 .. code-block:: sh
