@@ -137,11 +137,21 @@ eco: $(BUILD)/5_3_eco.odb
 $(STAMPS)/eco: FORCE $(BUILD)/5_route.odb
 	@$(STAMP) $@ $(BUILD)/5_route.odb $(SDC_FILES) flow/eco.tcl flow/open.tcl $(SETTINGS)@ECO
 
-# Six threads keep the detailed router under 24 GB with both corners'
-# parasitics loaded.
+# Repair and placement, the first routing pass, a second pass over the
+# first one's violations, and the figures after the repair, each in a
+# session of its own (flow/eco.tcl). Six threads keep the detailed router
+# under 24 GB.
+ECO_ENV := SDC_FUNC=$(SDC_FUNC) REPORT_DIR=$(REPORTS) THREADS=6
+
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
-	DB_IN=$(BUILD)/5_route.odb DB_OUT=$@ SDC_FUNC=$(SDC_FUNC) REPORT_DIR=$(REPORTS) THREADS=6 \
+	$(ECO_ENV) DB_IN=$(BUILD)/5_route.odb DB_OUT=$(BUILD)/5_3_eco_placed.odb \
 	    $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+	$(ECO_ENV) ECO_ROUTE=first DB_IN=$(BUILD)/5_3_eco_placed.odb DB_OUT=$@ \
+	    $(OPENROAD) -log $(LOGS)/5_3_eco_route.log flow/eco.tcl
+	$(ECO_ENV) ECO_ROUTE=second DB_OUT=$@ \
+	    $(OPENROAD) -log $(LOGS)/5_3_eco_second.log flow/eco.tcl
+	$(ECO_ENV) ECO_FIGURES=1 DB_IN=$@ DB_OUT=$(BUILD)/5_3_eco_figures.odb \
+	    $(OPENROAD) -log $(LOGS)/5_3_eco_figures.log flow/eco.tcl
 
 # ============================================================================
 # Final database, parasitics and GDS

@@ -5,12 +5,29 @@
 source [file join [file dirname [info script]] open.tcl]
 
 # ============================================================================
-# Second route pass
+# Routing passes
 # ============================================================================
 
-# The router's own iterations left 185 violations on the new nets after an
-# ECO, and a fresh session that routed those nets again from their guides
-# cleared them. The pass runs on the written database.
+# The stage runs as four sessions, each started by make: the repair and
+# placement (no mode), the first routing pass (ECO_ROUTE=first), a second
+# routing pass over the nets of the first pass's violations
+# (ECO_ROUTE=second) and the figures after the repair (ECO_FIGURES). A
+# routing pass starts a fresh session for each attempt (ECO_ATTEMPT), so a
+# failed attempt leaves no partial routing behind and no session holds its
+# memory while the next one routes.
+
+proc drc_count {report} {
+    set count 0
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
 proc violation_nets {report} {
     set channel [open $report]
     set text [read $channel]
@@ -22,25 +39,123 @@ proc violation_nets {report} {
     dict keys $names
 }
 
-if {[info exists ::env(ECO_SECOND_PASS)]} {
-    read_db $::env(DB_OUT)
+# The block keeps escaped names; the plain one is tried second
+proc find_escaped {kind name} {
+    set block [ord::get_db_block]
+    set found [$block find$kind $name]
+    if {$found eq "NULL"} {
+        set found [$block find$kind [string map {\\ {}} $name]]
+    }
+    return $found
+}
+
+proc destroy_wire {net} {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy [$net getWire]
+    return 1
+}
+
+# One attempt: the wires of the listed nets and of every net on the cells of
+# the pins that stopped earlier attempts are destroyed, and the block is
+# routed. The detailed router can stop on a pin without access point
+# (DRT-1231) on a net that the ECO did not touch; the error names the pin
+# only in the log, so the router's output is copied to a file of its own,
+# and the pin is added to the list for the next attempt. Exit code 3 asks
+# for another attempt.
+if {[info exists ::env(ECO_ATTEMPT)]} {
+    read_db $::env(DB_IN)
     set block [ord::get_db_block]
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set destroyed 0
-    foreach name [violation_nets $::env(REPORT_DIR)/5_3_eco_drc.rpt] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
+    if {[info exists ::env(ECO_VIOLATIONS)]} {
+        foreach name [violation_nets $::env(ECO_VIOLATIONS)] {
+            incr destroyed [destroy_wire [find_escaped Net $name]]
         }
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
     }
-    puts "eco: second pass, wires of $destroyed nets destroyed"
-    detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc_second.rpt \
-        -droute_end_iter $route_iterations -verbose 1
+    set channel [open $::env(ECO_PINS)]
+    set pins [split [string trim [read $channel]] \n]
+    close $channel
+    foreach pin $pins {
+        set inst [find_escaped Inst [file dirname $pin]]
+        if {$inst eq "NULL"} {
+            error "eco: cell of $pin is not in the block"
+        }
+        foreach iterm [$inst getITerms] {
+            incr destroyed [destroy_wire [$iterm getNet]]
+        }
+    }
+    puts "eco: attempt $::env(ECO_ATTEMPT), wires of $destroyed nets destroyed"
+    set log [file rootname $::env(DB_OUT)]_attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route -output_drc $::env(ECO_DRC) \
+                           -droute_end_iter $route_iterations -verbose 1} message]
+    utl::teeFileEnd
+    if {$failed} {
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            set channel [open $::env(ECO_PINS) a]
+            puts $channel $pin
+            close $channel
+            puts "eco: detailed route stopped at $pin without access point"
+            exit 3
+        }
+        error "eco: detailed route failed: $message"
+    }
+    check_antennas -report_file [file rootname $::env(ECO_DRC)]_antennas.txt
     write_stage $::env(DB_OUT)
     exit
+}
+
+if {[info exists ::env(ECO_ROUTE)]} {
+    set pass $::env(ECO_ROUTE)
+    set report_dir $::env(REPORT_DIR)
+    set first_drc $report_dir/5_3_eco_drc.rpt
+    set environment [list DB_OUT=$::env(DB_OUT) THREADS=[ord::thread_count]]
+    if {$pass eq "first"} {
+        set channel [open [file rootname $::env(DB_IN)].txt]
+        set changed [string trim [read $channel]]
+        close $channel
+        if {$changed eq "0"} {
+            puts "eco: nothing repaired, the routed wires stand"
+            file copy -force $::env(DB_IN) $::env(DB_OUT)
+            exit
+        }
+        lappend environment DB_IN=$::env(DB_IN) ECO_DRC=$first_drc
+    } else {
+        if {![file exists $first_drc] || ![drc_count $first_drc]} {
+            puts "eco: the first pass left no routing violations, no second pass"
+            exit
+        }
+        lappend environment DB_IN=$::env(DB_OUT) ECO_DRC=$report_dir/5_3_eco_drc_second.rpt \
+            ECO_VIOLATIONS=$first_drc
+    }
+    set pins [file rootname $::env(DB_OUT)]_${pass}_pins.txt
+    close [open $pins w]
+    lappend environment ECO_PINS=$pins
+    for {set attempt 1} {1} {incr attempt} {
+        set log [file rootname $::env(DB_OUT)]_${pass}_$attempt.log
+        set status [catch {exec env {*}$environment ECO_ATTEMPT=$attempt \
+            openroad -no_init -no_splash -exit -threads [ord::thread_count] -log $log \
+            [info script] >@ stdout 2>@ stderr} message options]
+        if {!$status} break
+        set code [lindex [dict get $options -errorcode] 2]
+        if {$code != 3 || $attempt >= $eco_route_attempts} {
+            error "eco: $pass routing pass failed in attempt $attempt: $message"
+        }
+    }
+    set report [lindex $environment [lsearch -glob $environment ECO_DRC=*]]
+    set report [string range $report 8 end]
+    puts "eco: $pass routing pass done in $attempt attempts, [drc_count $report] violations"
+    exit
+}
+
+# The figures after the repair, from the routed database
+if {[info exists ::env(ECO_FIGURES)]} {
+    set figures_only 1
 }
 
 read_db $::env(DB_IN)
@@ -54,6 +169,11 @@ set report_dir $::env(REPORT_DIR)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set start [clock seconds]
+
+# Reports of an earlier run would mislead the second pass
+if {![info exists figures_only]} {
+    file delete -force $report_dir/5_3_eco_drc.rpt $report_dir/5_3_eco_drc_second.rpt
+}
 
 # ============================================================================
 # Extraction and figures
@@ -73,7 +193,11 @@ proc read_extraction {spef} {
 # The input is extracted in a session of its own. Extraction rewrites the
 # routed wires without the router's patches, and the detailed router then
 # finds broken nets (checkConnectivity) and crashes.
-set input_spef [file rootname $::env(DB_OUT)]_input.spef
+if {[info exists figures_only]} {
+    set input_spef [file rootname $::env(DB_IN)].spef
+} else {
+    set input_spef [file rootname $::env(DB_OUT)]_input.spef
+}
 if {[info exists ::env(ECO_EXTRACT)]} {
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $::env(ECO_EXTRACT)
@@ -148,6 +272,10 @@ proc eco_figures {tag} {
     puts [exec cat $path]
 }
 
+if {[info exists figures_only]} {
+    eco_figures after
+    exit
+}
 eco_figures before
 
 # ============================================================================
@@ -286,58 +414,14 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# The router can stop on a pin without access point (DRT-1231) on nets the
-# repair did not touch. Every signal wire is then destroyed and the block is
-# routed again along the kept guides.
-set attempt 1
-while {[catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \
-                   -droute_end_iter $route_iterations -verbose 1} message]} {
-    if {$attempt >= $eco_route_attempts} {
-        error "eco: detailed route failed after $attempt attempts: $message"
-    }
-    puts "eco: detailed route stopped ($message), every signal net is routed again"
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    incr attempt
-}
-check_antennas -report_file $report_dir/5_3_eco_antennas.txt
 write_stage $::env(DB_OUT)
 
-proc drc_count {report} {
-    set count 0
-    set channel [open $report]
-    foreach line [split [read $channel] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr count
-        }
-    }
-    close $channel
-    return $count
-}
-set drc_count [drc_count $report_dir/5_3_eco_drc.rpt]
-if {$drc_count} {
-    puts "eco: $drc_count violations after the first pass"
-    exec env ECO_SECOND_PASS=1 DB_OUT=$::env(DB_OUT) REPORT_DIR=$report_dir \
-        openroad -no_init -no_splash -exit -threads [ord::thread_count] \
-        -log [file rootname $::env(DB_OUT)]_second.log [info script] >@ stdout 2>@ stderr
-    set drc_count [drc_count $report_dir/5_3_eco_drc_second.rpt]
-    if {$drc_count} {
-        puts "eco: WARNING, $drc_count routing violations remain after the second pass"
-    }
-}
+# The routing passes read whether anything changed
+set channel [open [file rootname $::env(DB_OUT)].txt w]
+puts $channel [expr {$touched || $cells_added}]
+close $channel
 
-# ============================================================================
-# Figures after the repair
-# ============================================================================
-
-# These come from the first pass. The second pass moves only the wires of
-# the nets that it routes again.
-read_extraction [file rootname $::env(DB_OUT)].spef
-eco_figures after
 set peak [lindex [exec grep VmHWM /proc/[pid]/status] 1]
-puts [format "eco: %d cells added, %d clock drivers upsized, %d nets rerouted, %d route attempts, %d DRC violations" \
-    $cells_added $clock_upsized $touched $attempt $drc_count]
+puts [format "eco: %d cells added, %d clock drivers upsized, %d nets to route again" \
+    $cells_added $clock_upsized $touched]
 puts [format "eco: %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $start) / 60.0}] [expr {$peak / 1048576.0}]]

@@ -25,12 +25,38 @@ global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 # the placement estimate left 453 slews over the SS limit after routing.
 # The margin covers the rise from this estimate to extraction, which left
 # 358 slews over the limit on the tile buffers' write data at no margin.
-estimate_parasitics -global_routing
+#
+# The slews left after that margin (49 pins at SS on the third routed build,
+# worst 396 ps against 320) sat on long nets whose extracted capacitance is
+# about 1.5 times the kit's layer values that the estimate reads (the ECO
+# stage's fitted wire capacitance). The slew repair therefore reads each
+# layer's capacitance scaled by route_cap_scale; timing repair reads the
+# kit's values again.
+proc scale_layer_capacitance {factor} {
+    global platform_dir
+    set channel [open $platform_dir/setRC.tcl]
+    set text [read $channel]
+    close $channel
+    set layers 0
+    foreach {line layer resistance capacitance} \
+        [regexp -all -inline -line {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)$} $text] {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        incr layers
+    }
+    if {$layers < 7} {
+        error "route: only $layers layer values read from $platform_dir/setRC.tcl"
+    }
+}
+
 set_dont_use $synth_dont_use
 unset_dont_use $hold_cells
+scale_layer_capacitance $route_cap_scale
+estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+scale_layer_capacitance 1.0
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -sequence $setup_moves
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
 detailed_placement
 
 # The repaired netlist is routed again from the start. Incremental global

@@ -166,6 +166,12 @@ set route_adjustments {
 }
 set route_iterations 30
 set route_slew_margin 20
+set route_cap_scale   1.5
+# Hold at FF missed by 0.6 ps on two endpoints after the route stage's repair
+# at 10 ps on the third routed build, which the ECO stage repairs on
+# extracted parasitics. At 15 ps the repair found 4,974 endpoints, most of
+# them scan inputs, and had not ended its first pass after 25 minutes.
+set route_hold_margin 10
 
 # ============================================================================
 # Final
@@ -189,7 +195,8 @@ set klayout_tech     $platform_dir/KLayout/asap7.lyt
 set eco_slew_margin       15
 set eco_cap_margin        15
 set eco_hold_margin       5
-set eco_route_attempts    2
+# Each stop on a pin without access point (DRT-1231) costs one more attempt
+set eco_route_attempts    8
 
 # Signal wire estimate for repaired nets, capacitance fitted to extraction
 set eco_signal_rc         {3.23151E-02 2.6E-01}
