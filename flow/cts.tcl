@@ -447,12 +447,12 @@ global_connect
 
 # The trunk and the upper levels run long wires between few buffers: on the
 # third routed build the first level's stage took 51 ps and the leaf
-# buffer's 48 ps at SS, mostly wire. Double width and spacing on the clock
-# layers halve their resistance. A trial on that build's SPEF with half the
+# buffer's 48 ps at SS, mostly wire. Double width on M6 and M7 halves their
+# resistance there, and double spacing on M4 to M7 lowers the coupling. A trial on that build's SPEF with half the
 # resistance and 15% more capacitance on these 118 nets read 340.4 ps of
 # insertion at SS instead of 364.4. The rule is assigned after the repair,
 # since the builder's rules have stopped the repair on this block (ODB-0445).
-create_ndr -name clock_upper -width $cts_upper_rule -spacing $cts_upper_rule
+create_ndr -name clock_upper -width $cts_upper_width -spacing $cts_upper_spacing
 set upper_rule [$block findNonDefaultRule clock_upper]
 set upper_nets 0
 foreach inst [$block getInsts] {
@@ -463,7 +463,7 @@ foreach inst [$block getInsts] {
     $net setNonDefaultRule $upper_rule
     incr upper_nets
 }
-puts "cts: double width and spacing on $upper_nets upper tree nets"
+puts "cts: upper tree rule on $upper_nets nets"
 write_stage $::env(DB_OUT)
 
 # ============================================================================

@@ -406,6 +406,17 @@ foreach net [$block getNets] {
     incr touched
 }
 puts "eco: wires of $touched nets destroyed"
+
+# Nets on which the route stage's router left markers are routed again too
+set route_drc $report_dir/5_2_route_drc.rpt
+if {[file exists $route_drc]} {
+    set marked 0
+    foreach name [violation_nets $route_drc] {
+        incr marked [destroy_wire [find_escaped Net $name]]
+    }
+    puts "eco: wires of $marked nets with markers of the route stage destroyed"
+    incr touched $marked
+}
 global_route -end_incremental
 
 # Fill goes in ahead of the router, as in the route stage, so that new wires
