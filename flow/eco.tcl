@@ -74,16 +74,49 @@ if {[info exists ::env(ECO_ATTEMPT)]} {
             incr destroyed [destroy_wire [find_escaped Net $name]]
         }
     }
+    # Destroying the wires of the stopped pin's own nets was not enough on
+    # the third routed build: the same pin stopped the next attempt, while a
+    # reroute of every wire passed it. So every net whose pins span a window
+    # around the stopped cell loses its wires, since its wire may cross the
+    # cell.
     set channel [open $::env(ECO_PINS)]
     set pins [split [string trim [read $channel]] \n]
     close $channel
+    set windows {}
+    set margin_x [expr {round($eco_pin_window * [$block getDbUnitsPerMicron])}]
+    set margin_y [expr {$margin_x / 2}]
     foreach pin $pins {
         set inst [find_escaped Inst [file dirname $pin]]
         if {$inst eq "NULL"} {
             error "eco: cell of $pin is not in the block"
         }
-        foreach iterm [$inst getITerms] {
-            incr destroyed [destroy_wire [$iterm getNet]]
+        set box [$inst getBBox]
+        lappend windows [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+                             [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+    }
+    if {[llength $windows]} {
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            set x0 ""
+            foreach iterm [$net getITerms] {
+                set box [[$iterm getInst] getBBox]
+                if {$x0 eq ""} {
+                    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                } else {
+                    set x0 [expr {min($x0, [$box xMin])}]
+                    set y0 [expr {min($y0, [$box yMin])}]
+                    set x1 [expr {max($x1, [$box xMax])}]
+                    set y1 [expr {max($y1, [$box yMax])}]
+                }
+            }
+            if {$x0 eq ""} continue
+            foreach window $windows {
+                lassign $window wx0 wy0 wx1 wy1
+                if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
+                    incr destroyed [destroy_wire $net]
+                    break
+                }
+            }
         }
     }
     puts "eco: attempt $::env(ECO_ATTEMPT), wires of $destroyed nets destroyed"

@@ -200,6 +200,8 @@ set eco_cap_margin        15
 set eco_hold_margin       5
 # Each stop on a pin without access point (DRT-1231) costs one more attempt
 set eco_route_attempts    8
+# Half-width in um of the window around such a pin whose nets are routed again
+set eco_pin_window        2.0
 
 # Signal wire estimate for repaired nets, capacitance fitted to extraction
 set eco_signal_rc         {3.23151E-02 2.6E-01}
