@@ -688,8 +688,12 @@ buffers are taken out, and the trunk is repeated where it is longer than the
 wire length limit of the clock net repair. The upper tree, from the trunk to
 the engine gate copies, the other leaf gate copies and the flops that no
 gate covers, is built by the tool with ``BUFx12f_ASAP7_75t_SL`` and
-``BUFx16f_ASAP7_75t_SL``. The levels from the pin to a flop of an engine
-stage are listed below.
+``BUFx16f_ASAP7_75t_SL``. The nets that the tree's buffers drive, from the
+pin buffer to the leaf buffers, carry a routing rule of double width on M6
+and M7 and double spacing on M4 to M7 (``clock_upper``), assigned after the
+repair at clock tree synthesis; a double width on M4 and M5 left rect-only
+markers where the wide wires meet their vias. The levels from the pin to a
+flop of an engine stage are listed below.
 
 =================  ==========================  ===============================
 Level              Cell                        Drives
@@ -700,7 +704,8 @@ Upper tree         ``BUFx12f_ASAP7_75t_SL``,   Engine gate copies, other leaf
                    ``BUFx16f_ASAP7_75t_SL``    gate copies, ungated flops
 Engine gate copy   ``ICGx8DC_ASAP7_75t_SL``    At most 6 leaf gate copies, or
                                                at most 6 flops
-Balance buffers    ``BUFx4_ASAP7_75t_L``       The head of one branch, none or
+Balance buffers    ``BUFx4_ASAP7_75t_L``       The highest pin above which
+                                               every sink needs them, none or
                                                a chain
 Leaf gate copy     ``ICGx8DC_ASAP7_75t_SL``    At most 32 flops, or one SRAM
                                                clock pin
@@ -717,8 +722,14 @@ the clock pin of the gate copy nearest its sinks (a leaf gate copy, or an
 engine gate copy that drives flops), or at the root of the subtree of the
 flops that no gate covers. The figure of a branch is the mean arrival at its
 sinks' clock pins, so the delay of its own gate is counted. Each branch is
-brought up to the latest one by ``BUFx4_ASAP7_75t_L`` delay buffers at its
-head, in three rounds, each measured again. The first two rounds round the
+brought up to the latest one by ``BUFx4_ASAP7_75t_L`` delay buffers, in
+three rounds, each measured again. Each round counts the buffers that each
+branch needs and puts them at the highest pin of the tree above which every
+sink needs at least that many, so that branches under one driver share
+them; a sink outside any branch stops the hoist above it. With a chain at
+each branch head the third routed build had 1,738 balance buffers, which
+switch while the block is idle because the engine gates stay open while it
+is enabled; shared, the same placement needs 700. The first two rounds round the
 number of buffers down, because a buffer costs 25 to 45 ps with its wire,
 and the last rounds it to the nearest. The builder's own latency buffers are
 removed before the first round, because they balance the gated branches

@@ -41,10 +41,16 @@ slew and capacitance at a 15% margin, then setup, then hold at a 5 ps
 margin with both corners loaded. A 10 ps margin would have added 494 hold
 buffers instead of 26. Only new and resized cells are placed. Every net
 whose pins changed, moved or were resized loses its wires, and the block is
-routed again incrementally. Where the router stops on a pin without access
-(DRT-1231) on a net the ECO did not touch, every signal wire is destroyed
-and routed again along the kept guides. Violations that the router's own
-iterations leave are routed again in a fresh session.
+routed again incrementally, together with the nets on which the route
+stage's router left markers. The stage runs in four sessions, each a step
+of make: repair and placement (``5_3_eco_placed.odb``), a first routing
+pass, a second pass that routes again the nets of the first pass's
+violations, and the figures after the repair. Each routing attempt is a
+session of its own on the placed database. Where the router stops on a pin
+without access point (DRT-1231), on a net the ECO did not touch, the pin is
+recorded, and the next attempt destroys the wires of every net whose pins
+span a 2 um window around that pin's cell before it routes (section 6).
+With nothing repaired, the routed wires stand.
 
 4. Result on the second routed build
 =====================================
@@ -111,8 +117,41 @@ found. The final database of the third routed build was therefore made from
 the route stage (``make gds ROUTED=build/fbc/5_route.odb``), and its hold
 and slew misses stand in the pending list.
 
-6. Open points
-===============
+6. Retries on the third routed build
+====================================
+
+The stage was run twice more on the routed database of the third routed
+build (this session's flow files, commits 4c65a1e and ed36d7c). The repair
+was the same each time: 192 slew buffers in 86 nets, 19 cells resized and
+5 hold buffers (236 cells), 160 nets to route again.
+
+With the retries inside one session (the router's pin named in the log,
+the wires of that cell's nets destroyed, the router run again), the first
+attempt stopped on DRT-1231 at ``u_axi_wr.job_word[20]_reg/SE`` at about
+65% of the first iteration, the second at ``u_axi_wr.job_queue[126]_reg/SE``
+at 90%, and the third routed through, but every failed attempt had left its
+partial routing in the session. The iterations read 5,971, 3,313, 3,293,
+3,256 and then 3,255 violations to the thirtieth (1,867 shorts, 780
+end-of-line keep-outs, 302 cut spacing), clustered at x of about 8 um and
+36 um, in the west column's channels, mostly on the new buffers' nets. The
+second pass, started from the same session, was ended by hand: the first
+session still held 23 GB while its child routed.
+
+The stage now runs each routing attempt in a fresh session from the placed
+database, so a failed attempt leaves nothing behind (section 3). With only
+the stopped cell's own nets destroyed, the second attempt stopped at the
+same pin again. With the wires of every net whose pins span a 2 um window
+around the cell destroyed (265 nets), the attempt passed that pin and
+stopped at ``u_axi_wr.job_queue[126]_reg/SE``, as the old second pass had,
+with 2,481 violations at 90% of the first iteration. Neither flop nor any
+cell within 1 um of it had moved or changed in the ECO's placement (only
+the filler order differed), so the access seems lost to the wires that
+other nets laid beside the pin in the full route. That trial was not run
+further, since a larger build needed the memory; each further pin costs
+one more attempt, up to eight.
+
+7. Open points
+==============
 
 The figures after the repair are read from the first routing pass. The
 clock slew threshold scales the TT limit by 1.23, the ratio measured at
@@ -121,7 +160,7 @@ free_buf_reg, while the worst pin after the ECO read 52.2 ps at SS and
 routing violations that remain after the second pass but does not stop on
 them, and the sign-off DRC and routing checks judge them.
 
-7. Command
+8. Command
 ==========
 
 .. code-block:: sh

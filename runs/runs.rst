@@ -13,28 +13,32 @@ excluded. The commit is that of the RTL. The sign-off row takes the worst
 hold over its corners (SS), and its DRC count is the router's check and
 the judged rules of the KLayout deck.
 
-=================  ===========  ======  ======  ======  ========  ===  ======  ============  =======
-Run                Stage        WNS     TNS     Hold    Overflow  DRC  Area    Date          Commit
-=================  ===========  ======  ======  ======  ========  ===  ======  ============  =======
-place (trial RTL)  placement    -19.6   -1.1    -16.0   n/a       n/a  n/a     24 Dec 22:20  ad975d3
-cts_trial          clock tree   -396.2  -441.4  -116.9  n/a       n/a  n/a     24 Dec 22:23  ad975d3
-place              placement    -25.4   -4.1    -16.0   n/a       n/a  n/a     24 Dec 23:02  8387345
-cts_balance        clock tree   -47.4   -158.4  +7.0    n/a       n/a  n/a     24 Dec 23:13  8387345
-route              final, GDS   -69.0   -11.0   -35.7   0         0    17,471  24 Dec 23:42  8387345
-signoff_1          sign-off     -69     -13.2   -24.9   n/a       0    17,471  24 Dec 23:44  8387345
-signoff_2          timing only  -69     -13.2   -24.9   n/a       n/a  17,471  24 Dec 23:58  8387345
-route_repair       global rt.   -11.5   -0.8    -15.3   0         n/a  n/a     25 Dec 00:42  998ee57
-route_repair       final, GDS   +3.5    0.0     -16.4   0         0    17,437  25 Dec 01:02  998ee57
-signoff_full       sign-off     +2.4    0.0     -16.4   n/a       0    17,437  25 Dec 01:20  998ee57
-eco_second         ECO          +16.8   0.0     +4.0    n/a       0    n/a     25 Dec 03:40  998ee57
-cts_tree_7         clock tree   0.0     0.0     +5.1    n/a       n/a  n/a     25 Dec 03:37  998ee57
-trial_route_6      final, GDS   +23.7   0.0     -1.5    0         0    n/a     25 Dec 04:03  998ee57
-cts_tree_8         clock tree   +0.3    0.0     +5.3    n/a       n/a  n/a     25 Dec 04:45  998ee57
-route_third        global rt.   -3.2    0.0     +6.3    0         n/a  n/a     25 Dec 04:55  998ee57
-route_third        final, GDS   +10.3   0.0     -0.6    0         0    17,416  25 Dec 06:12  998ee57
-eco_third          ECO          failed  n/a     n/a     n/a       n/a  n/a     25 Dec 06:10  998ee57
-signoff_third      sign-off     +10.3   0.0     -0.6    n/a       0    17,416  25 Dec 07:00  998ee57
-=================  ===========  ======  ======  ======  ========  ===  ======  ============  =======
+=================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
+Run                Stage        WNS     TNS     Hold    Overflow  DRC   Area    Date          Commit
+=================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
+place (trial RTL)  placement    -19.6   -1.1    -16.0   n/a       n/a   n/a     24 Dec 22:20  ad975d3
+cts_trial          clock tree   -396.2  -441.4  -116.9  n/a       n/a   n/a     24 Dec 22:23  ad975d3
+place              placement    -25.4   -4.1    -16.0   n/a       n/a   n/a     24 Dec 23:02  8387345
+cts_balance        clock tree   -47.4   -158.4  +7.0    n/a       n/a   n/a     24 Dec 23:13  8387345
+route              final, GDS   -69.0   -11.0   -35.7   0         0     17,471  24 Dec 23:42  8387345
+signoff_1          sign-off     -69     -13.2   -24.9   n/a       0     17,471  24 Dec 23:44  8387345
+signoff_2          timing only  -69     -13.2   -24.9   n/a       n/a   17,471  24 Dec 23:58  8387345
+route_repair       global rt.   -11.5   -0.8    -15.3   0         n/a   n/a     25 Dec 00:42  998ee57
+route_repair       final, GDS   +3.5    0.0     -16.4   0         0     17,437  25 Dec 01:02  998ee57
+signoff_full       sign-off     +2.4    0.0     -16.4   n/a       0     17,437  25 Dec 01:20  998ee57
+eco_second         ECO          +16.8   0.0     +4.0    n/a       0     n/a     25 Dec 03:40  998ee57
+cts_tree_7         clock tree   0.0     0.0     +5.1    n/a       n/a   n/a     25 Dec 03:37  998ee57
+trial_route_6      final, GDS   +23.7   0.0     -1.5    0         0     n/a     25 Dec 04:03  998ee57
+cts_tree_8         clock tree   +0.3    0.0     +5.3    n/a       n/a   n/a     25 Dec 04:45  998ee57
+route_third        global rt.   -3.2    0.0     +6.3    0         n/a   n/a     25 Dec 04:55  998ee57
+route_third        final, GDS   +10.3   0.0     -0.6    0         0     17,416  25 Dec 06:12  998ee57
+eco_third          ECO          failed  n/a     n/a     n/a       n/a   n/a     25 Dec 06:10  998ee57
+signoff_third      sign-off     +10.3   0.0     -0.6    n/a       0     17,416  25 Dec 07:00  998ee57
+eco_third_retry    ECO          failed  n/a     n/a     n/a       3255  n/a     25 Dec 08:25  998ee57
+cts_tree_9         clock tree   -1.8    0.0     +0.9    n/a       n/a   n/a     25 Dec 07:55  998ee57
+trial_route_9      global rt.   -3.4    0.0     +2.1    0         n/a   n/a     25 Dec 09:20  998ee57
+trial_route_9      final        -25.4   -0.05   -16.3   0         63    n/a     25 Dec 09:50  998ee57
+=================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
 
 2. Records
 ==========
@@ -54,3 +58,15 @@ DRT-1231), Balalaika-FBC Power Run and Balalaika-FBC Third Route and
 Sign-off. The third routed build was made from the files of commit 8a60df3
 with the final database taken from the route stage, and signed off on
 commit 4e64af5.
+
+This session's runs on the third build's placement are in Balalaika-FBC
+Clock Tree Structure Run (cts_tree_9: balance buffers shared and the upper
+tree rule, with the power at clock tree synthesis) and Balalaika-FBC ECO Run
+(eco_third_retry: the retries that ended at 3,255 stuck violations, and the
+stage in sessions of its own). trial_route_9 routed build 9 with double
+width on M4 to M7; its router left 63 rect-only markers on M4 and M5, all on
+the upper tree's nets, so the rule was narrowed to M6 and M7. Its final
+database (no ECO) read 338.5 / 275.9 / 242.5 ps of insertion and 69.0 /
+61.8 / 57.3 ps of skew at SS / TT / FF (``scripts/check_clock.tcl`` with
+its SPEF), setup -25.4 ps on reset paths from ``core_rst_n_sync_reg`` to
+AXI outputs, and hold -16.3 ps at an SRAM input and at port registers.
