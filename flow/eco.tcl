@@ -334,7 +334,6 @@ foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 remove_fillers
-global_route -start_incremental
 
 set cells_before [llength [$block getInsts]]
 set placed_before {}
@@ -429,23 +428,42 @@ puts "eco: $cells_added cells added"
 # Routing
 # ============================================================================
 
-# Every net whose pins changed, moved or were resized loses its wires
+# Incremental global routing starts only after the repair: started ahead of
+# it, repair_timing stopped on GRT-0703 (no routing segment at a pin) on the
+# build with the upper tree rule. Every net that is new, or whose pins changed, moved or were resized,
+# is marked for the global router by connecting one of its pins again, and
+# loses its wires.
+proc mark_dirty {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms]} {
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+global_route -start_incremental
 set touched 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $routed_before $name] && [dict get $routed_before $name] eq [net_pins $net]} continue
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL" && [dict exists $routed_before $name]
+        && [dict get $routed_before $name] eq [net_pins $net]} continue
+    mark_dirty $net
+    destroy_wire $net
     incr touched
 }
-puts "eco: wires of $touched nets destroyed"
+puts "eco: wires of $touched nets destroyed or new nets to route"
 
 # Nets on which the route stage's router left markers are routed again too
 set route_drc $report_dir/5_2_route_drc.rpt
 if {[file exists $route_drc]} {
     set marked 0
     foreach name [violation_nets $route_drc] {
-        incr marked [destroy_wire [find_escaped Net $name]]
+        set net [find_escaped Net $name]
+        if {[destroy_wire $net]} {
+            mark_dirty $net
+            incr marked
+        }
     }
     puts "eco: wires of $marked nets with markers of the route stage destroyed"
     incr touched $marked
