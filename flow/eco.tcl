@@ -138,6 +138,18 @@ if {[info exists ::env(ECO_ATTEMPT)]} {
         }
         error "eco: detailed route failed: $message"
     }
+    # The router reports no violation for a net that it never routed, so
+    # every net of two pins or more must have wires.
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted]} {
+        error "eco: [llength $unrouted] nets left unrouted, for example [lrange $unrouted 0 4]"
+    }
     check_antennas -report_file [file rootname $::env(ECO_DRC)]_antennas.txt
     write_stage $::env(DB_OUT)
     exit
@@ -428,27 +440,20 @@ puts "eco: $cells_added cells added"
 # Routing
 # ============================================================================
 
-# Incremental global routing starts only after the repair: started ahead of
-# it, repair_timing stopped on GRT-0703 (no routing segment at a pin) on the
-# build with the upper tree rule. Every net that is new, or whose pins changed, moved or were resized,
-# is marked for the global router by connecting one of its pins again, and
-# loses its wires.
-proc mark_dirty {net} {
-    set iterms [$net getITerms]
-    if {[llength $iterms]} {
-        set iterm [lindex $iterms 0]
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-global_route -start_incremental
+# The changed nets lose their wires, and the whole block is routed globally
+# again for fresh guides; the detailed router keeps the wires that stand.
+# Incremental global routing did not serve: started ahead of the repair,
+# repair_timing stopped on GRT-0703 (no routing segment at a pin) on the
+# build with the upper tree rule, and started after it, it gave the 38 new
+# nets no guides, so the detailed router left them unrouted without a
+# violation. Every net that is new, or whose pins changed, moved or were
+# resized, is routed again.
 set touched 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[$net getWire] ne "NULL" && [dict exists $routed_before $name]
         && [dict get $routed_before $name] eq [net_pins $net]} continue
-    mark_dirty $net
     destroy_wire $net
     incr touched
 }
@@ -459,16 +464,12 @@ set route_drc $report_dir/5_2_route_drc.rpt
 if {[file exists $route_drc]} {
     set marked 0
     foreach name [violation_nets $route_drc] {
-        set net [find_escaped Net $name]
-        if {[destroy_wire $net]} {
-            mark_dirty $net
-            incr marked
-        }
+        incr marked [destroy_wire [find_escaped Net $name]]
     }
     puts "eco: wires of $marked nets with markers of the route stage destroyed"
     incr touched $marked
 }
-global_route -end_incremental
+global_route -congestion_report_file $report_dir/5_3_eco_congestion.rpt -verbose
 
 # Fill goes in ahead of the router, as in the route stage, so that new wires
 # keep clear of the decap cells' metal.
