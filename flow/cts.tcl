@@ -447,11 +447,12 @@ global_connect
 
 # The trunk and the upper levels run long wires between few buffers: on the
 # third routed build the first level's stage took 51 ps and the leaf
-# buffer's 48 ps at SS, mostly wire. Double width on M6 and M7 halves their
-# resistance there, and double spacing on M4 to M7 lowers the coupling. A trial on that build's SPEF with half the
-# resistance and 15% more capacitance on these 118 nets read 340.4 ps of
-# insertion at SS instead of 364.4. The rule is assigned after the repair,
-# since the builder's rules have stopped the repair on this block (ODB-0445).
+# buffer's 48 ps at SS, mostly wire. A trial on that build's SPEF with half
+# the resistance and 15% more capacitance on these 118 nets read 340.4 ps of
+# insertion at SS instead of 364.4, but no wider wire is legal on the kit's
+# layers (settings), so the rule only doubles the spacing on M4 to M7, which
+# lowers the coupling. It is assigned after the repair, since the builder's
+# rules have stopped the repair on this block (ODB-0445).
 create_ndr -name clock_upper -width $cts_upper_width -spacing $cts_upper_spacing
 set upper_rule [$block findNonDefaultRule clock_upper]
 set upper_nets 0

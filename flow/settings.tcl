@@ -150,10 +150,13 @@ set cts_leaf_span    50
 set cts_engine_loads 6
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_delay_step   30.0
-# Width and spacing of the upper tree's wires, by layer range. A double
-# width on M4 and M5 left 63 rect-only markers there after detailed routing,
-# where the wide wires meet their vias, so only M6 and M7 take it.
-set cts_upper_width   {M1:M5 *1 M6:M7 *2}
+# Width and spacing of the upper tree's wires, by layer range. No wider
+# wire is legal on ASAP7's routing layers: a double width on M4 and M5 left
+# 63 rect-only markers where the wide wires meet their vias, and on M6 and
+# M7 the kit's deck forbids even multiples of the minimum width (M6.W.3,
+# M7.W.3) and vias narrower than the wire (V5.M6.AUX.2). The rule keeps the
+# minimum width and doubles the spacing, which lowers the coupling.
+set cts_upper_width   {M1:M7 *1}
 set cts_upper_spacing {M1:M3 *1 M4:M7 *2}
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin      10
