@@ -150,7 +150,33 @@ other nets laid beside the pin in the full route. That trial was not run
 further, since a larger build needed the memory; each further pin costs
 one more attempt, up to eight.
 
-7. Open points
+7. Result on the fourth routed build
+====================================
+
+On the fourth routed build (Balalaika-FBC Fourth Route and Sign-off) the
+stage read before its repair setup -25.0 ps at SS (reset paths from
+``core_rst_n_sync_reg`` to AXI outputs), hold -4.3 ps at FF, 3 slew
+violators and a worst clock sink slew of 65.1 ps at SS; the route stage's
+slew repair on scaled capacitance had left 3 slew violators where the third
+build left 49.
+
+Its first run stopped in ``repair_timing -setup`` on GRT-0703 (no routing
+segment at a pin) with incremental global routing active. Started after the
+repair instead, with the changed nets marked by connecting a pin again, it
+added 37 cells (8 slew buffers, 3 hold buffers, one buffer removed and 8
+cells resized) and routed 91 nets. The first routing attempt stopped on
+DRT-1231 at ``gen_engine[2].u_engine.u_slot_align.pending[239]_reg/SE``, and
+the second, with 145 nets around that cell routed again, reached 0
+violations. After the repair: setup +11.7 ps at SS, hold +4.2 ps at FF, no
+slew, capacitance or fanout violator.
+
+Sign-off then found the 38 new nets open: the incremental global route had
+given them no guides, and the router reports no violation for a net that it
+never routes. The stage now routes the whole block globally after the
+repair, and each routing attempt fails when a net of two pins or more has
+no wires; that count read 38 on this database and 0 on the route stage's.
+
+8. Open points
 ==============
 
 The figures after the repair are read from the first routing pass. The
@@ -160,7 +186,7 @@ free_buf_reg, while the worst pin after the ECO read 52.2 ps at SS and
 routing violations that remain after the second pass but does not stop on
 them, and the sign-off DRC and routing checks judge them.
 
-8. Command
+9. Command
 ==========
 
 .. code-block:: sh

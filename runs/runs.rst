@@ -38,6 +38,9 @@ eco_third_retry    ECO          failed  n/a     n/a     n/a       3255  n/a     
 cts_tree_9         clock tree   -1.8    0.0     +0.9    n/a       n/a   n/a     25 Dec 07:55  998ee57
 trial_route_9      global rt.   -3.4    0.0     +2.1    0         n/a   n/a     25 Dec 09:20  998ee57
 trial_route_9      final        -25.4   -0.05   -16.3   0         63    n/a     25 Dec 09:50  998ee57
+route_fourth       global rt.   -12.4   -0.23   -1.8    0         n/a   n/a     25 Dec 10:10  998ee57
+eco_fourth         ECO          +11.7   0.0     +4.2    n/a       0     n/a     25 Dec 11:25  998ee57
+signoff_fourth     sign-off     +11.7   0.0     +4.2    n/a       6     17,379  25 Dec 11:45  998ee57
 =================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
 
 2. Records
@@ -70,3 +73,9 @@ database (no ECO) read 338.5 / 275.9 / 242.5 ps of insertion and 69.0 /
 61.8 / 57.3 ps of skew at SS / TT / FF (``scripts/check_clock.tcl`` with
 its SPEF), setup -25.4 ps on reset paths from ``core_rst_n_sync_reg`` to
 AXI outputs, and hold -16.3 ps at an SRAM input and at port registers.
+
+The fourth routed build (the route_fourth, eco_fourth and signoff_fourth
+rows) is described in Balalaika-FBC Fourth Route and Sign-off. Its ECO row
+counts the router's violations; sign-off then found the ECO's 38 new nets
+unrouted, and its DRC column counts the deck's 6 markers in its sampled
+windows.
