@@ -40,9 +40,11 @@ clock net whose sink slew at SS is over the TT limit scaled to SS, repairs
 slew and capacitance at a 15% margin, then setup, then hold at a 5 ps
 margin with both corners loaded. A 10 ps margin would have added 494 hold
 buffers instead of 26. Only new and resized cells are placed. Every net
-whose pins changed, moved or were resized loses its wires, and the block is
-routed again incrementally, together with the nets on which the route
-stage's router left markers. The stage runs in four sessions, each a step
+whose pins changed, moved or were resized loses its wires, as do the nets on
+which the route stage's router left markers, and the block is routed
+globally again for fresh guides; the detailed router keeps the wires that
+stand (section 7 gives why incremental global routing did not serve). A
+routing attempt fails when a net of two pins or more has no wires. The stage runs in four sessions, each a step
 of make: repair and placement (``5_3_eco_placed.odb``), a first routing
 pass, a second pass that routes again the nets of the first pass's
 violations, and the figures after the repair. Each routing attempt is a
