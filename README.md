@@ -13,45 +13,55 @@ on ASAP7 at 1.0 GHz, with three encode engines and six SRAM macros.
 ## Targets and results
 
 Each figure names the run that produced it and the commit it was measured
-on. The layout rows come from the third routed build: the flow of commit
-8a60df3 with the final database made from the route stage
-(`make gds ROUTED=build/fbc/5_route.odb`, because the ECO stage could not
-route on this build), and the whole sign-off run
-`signoff run signoff/fbc.toml --record` on commit 4e64af5.
+on. The layout rows come from the fourth routed build (Balalaika-FBC Fourth
+Route and Sign-off): `make signoff` in a checkout whose build folder began
+empty, with the flow of commit e5bcc7e (the stages before the ECO have the
+same inputs as at c08a428, where the build began). Its sign-off ended in
+SIGNOFF FAIL on routing faults that the flow has since fixed (below); the
+best build signed so far is the third, whose run ended in SIGNOFF OPEN
+(Balalaika-FBC Third Route and Sign-off, commit 4e64af5).
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every corner and mode | slack >= 0 at 1.0 GHz | +10.3 ps (func, SS) | whole sign-off run | 4e64af5 |
-| Hold, every corner and mode | slack >= 0 | -0.6 ps at FF on 2 functional endpoints | whole sign-off run | 4e64af5 |
-| Slew | <= 320 ps | 49 pins over at SS, worst 396 ps | whole sign-off run | 4e64af5 |
-| Tile interval, workload | <= 8.0 cycles | 7.998 | whole sign-off run (bench) | 4e64af5 |
-| Six-pass interval | <= 26.0 cycles | 24.488 | whole sign-off run (bench) | 4e64af5 |
+| Setup, every corner and mode | slack >= 0 at 1.0 GHz | +11.7 ps (func, SS) | fourth build, `make signoff` | e5bcc7e |
+| Hold, every corner and mode | slack >= 0 | +4.2 ps (FF) | fourth build, `make signoff` | e5bcc7e |
+| Slew, capacitance | <= 320 ps | no pin over | fourth build, `make signoff` | e5bcc7e |
+| Routing, LVS | no opens, no violations | 38 nets open (the ECO's new nets, left without guides); router 0 violations | fourth build, `make signoff` | e5bcc7e |
+| DRC | clean | 4 M6.W.3 markers on double-width M6 clock wires, 2 V1.S.2, in 107 sampled windows | fourth build, `make signoff` | e5bcc7e |
+| Tile interval, workload | <= 8.0 cycles | 7.998 | fourth build, `make signoff` (bench) | e5bcc7e |
+| Six-pass interval | <= 26.0 cycles | 24.488 | fourth build, `make signoff` (bench) | e5bcc7e |
 | Alternating mix at NUM_ENGINES/2 passes | <= 8.0 cycles | 7.996 | `tests/bench/run.sh` | 998ee57 |
 | Standard cells | about 50,000 planned; the specification gives the measured size | 111,899 at three engines (synthesis) | `make synth` | 998ee57 |
-| Clock insertion, SS / TT / FF | <= 350 ps | 364.4 / 291.1 / 252.3 ps | `make check-clock` on the final database | 8a60df3 |
-| Clock skew, SS / TT / FF | <= 80 ps | 64.3 / 52.4 / 46.3 ps | `make check-clock` on the final database | 8a60df3 |
-| Clock pin slew, TT | <= 60 ps | 54.7 ps | whole sign-off run (clocks) | 4e64af5 |
-| Flops behind clock gates | >= 90% | 96.18% | `make check-gating` on the final database | 8a60df3 |
-| SLVT share | <= 35% | 0.70% (881 tree cells) | `make check-vt` on the final database | 8a60df3 |
-| Idle / quarter power vs full, TT | <= 15% / 40% | 15.4% / 32.0% (6.59 / 13.66 / 42.77 mW) | `make check-power` on the final database | 8a60df3 |
-| Static IR drop | <= 3% per rail | 2.11% | whole sign-off run | 4e64af5 |
-| Outline | die <= 49,300 um2 | 181.224 x 271.890 um (49,273 um2), 48.0% start, 51.4% placed | `make check-floorplan`, sign-off | 8a60df3 |
-| Routing | no overflow, no violations | 0 overflow, 0 violations | `make route` | 8a60df3 |
-| DRC, LVS | clean | pass (no class beyond a stock block's) | whole sign-off run | 4e64af5 |
-| Scan | 16 chains, 15 balanced on core_clk | 15 x 1,148 to 1,149, 1 x 157; shift simulation passes | `make check-shift`, `make check-floorplan` | 8a60df3 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | whole sign-off run | 4e64af5 |
-| Coverage | 90% lines and branches | 99.8% / 99.8% | whole sign-off run | 4e64af5 |
+| Clock insertion, SS / TT / FF | <= 350 ps | 333.5 / 266.8 / 234.0 ps | `scripts/check_clock.tcl` on the fourth build's final database | e5bcc7e |
+| Clock skew, SS / TT / FF | <= 80 ps | 66.2 / 53.4 / 49.9 ps | `scripts/check_clock.tcl` on the fourth build's final database | e5bcc7e |
+| Clock pin slew, TT | <= 60 ps | 59.1 ps | fourth build, `make signoff` (clocks) | e5bcc7e |
+| Flops behind clock gates | >= 90% | 96.18% | `make check-gating`, fourth build | e5bcc7e |
+| SLVT share | <= 35% | 0.70% | `make check-vt`, fourth build | e5bcc7e |
+| Idle / quarter power vs full, TT | <= 15% / 40% | 14.5% / 31.0% at clock tree synthesis (placement parasitics); 15.4% / 32.0% on the third build's final database | `tests/power/run.sh`, `scripts/check_power.tcl` | 75d03b2, 8a60df3 |
+| Power, workload, TT | reported | 75.7 mW (SRAM 37.9 mW, estimate) | fourth build, `make signoff` | e5bcc7e |
+| Static IR drop | <= 3% per rail | 2.00% | fourth build, `make signoff` | e5bcc7e |
+| Outline | die <= 49,300 um2 | 181.224 x 271.890 um (49,273 um2), 48.0% start, 55.3% final | sign-off | e5bcc7e |
+| Scan | 16 chains, 15 balanced on core_clk | 15 x 1,148 to 1,149, 1 x 157; shift simulation passes on the third build | `make check-shift`, `make check-floorplan` | 8a60df3 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | fourth build, `make signoff` | e5bcc7e |
+| Coverage | 90% lines and branches | 99.8% / 99.8% | fourth build, `make signoff` | e5bcc7e |
 
 The SRAM timing and power views are typical-only, so figures on paths
 through the SRAMs, the power and the IR drop are estimates. The kit has no
-SRAM layout, so the macros are empty cells in the GDS.
+SRAM layout, so the macros are empty cells in the GDS. The layout picture
+is of the third routed build.
 
 ## Status
 
-The block is not signed off. The whole sign-off run on commit 4e64af5
-ends in `SIGNOFF OPEN fbc (not signed off): 26 passed; open: slack,
-electrical` (Balalaika-FBC Third Route and Sign-off): the two open checks
-are on the pending list, with two targets of the project's own.
+The block is not signed off. The fourth routed build's `make signoff`
+ended in `SIGNOFF FAIL fbc (not signed off): 22 passed; failed: routing,
+drc, lvs, parasitics, slack, electrical, record`. Slack and electrical
+failed only on their stale pending rows (both checks passed in full, and the
+rows are now removed); routing, lvs and parasitics on 38 nets that the ECO
+added and never routed; drc on the double-width M6 clock wires and two V1
+corner spacings; record on power 2.8% below the recorded third build. The
+flow now routes the block globally after the ECO's repair and fails on any
+unrouted net (commit 327d692), and the upper tree's rule keeps the minimum
+width (commit 219637c). No build of those commits has been signed off.
 
 Closed:
 - specification, interface, integration notes and the review table, with
@@ -62,41 +72,46 @@ Closed:
 - top-level testbench: twelve runs pass, mutants 26 of 30 and 20 of 20,
   coverage 99.8% of lines and branches, gate-level runs pass;
 - flow from RTL to GDS driven by make, with the outline fixed at the frozen
-  die; setup met at every corner; routing, DRC, LVS, IR drop, clock pin
-  slew, power grid, crossings, structure and equivalence with the
-  synthesized netlist and with the RTL pass in sign-off;
-- the clock tree of cloned gates and SLVT cells (Balalaika-FBC Clock Tree
-  Structure Run): insertion at TT and FF, skew at every corner, gated
-  flops, SLVT share and the quarter-load power ratio meet their targets;
-- the IR drop under the slot buffers (Balalaika-FBC IR Drop Run);
+  die; setup and hold met at every corner and slew within its limit after
+  the ECO on the fourth build; IR drop, clock pin slew, power grid,
+  crossings, structure and equivalence pass in sign-off;
+- the clock tree of cloned gates and SLVT cells, with balance buffers shared
+  across branches (Balalaika-FBC Clock Tree Structure Run): insertion and
+  skew at every corner, gated flops and SLVT share meet their targets on
+  the fourth build;
+- the ECO stage in sessions of its own, with a retry on a pin without
+  access point (Balalaika-FBC ECO Run);
 - hand-off views with their check (`make handoff`), written from the third
-  routed build with the check passing, power at three loads
-  (Balalaika-FBC Power Run), hold cells counted by path class;
-- CI (`.ci/run`) passed on a clean checkout of 07e208f with an empty HOME
-  and a dumb terminal, in about 12 minutes.
+  routed build, power at three loads (Balalaika-FBC Power Run), hold cells
+  counted by path class;
+- CI (`.ci/run`) passed on a clean checkout of ed36d7c with an empty HOME
+  and a dumb terminal, in 10.6 minutes.
 
 Open:
-- hold misses by 0.6 ps at FF on two functional endpoints, and 49 pins
-  exceed the 320 ps slew limit at SS; the ECO stage repairs both on the
-  routed database (it did on the second routed build), but on this build
-  its detailed route stopped on a scan enable pin without access point
-  (DRT-1231) in both passes (Balalaika-FBC ECO Run);
-- clock insertion at SS is 364.4 ps against 350 ps, after eight tree builds
-  that took the latest branch from 503 to 300 ps at clock tree synthesis;
-  the trunk from the south pin and the two upper levels are now the
-  largest parts;
-- idle power is 15.4% of full load against 15%, because the cloned tree's
-  upper levels and balance buffers switch while idle;
+- a build of the current flow has not been signed off; the fourth build
+  fails on the ECO's unrouted nets and on the double-width M6 wires, both
+  changed since;
+- the two V1.S.2 markers of the fourth build were not traced to a cause,
+  and the deck judges a sample of windows;
+- idle power on a final database with the shared balance buffers was not
+  measured; the last measured final database (third build) read 15.4%
+  against 15%, and the fourth build's tree read 14.5% at clock tree
+  synthesis;
+- insertion at SS on the fourth build (333.5 ps) came with double-width
+  M6 and M7 wires that are not legal; with double spacing only it is not
+  yet measured;
+- clock pin slew at TT is 59.1 ps against 60 ps on the fourth build;
 - the cell count is 2.2 times the planned 50,000 at the smallest legal
-  engine count; the specification now gives the measured size;
+  engine count; the specification gives the measured size;
 - one mutant in the engine's word-queue stall (`e5_quiet`) survives. By a
   reasoned argument, not a proof, it loses a word only if the queue holds
   two words for four cycles without a grant, and at three engines the slot
   port's round robin grants every engine within three cycles, so no case
   at three engines was found that kills it;
 - the review rows for five engines (DR-6 and DR-7 at five) are covered only
-  at the chosen count of three; the plan's M6 and M7 clock trunk and early
-  SRAM clock were not built; no release run has been made.
+  at the chosen count of three; the early SRAM clock was not built, and the
+  upper tree's rule is not held to M6 and M7; no release run has passed,
+  and the README does not claim Release 1.0.
 
 ## Tools
 
