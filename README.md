@@ -45,7 +45,9 @@ best build signed so far is the third, whose run ended in SIGNOFF OPEN
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | fourth build, `make signoff` | e5bcc7e |
 | Coverage | 90% lines and branches | 99.8% / 99.8% | fourth build, `make signoff` | e5bcc7e |
 
-The SRAM timing and power views are typical-only, so figures on paths
+The fourth build's slack and slew figures lack wire parasitics on its 38
+unrouted nets (the parasitics check failed on them), so they hold for the
+rest of the block only. The SRAM timing and power views are typical-only, so figures on paths
 through the SRAMs, the power and the IR drop are estimates. The kit has no
 SRAM layout, so the macros are empty cells in the GDS. The layout picture
 is of the third routed build.
