@@ -105,11 +105,15 @@ Open:
 - clock pin slew at TT is 59.1 ps against 60 ps on the fourth build;
 - the cell count is 2.2 times the planned 50,000 at the smallest legal
   engine count; the specification gives the measured size;
-- one mutant in the engine's word-queue stall (`e5_quiet`) survives. By a
-  reasoned argument, not a proof, it loses a word only if the queue holds
-  two words for four cycles without a grant, and at three engines the slot
-  port's round robin grants every engine within three cycles, so no case
-  at three engines was found that kills it;
+- four of the 30 drawn mutants survive (the bar allows four): the
+  engine's word-queue stall (`e5_quiet`), `last_started` of the pass
+  sequencer stuck at 1, the reset value of the pass controller's slot
+  grant, and the first stage of the `reg_clk` reset synchronizer stuck at
+  1 (fourth build's run). For `e5_quiet`, a reasoned argument, not a
+  proof, says it loses a word only if the queue holds two words for four
+  cycles without a grant, and at three engines the slot port's round robin
+  grants every engine within three cycles, so no case at three engines was
+  found that kills it;
 - the review rows for five engines (DR-6 and DR-7 at five) are covered only
   at the chosen count of three; the early SRAM clock was not built, and the
   upper tree's rule is not held to M6 and M7; no release run has passed,
