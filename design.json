@@ -72,7 +72,8 @@
       "+test=reg_reset",
       "+test=both_resets",
       "+test=reenable",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=reg_release"
     ],
     "timescale": "1ns/1ps"
   },

@@ -85,6 +85,7 @@ module fbc_tb #(
       "both_resets": return 9;
       "reenable":    return 10;
       "random":      return 11;
+      "reg_release": return 12;
       default:       return -1;
     endcase
   endfunction
@@ -2434,6 +2435,96 @@ module fbc_tb #(
     final_checks();
   endtask
 
+  // Rising edges of reg_clk up to and including the one after which reg_ack reads high
+  task automatic count_acknowledge_edges(output int edges, input int limit);
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+      #(REG_PERIOD / 4.0);
+    end while (!reg_ack && edges < limit);
+    if (!reg_ack) begin
+      edges = limit + 1;
+    end
+  endtask
+
+  task automatic drop_request();
+    int waited = 0;
+
+    request_valid <= 1'b0;
+    request_write <= 1'b0;
+    while (reg_ack && waited < 4) begin
+      @(posedge reg_clk);
+      #(REG_PERIOD / 4.0);
+      waited++;
+    end
+    if (reg_ack) begin
+      fail("reg_ack still high 3 reg_clk cycles after the request fell");
+    end
+  endtask
+
+  // A request held across the end of a register reset is first sampled at the third rising edge
+  // after reg_rst_n rises, so its acknowledge comes two edges later than that of a request
+  // sampled on a running port.
+  task automatic run_reg_release();
+    int          normal_edges;
+    int          release_edges;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [31:0] value;
+
+    // Latency of a plain access
+    @(posedge reg_clk);
+    #(REG_PERIOD / 4.0);
+    request_valid   <= 1'b1;
+    request_write   <= 1'b1;
+    request_address <= PAYLOAD_BASE_LO;
+    request_data    <= 32'h0000_0080;
+    count_acknowledge_edges(normal_edges, 5);
+    drop_request();
+    if (normal_edges > 5) begin
+      fail("register write not acknowledged in 4 reg_clk cycles");
+      normal_edges = 2;
+    end
+    $display("INFO plain access acknowledged after %0d reg_clk edges", normal_edges);
+
+    for (int round = 0; round < 8; round++) begin
+      address = (round % 2 == 0) ? HEADER_BASE_LO : PAYLOAD_BASE_HI;
+      data    = random_word() & ((round % 2 == 0) ? 32'hFFFF_FFFC : 32'h0000_00FF);
+
+      @(posedge reg_clk);
+      #(REG_PERIOD * random_fraction());
+      assert_reg_reset();
+      #(REG_PERIOD * 1.5);
+      request_valid   <= 1'b1;
+      request_write   <= (round % 4 != 3);
+      request_address <= address;
+      request_data    <= data;
+      #(REG_PERIOD * real'(REG_RESET_MIN) - REG_PERIOD * 1.5);
+      release_reg_reset();
+
+      count_acknowledge_edges(release_edges, 6);
+      value = reg_rdata;
+      drop_request();
+      if (release_edges < normal_edges + 2) begin
+        fail($sformatf("request held across a register reset acknowledged after %0d reg_clk edges, before the reset ended",
+                       release_edges));
+      end else if (release_edges > 6) begin
+        fail("request held across a register reset not acknowledged within 6 reg_clk cycles");
+      end
+
+      // Performed on the reset values
+      if (round % 4 != 3) begin
+        expect_register(address, data, "written across the end of a register reset");
+      end else if (release_edges <= 6 && value != 32'h0) begin
+        fail($sformatf("read of 0x%02h across the end of a register reset returned %h, not the reset value", address,
+                       value));
+      end
+      repeat (2) @(posedge reg_clk);
+    end
+    final_checks();
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -2462,6 +2553,7 @@ module fbc_tb #(
       "both_resets": run_both_resets();
       "reenable":    run_reenable();
       "random":      run_random();
+      "reg_release": run_reg_release();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
 
