@@ -42,7 +42,7 @@ best build signed so far is the third, whose run ended in SIGNOFF OPEN
 | Static IR drop | <= 3% per rail | 2.00% | fourth build, `make signoff` | e5bcc7e |
 | Outline | die <= 49,300 um2 | 181.224 x 271.890 um (49,273 um2), 48.0% start, 55.3% final | sign-off | e5bcc7e |
 | Scan | 16 chains, 15 balanced on core_clk | 15 x 1,148 to 1,149, 1 x 157; shift simulation passes on the third build | `make check-shift`, `make check-floorplan` | 8a60df3 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | fourth build, `make signoff` | e5bcc7e |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff run --only bench,mutants` | 1b33cfc |
 | Coverage | 90% lines and branches | 99.8% / 99.8% | fourth build, `make signoff` | e5bcc7e |
 
 The fourth build's slack and slew figures lack wire parasitics on its 38
@@ -105,15 +105,20 @@ Open:
 - clock pin slew at TT is 59.1 ps against 60 ps on the fourth build;
 - the cell count is 2.2 times the planned 50,000 at the smallest legal
   engine count; the specification gives the measured size;
-- four of the 30 drawn mutants survive (the bar allows four): the
-  engine's word-queue stall (`e5_quiet`), `last_started` of the pass
-  sequencer stuck at 1, the reset value of the pass controller's slot
-  grant, and the first stage of the `reg_clk` reset synchronizer stuck at
-  1 (fourth build's run). For `e5_quiet`, a reasoned argument, not a
-  proof, says it loses a word only if the queue holds two words for four
-  cycles without a grant, and at three engines the slot port's round robin
-  grants every engine within three cycles, so no case at three engines was
-  found that kills it;
+- three of the 30 drawn mutants survive (27 caught, `signoff run --only
+  bench,mutants` on commit 1b33cfc; the new `+test=reg_release` run caught
+  the `reg_clk` reset synchronizer's first stage stuck at 1). The reset
+  value of the pass controller's slot grant shows at no port, because the
+  false grant lasts only through the core reset and its first cycle (the
+  design's own RTL assertion `slot_granted_while_open` fires, but the
+  mutation run simulates the netlist, which has none). `last_started` of the
+  pass sequencer stuck at 1 changes only the order of two contexts' passes
+  that become ready in one cycle, which the interface leaves free, and
+  directed sweeps of 350 tile pairs found no tie that moves a burst. For
+  the word-queue stall (`e5_quiet`), a monitor over every run and six random
+  seeds met the mutant's condition 2,063 times and never with two words
+  queued; by reasoning, not a proof, a word is granted within three cycles
+  at three engines, AXI back-pressure included;
 - the review rows for five engines (DR-6 and DR-7 at five) are covered only
   at the chosen count of three; the early SRAM clock was not built, and the
   upper tree's rule is not held to M6 and M7; no release run has passed,
