@@ -71,7 +71,7 @@ Closed:
 - bit-exact reference model and its case files;
 - RTL at full size with three engines, frozen at commit 8387345, with one
   later change (998ee57) whose reason is in its commit message;
-- top-level testbench: twelve runs pass, mutants 26 of 30 and 20 of 20,
+- top-level testbench: thirteen runs pass, mutants 27 of 30 and 20 of 20,
   coverage 99.8% of lines and branches, gate-level runs pass;
 - flow from RTL to GDS driven by make, with the outline fixed at the frozen
   die; setup and hold met at every corner and slew within its limit after
