@@ -377,10 +377,66 @@ est::set_parasitics_src placement
 # driver of each net with a pin over it is upsized one step a round.
 set clock_slew_target [expr {($eco_clock_slew_limit - $eco_clock_slew_margin) * $eco_clock_slew_scale}]
 set clock_upsized 0
+
+# A clock gate of the largest size is split instead: a copy with the same
+# enables takes the half of its sinks on one side of the longer spread, and
+# each gate stands at the centre of its own sinks.
+proc sinks_centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+}
+
+proc split_gate {gate} {
+    global block
+    set net [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found px py
+        lappend points [list $iterm $px $py]
+    }
+    if {[llength $points] < 2} {
+        return 0
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set kept  [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+    set moved [lmap point [lrange $points $half end] {lindex $point 0}]
+
+    set name [$gate getName]_split[incr ::split_index]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set split_net [odb::dbNet_create $block ${name}_gclk]
+    $split_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $split_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    $copy setLocation {*}[sinks_centre $moved]
+    $copy setPlacementStatus PLACED
+    $gate setLocation {*}[sinks_centre $kept]
+    return 1
+}
+
+set gates_split 0
+set split_index 0
 for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
     foreach {slew iterm} [clock_sink_slews] {
-        if {$slew <= $clock_slew_target} continue
+        if {$slew <= $clock_slew_target || [$iterm getNet] eq "NULL"} continue
         foreach candidate [[$iterm getNet] getITerms] {
             if {[$candidate isOutputSignal]} {
                 dict set drivers [$candidate getInst] $slew
@@ -392,8 +448,15 @@ for {set round 1} {$round <= 3} {incr round} {
         set master [[$driver getMaster] getName]
         regexp {^([^_]+)(_.*)$} $master -> size suffix
         if {![dict exists $eco_clock_upsize $size]} {
-            puts [format "eco: clock driver %s (%s) has no larger size, sink slew %.1f ps" \
-                [$driver getName] $master $slew]
+            if {[string match ICG* $master] && [split_gate $driver]} {
+                puts [format "eco: clock gate %s split, sink slew %.1f ps over %.1f ps" \
+                    [$driver getName] $slew $clock_slew_target]
+                incr gates_split
+                incr swapped
+            } else {
+                puts [format "eco: clock driver %s (%s) has no larger size, sink slew %.1f ps" \
+                    [$driver getName] $master $slew]
+            }
             continue
         }
         set larger [dict get $eco_clock_upsize $size]$suffix
@@ -405,7 +468,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$swapped} break
     incr clock_upsized $swapped
 }
-puts "eco: $clock_upsized clock drivers upsized"
+puts "eco: $clock_upsized clock drivers upsized or split, $gates_split gates split"
 
 # ============================================================================
 # Slew, setup and hold
