@@ -72,8 +72,7 @@
       "+test=reg_reset",
       "+test=both_resets",
       "+test=reenable",
-      "+test=random +seed=11",
-      "+test=reg_release"
+      "+test=random +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

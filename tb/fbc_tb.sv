@@ -85,7 +85,6 @@ module fbc_tb #(
       "both_resets": return 9;
       "reenable":    return 10;
       "random":      return 11;
-      "reg_release": return 12;
       default:       return -1;
     endcase
   endfunction
@@ -2549,11 +2548,13 @@ module fbc_tb #(
       "registers":   run_registers();
       "directed":    run_directed();
       "core_reset":  run_core_reset();
-      "reg_reset":   run_reg_reset();
+      "reg_reset": begin
+        run_reg_reset();
+        run_reg_release();
+      end
       "both_resets": run_both_resets();
       "reenable":    run_reenable();
       "random":      run_random();
-      "reg_release": run_reg_release();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
 
