@@ -146,21 +146,24 @@ listed below.
 |         | 0.84 ps/um, and the balanced LVT tree      |          | a BUFx24 at the clock pin drives the     | Run: latest branch 503 to 300 ps   |
 |         | reached 504 to 593 ps at SS (Balalaika-FBC |          | trunk, and gate copies near their loads  | at clock tree synthesis. Clock     |
 |         | Clock Tree Balance Run, section 1) against |          | take the place of buffer levels          | script (scripts/check_clock.tcl)   |
-|         | the cap of 350 ps.                         |          | (Balalaika-FBC Specification, section    | on the final database of the third |
-|         |                                            |          | 11.2).                                   | routed build: 364.4 / 291.1 /      |
-|         |                                            |          |                                          | 252.3 ps at SS / TT / FF. SS       |
-|         |                                            |          |                                          | misses by 14.4 ps and stays open.  |
+|         | the cap of 350 ps.                         |          | (Balalaika-FBC Specification, section    | on the final database of the fifth |
+|         |                                            |          | 11.2).                                   | routed build: 331.2 / 265.2 /      |
+|         |                                            |          |                                          | 231.9 ps at SS / TT / FF, met.     |
+|         |                                            |          |                                          |                                    |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | CR-2    | A leaf gate with 64 sinks exceeds 60 ps of | Medium   | Each leaf gate is cloned into copies of  | Sign-off clocks check on the final |
-|         | clock-pin slew at TT (81 ps for ICGx4).    |          | at most 32 sinks, each an ICGx8DC at the | database of the third routed       |
+|         | clock-pin slew at TT (81 ps for ICGx4).    |          | at most 32 sinks, each an ICGx8DC at the | database of the fifth routed       |
 |         |                                            |          | centre of its cluster.                   | build: passed, worst clock pin     |
-|         |                                            |          |                                          | slew 54.7 ps at TT. A trial route  |
-|         |                                            |          |                                          | before the 50 um cluster span rule |
-|         |                                            |          |                                          | had 91 pins over 60 ps.            |
+|         |                                            |          |                                          | slew 54.7 ps at TT, after the ECO  |
+|         |                                            |          |                                          | stage split one leaf gate copy     |
+|         |                                            |          |                                          | whose 29 sinks read 77.4 ps at SS. |
+|         |                                            |          |                                          | A trial route before the 50 um     |
+|         |                                            |          |                                          | cluster span rule had 91 pins over |
+|         |                                            |          |                                          | 60 ps.                             |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | CR-3    | Gate delays range from 29 to 85 ps at SS.  | Medium   | The balance is at the mean arrival of    | Skew of the clock script on the    |
-|         | With the balance point at the gates'       |          | the flop pins, with each gate's delay    | final database of the third routed |
-|         | inputs, that spread lies below it and eats |          | counted, because each branch starts at a | build: 64.3 / 52.4 / 46.3 ps at SS |
+|         | With the balance point at the gates'       |          | the flop pins, with each gate's delay    | final database of the fifth routed |
+|         | inputs, that spread lies below it and eats |          | counted, because each branch starts at a | build: 64.5 / 53.0 / 48.7 ps at SS |
 |         | most of the 80 ps skew.                    |          | gate's clock pin.                        | / TT / FF, met. Branch reports of  |
 |         |                                            |          |                                          | the balance at clock tree          |
 |         |                                            |          |                                          | synthesis (Balalaika-FBC Clock     |
@@ -168,23 +171,25 @@ listed below.
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | CR-4    | An SRAM input needs 65 ps of hold at FF,   | Medium   | Hold is met by delay cells alone,        | Count of hold cells by path class  |
 |         | plus OCV and the local skew. Scan links    |          | inserted by hold repair at clock tree    | (scripts/count_hold_cells.tcl) on  |
-|         | between gate copies of unequal load miss   |          | synthesis and in the ECO stage. The SRAM | the final database of the third    |
-|         | hold by about 21 ps.                       |          | clocks are not scheduled early, and the  | routed build: 1,845 on SRAM        |
-|         |                                            |          | scan chains keep their placement order.  | inputs, 6,462 on scan, 784         |
-|         |                                            |          |                                          | functional (9,091). Not counted    |
-|         |                                            |          |                                          | after an ECO stage, which could    |
-|         |                                            |          |                                          | not route on that build. Sign-off  |
-|         |                                            |          |                                          | hold: -0.6 ps at FF on two         |
-|         |                                            |          |                                          | functional endpoints in func and   |
-|         |                                            |          |                                          | shift, open.                       |
+|         | between gate copies of unequal load miss   |          | synthesis and in the ECO stage. The SRAM | the final database of the fifth    |
+|         | hold by about 21 ps.                       |          | clocks are not scheduled early, and the  | routed build, after its ECO stage: |
+|         |                                            |          | scan chains keep their placement order.  | 1,672 on SRAM inputs, 5,798 on     |
+|         |                                            |          |                                          | scan, 1,009 functional (8,479).    |
+|         |                                            |          |                                          | Sign-off hold: +3.6 ps at FF in    |
+|         |                                            |          |                                          | func and shift, met.               |
+|         |                                            |          |                                          |                                    |
+|         |                                            |          |                                          |                                    |
+|         |                                            |          |                                          |                                    |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | CR-5    | Without a gate for each engine, the        | Medium   | The engine gates are kept, as cloned     | Power script                       |
 |         | buffers that drive an idle engine's leaf   |          | copies that share the enable and drive   | (scripts/check_power.tcl) on the   |
-|         | gates keep switching, and idle power could |          | the leaf gates directly.                 | final database of the third routed |
-|         | reach 15 to 22% of full load against the   |          |                                          | build: idle 15.4% of full load     |
-|         | limit of 15%.                              |          |                                          | against 15%, missed and open,      |
-|         |                                            |          |                                          | quarter load 32.0%. Not run after  |
-|         |                                            |          |                                          | clock tree synthesis.              |
+|         | gates keep switching, and idle power could |          | the leaf gates directly.                 | final database of the fifth routed |
+|         | reach 15 to 22% of full load against the   |          |                                          | build, with the balance buffers    |
+|         | limit of 15%.                              |          |                                          | shared across branches: idle 13.5% |
+|         |                                            |          |                                          | and quarter load 30.2% of full     |
+|         |                                            |          |                                          | load, met. The third routed build, |
+|         |                                            |          |                                          | with a chain at each branch head,  |
+|         |                                            |          |                                          | read 15.4%.                        |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 
 The grant path that placement found between the slot ports and the engines'

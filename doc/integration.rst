@@ -106,24 +106,23 @@ clocked at the block's clock latency. The blend unit's and the cache fabric's
 port registers must therefore be balanced to the insertion delay of the
 block's ``core_clk`` tree, measured from the ``core_clk`` pin. The last
 measured figures are listed below. They come from the clock check (``make
-check-clock``) on the final database of the third routed build, built from
-the files of commit 8a60df3, with extracted parasitics.
+check-clock``) on the final database of the fifth routed build
+(Balalaika-FBC Fifth Route and Sign-off), with extracted parasitics.
 
 ======  ==================  ==========
 Corner  Insertion (ps)      Skew (ps)
 ======  ==================  ==========
-SS      364.4               64.3
-TT      291.1               52.4
-FF      252.3               46.3
+SS      331.2               64.5
+TT      265.2               53.0
+FF      231.9               48.7
 ======  ==================  ==========
 
 The insertion delay is that of the latest sink, and the sinks spread over the
 skew below it. The target of the Balalaika-FBC Specification, section 11
-(350 ps) is met at TT and FF and missed at SS by 14.4 ps, so the far side
-must carry the full figure. A far-side register
+(350 ps) is met at every corner. A far-side register
 that is clocked earlier or later than the block's reference register eats
 into its side's budget by the difference, and across the corners that
-difference moves by up to 364.4 - 252.3 = 112.1 ps unless the far side's
+difference moves by up to 331.2 - 231.9 = 99.3 ps unless the far side's
 tree tracks the block's. The ``reg_clk`` tree is small and has not been
 measured on its own, and its 2.0 ns budgets leave room for it.
 
@@ -166,8 +165,8 @@ The block's grid is sized for a static drop of at most 3% per rail (21 mV)
 from the M9 pins to any cell, at 100 mW in all (Balalaika-FBC Specification,
 section 10). The parent's drop to the M9 pins adds to the block's, so the
 parent grid must keep its own share within the chip's budget, with the
-block's 3% assumed. The last sign-off run measured 5.98% on VSS at an east
-port buffer, an open item, so the assumption holds only once it is repaired.
+block's 3% assumed. The sign-off run of the fifth routed build measured
+1.95%.
 For the parent's analysis the block draws the full-load power of the
 Balalaika-FBC Power Run, standard cells and SRAMs together.
 
@@ -356,7 +355,7 @@ macros as empty cells.
 The block has sixteen scan chains of muxed scan flops, stitched in placement
 order. Every flop is scanned except the four of the two reset synchronizers.
 The chains as traced by the shift check (``make check-shift``) on the final
-database of the third routed build are listed below. Every scan flop
+database of the fifth routed build are listed below. Every scan flop
 (``SDFHx1_ASAP7_75t_L``) passes its data on from its inverting output, so a
 chain of odd length (parity 1) presents its input inverted at ``scan_out``.
 
@@ -403,5 +402,5 @@ Every figure that passes through them is therefore an estimate:
 * the block's area and timing wherever a real SRAM differs in size, pins or
   delay.
 
-The clock insertion delay of section 2.2 is that of the third routed build. The power and IR figures
-of section 4 are at the typical corner only.
+The clock insertion delay of section 2.2 is that of the fifth routed build.
+The power and IR figures of section 4 are at the typical corner only.

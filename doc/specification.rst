@@ -747,14 +747,14 @@ tree is judged on placement parasitics against an insertion of about 300 to
 the tree buffers are SLVT, because a tree of LVT cells cannot reach 350 ps
 (Balalaika-FBC Design Review, CR-1). The balance buffers are LVT. The
 figures are given in the Balalaika-FBC Clock Tree Structure Run and listed
-below for the third routed build. Insertion at SS is missed by 14.4 ps.
+below for the fifth routed build (Balalaika-FBC Fifth Route and Sign-off).
 
 =======================================  ==============  =========================
 Figure                                   Limit           Measured
 =======================================  ==============  =========================
-Insertion at SS, placement parasitics    300 to 330 ps   296.9 to 340.6 ps
-Insertion at SS, TT and FF               350 ps max      364.4 / 291.1 / 252.3 ps
-Skew at SS, TT and FF                    80 ps max       64.3 / 52.4 / 46.3 ps
+Insertion at SS, placement parasitics    300 to 330 ps   285.2 to 335.7 ps
+Insertion at SS, TT and FF               350 ps max      331.2 / 265.2 / 231.9 ps
+Skew at SS, TT and FF                    80 ps max       64.5 / 53.0 / 48.7 ps
 Clock pin slew at TT                     60 ps max       54.7 ps
 =======================================  ==============  =========================
 

@@ -78,7 +78,28 @@ the gates, so all of them switch while the block is idle. This is the case
 of the review row CR-5, and it stays open. Balance buffers placed below the
 gates would stop with them, but were not built.
 
-4. Estimates and what was not checked
+4. Fifth routed build
+=====================
+
+The same check on the final database of the fifth routed build
+(Balalaika-FBC Fifth Route and Sign-off), whose tree shares the balance
+buffers across branches (700 at clock tree synthesis instead of 1,738),
+gave the table below, in mW.
+
+=======  =========  ========  =========  =======  ======  ======  ======
+Load     Annotated  Internal  Switching  Leakage  Cells   SRAM    Total
+=======  =========  ========  =========  =======  ======  ======  ======
+Full     100%       23.214    17.043     0.212    40.470  38.386  78.855
+Quarter  100%       7.261     4.722      0.223    12.207  29.970  42.177
+Idle     100%       3.390     1.840      0.218    5.449   27.773  33.222
+=======  =========  ========  =========  =======  ======  ======  ======
+
+.. code-block:: text
+
+    idle     standard cells at  13.5% of full load, target at most 15%  PASS
+    quarter  standard cells at  30.2% of full load, target at most 40%  PASS
+
+5. Estimates and what was not checked
 =====================================
 
 The SRAM figures rest on the macros' typical-only Liberty and on the fixed
