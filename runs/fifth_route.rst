@@ -94,3 +94,43 @@ Utilization, final             55.3%
 Wire length                    925,000 um
 Mutants                        27 of 30, 20 of 20
 =============================  ======================
+
+After the bench change and with the V1.S.2 markers in the pending list,
+the whole run ``signoff run signoff/fbc.toml -j 8 --record`` on commit
+f671aca, on the same build, gave:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed
+   SIGNOFF OPEN fbc (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv, which that run wrote.
+
+3. Own checks
+=============
+
+The project's own checks of the same ``make signoff`` all passed:
+
+=========================  ===============================================
+Check                      Result
+=========================  ===============================================
+Floorplan                  49,273 um2 die, 48.0% start, 51.4% placed
+SLVT share                 0.70% (883 cells)
+Gated flops                96.18% (16,719 of 17,383)
+Scan shift                 16 chains, 15 x 1,148 to 1,149 and 1 x 157
+Power, idle / quarter      13.5% / 30.2% of 40.47 mW full load
+Clock insertion, SS/TT/FF  331.2 / 265.2 / 231.9 ps
+Clock skew, SS/TT/FF       64.5 / 53.0 / 48.7 ps
+=========================  ===============================================
+
+The hold cells by path class (``scripts/count_hold_cells.tcl``) on the
+final database: 1,672 on SRAM inputs, 5,798 on scan paths and 1,009
+functional, 8,479 in all.
+
+4. Command
+==========
+
+.. code-block:: sh
+
+   make signoff
+   signoff run signoff/fbc.toml -j 8 --record

@@ -41,6 +41,9 @@ trial_route_9      final        -25.4   -0.05   -16.3   0         63    n/a     
 route_fourth       global rt.   -12.4   -0.23   -1.8    0         n/a   n/a     25 Dec 10:10  998ee57
 eco_fourth         ECO          +11.7   0.0     +4.2    n/a       0     n/a     25 Dec 11:25  998ee57
 signoff_fourth     sign-off     +11.7   0.0     +4.2    n/a       6     17,379  25 Dec 11:45  998ee57
+route_fifth        global rt.   -10.6   -0.17   -9.2    0         n/a   n/a     25 Dec 12:25  998ee57
+eco_fifth          ECO          +7.5    0.0     +3.6    n/a       0     n/a     25 Dec 13:34  998ee57
+signoff_fifth      sign-off     +7.5    0.0     +3.6    n/a       3     17,380  25 Dec 14:13  998ee57
 =================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
 
 2. Records
@@ -79,3 +82,7 @@ rows) is described in Balalaika-FBC Fourth Route and Sign-off. Its ECO row
 counts the router's violations; sign-off then found the ECO's 38 new nets
 unrouted, and its DRC column counts the deck's 6 markers in its sampled
 windows.
+
+The fifth routed build (the route_fifth, eco_fifth and signoff_fifth rows) is
+described in Balalaika-FBC Fifth Route and Sign-off; its sign-off row is the
+whole run with --record, SIGNOFF OPEN with only drc open.
