@@ -127,10 +127,21 @@ The hold cells by path class (``scripts/count_hold_cells.tcl``) on the
 final database: 1,672 on SRAM inputs, 5,798 on scan paths and 1,009
 functional, 8,479 in all.
 
-4. Command
+4. Hand-off views
+=================
+
+``make handoff`` on this build wrote the views and its check passed:
+
+.. code-block:: text
+
+   check_handoff: NOTE build/handoff/fbc.gds: fakeram7_64x256 has no layout in the kit and is an empty cell; its layout must be merged at integration
+   check_handoff: 10 views agree; 737 ports, 125889 cells, 161285 physical-only cells, clocks core_clk reg_clk
+
+5. Command
 ==========
 
 .. code-block:: sh
 
    make signoff
    signoff run signoff/fbc.toml -j 8 --record
+   make handoff

@@ -78,8 +78,9 @@ Closed:
   (`make eco`, Balalaika-FBC ECO Run): sessions of its own, a retry on a pin
   without access point, a global route after the repair, a guard against
   unrouted nets and a split of an overloaded clock gate;
-- hand-off views with their check (`make handoff`), power at three loads
-  (Balalaika-FBC Power Run), hold cells counted by path class;
+- hand-off views with their check (`make handoff`), written from the fifth
+  routed build with the check passing, power at three loads (Balalaika-FBC
+  Power Run), hold cells counted by path class;
 - CI (`.ci/run`) passed on a clean checkout of ed36d7c with an empty HOME
   and a dumb terminal, in 10.6 minutes.
 
