@@ -137,7 +137,22 @@ functional, 8,479 in all.
    check_handoff: NOTE build/handoff/fbc.gds: fakeram7_64x256 has no layout in the kit and is an empty cell; its layout must be merged at integration
    check_handoff: 10 views agree; 737 ports, 125889 cells, 161285 physical-only cells, clocks core_clk reg_clk
 
-5. Command
+5. Release run
+==============
+
+``signoff run signoff/fbc.toml -j 8 --release`` on commit cc43b97, on the
+same build, applied the release bars, under which an open item fails:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed
+           fail rule/V1.S.2: 3 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (130.31, 241.01) in fbc, (73.18, 81.91) in fbc, (52.38, 141.11) in fbc; stock blocks have none [open: ...]
+   SIGNOFF FAIL fbc (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed against the figures written by the run of section
+2. The block is therefore not released.
+
+6. Command
 ==========
 
 .. code-block:: sh
@@ -145,3 +160,4 @@ functional, 8,479 in all.
    make signoff
    signoff run signoff/fbc.toml -j 8 --record
    make handoff
+   signoff run signoff/fbc.toml -j 8 --release

@@ -81,15 +81,18 @@ Closed:
 - hand-off views with their check (`make handoff`), written from the fifth
   routed build with the check passing, power at three loads (Balalaika-FBC
   Power Run), hold cells counted by path class;
-- CI (`.ci/run`) passed on a clean checkout of ed36d7c with an empty HOME
-  and a dumb terminal, in 10.6 minutes.
+- CI (`.ci/run`) passed on a clean checkout of 129a1c0 with an empty HOME
+  and a dumb terminal, in 11.5 minutes; the commits after it change only
+  records and the README.
 
 Open:
 - three V1.S.2 markers (corner spacing of two V1 vias with M2 end-caps),
   two at the same places on the fourth and fifth builds; no cause or fix
   was found, and they stand in `signoff/pending`;
-- no release run has passed: `signoff run --release` fails while an item is
-  open, so the README does not claim Release 1.0;
+- no release: `signoff run signoff/fbc.toml --release` on commit cc43b97
+  ended in `SIGNOFF FAIL fbc (not signed off): 28 passed; failed: drc`,
+  since an open item fails under the release bars, so the README does not
+  claim Release 1.0;
 - the cell count is 2.2 times the planned 50,000 at the smallest legal
   engine count; the specification gives the measured size;
 - three of the 30 drawn mutants survive. The reset value of the pass
