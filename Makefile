@@ -121,7 +121,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 route: $(BUILD)/5_route.odb
 
 $(STAMPS)/route: FORCE $(BUILD)/4_cts.odb
-	@$(STAMP) $@ $(BUILD)/4_cts.odb $(SDC_FILES) flow/route.tcl flow/open.tcl $(SETTINGS)@Final
+	@$(STAMP) $@ $(BUILD)/4_cts.odb $(SDC_FILES) flow/route.tcl flow/via_guard.tcl flow/open.tcl $(SETTINGS)@Final
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	DB_IN=$(BUILD)/4_cts.odb DB_OUT=$@ SDC_FUNC=$(SDC_FUNC) REPORT_DIR=$(REPORTS) \
@@ -135,7 +135,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 eco: $(BUILD)/5_3_eco.odb
 
 $(STAMPS)/eco: FORCE $(BUILD)/5_route.odb
-	@$(STAMP) $@ $(BUILD)/5_route.odb $(SDC_FILES) flow/eco.tcl flow/open.tcl $(SETTINGS)@ECO
+	@$(STAMP) $@ $(BUILD)/5_route.odb $(SDC_FILES) flow/eco.tcl flow/via_guard.tcl flow/open.tcl $(SETTINGS)@ECO
 
 # Repair and placement, the first routing pass, a second pass over the
 # first one's violations, and the figures after the repair, each in a

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] via_guard.tcl]
 
 # ============================================================================
 # Routing passes
@@ -120,6 +121,9 @@ if {[info exists ::env(ECO_ATTEMPT)]} {
         }
     }
     puts "eco: attempt $::env(ECO_ATTEMPT), wires of $destroyed nets destroyed"
+    # Guards keep the router's V1 cuts off the clock gates' end cuts, the
+    # split gates' too (flow/via_guard.tcl).
+    add_via_guards
     set log [file rootname $::env(DB_OUT)]_attempt.log
     utl::teeFileBegin $log
     set failed [catch {detailed_route -output_drc $::env(ECO_DRC) \
@@ -150,6 +154,7 @@ if {[info exists ::env(ECO_ATTEMPT)]} {
     if {[llength $unrouted]} {
         error "eco: [llength $unrouted] nets left unrouted, for example [lrange $unrouted 0 4]"
     }
+    remove_via_guards
     check_antennas -report_file [file rootname $::env(ECO_DRC)]_antennas.txt
     write_stage $::env(DB_OUT)
     exit

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] via_guard.tcl]
 
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
@@ -90,7 +91,11 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Guards keep the router's V1 cuts off the clock gates' end cuts
+# (flow/via_guard.tcl).
+add_via_guards
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
+remove_via_guards
 check_antennas -report_file $report_dir/5_2_antennas.txt
 write_stage $::env(DB_OUT)
