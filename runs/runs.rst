@@ -44,6 +44,11 @@ signoff_fourth     sign-off     +11.7   0.0     +4.2    n/a       6     17,379  
 route_fifth        global rt.   -10.6   -0.17   -9.2    0         n/a   n/a     25 Dec 12:25  998ee57
 eco_fifth          ECO          +7.5    0.0     +3.6    n/a       0     n/a     25 Dec 13:34  998ee57
 signoff_fifth      sign-off     +7.5    0.0     +3.6    n/a       3     17,380  25 Dec 14:13  998ee57
+guard_reroute      sign-off     +8.1    0.0     +3.2    n/a       0     n/a     25 Dec 15:25  998ee57
+scan_order         global rt.   -3.7    -0.02   +2.6    0         n/a   n/a     25 Dec 16:02  998ee57
+route_release      global rt.   -10.6   -0.17   -9.2    0         n/a   n/a     25 Dec 16:05  998ee57
+eco_release        ECO          +7.5    0.0     +3.6    n/a       0     n/a     25 Dec 16:48  998ee57
+signoff_release    sign-off     +7.5    0.0     +3.6    n/a       0     17,380  25 Dec 17:14  998ee57
 =================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
 
 2. Records
@@ -86,3 +91,12 @@ windows.
 The fifth routed build (the route_fifth, eco_fifth and signoff_fifth rows) is
 described in Balalaika-FBC Fifth Route and Sign-off; its sign-off row is the
 whole run with --record, SIGNOFF OPEN with only drc open.
+
+The runs guard_reroute, scan_order and the release build (route_release,
+eco_release and signoff_release) are described in Balalaika-FBC Sixth Route:
+V1 Guards, Release. guard_reroute is the fifth build with the nets on clock
+gate pins routed again under the V1 guards, judged by drc, slack and
+electrical alone. scan_order is the clock tree and route stages up to the
+repair at global route on the fifth build's placement, with the chains
+stitched again by leaf clock net. The release build is ``make signoff``
+from a clean checkout of commit 48e0ee2.

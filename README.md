@@ -10,53 +10,56 @@ on ASAP7 at 1.0 GHz, with three encode engines and six SRAM macros.
 
 ![Routed layout](runs/fbc_layout.png)
 
+## Release 1.0
+
+Release 1.0 is the layout built by `make signoff` from a clean checkout of
+commit 48e0ee2, in an empty build folder, on 25 December 2026. Its whole
+sign-off run ended in `SIGNOFF PASS fbc: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, and every own target check of that
+`make signoff` passed (Balalaika-FBC Sixth Route: V1 Guards, Release). The
+release commit differs from 48e0ee2 only in the README and the run records,
+since the scan reorder of 149269d is reverted in 6f9cab0. The block is signed
+off.
+
 ## Targets and results
 
 Each figure names the run that produced it and the commit it was measured
-on. The layout rows come from the fifth routed build (Balalaika-FBC Fifth
-Route and Sign-off), made by `make signoff` in a checkout of this
-repository whose build folder began empty at commit c08a428; the clock
-tree stage and after were built again with the flow of commit 219637c (route)
-and ef2e80c (ECO), whose earlier stages have the same inputs. Its whole
-sign-off run `signoff run signoff/fbc.toml --record` on commit f671aca ended
-in `SIGNOFF OPEN fbc (not signed off): 27 passed; open: drc`, and the
-project's own checks of that `make signoff` all passed.
+on. "Release build" is the whole sign-off run or the own checks of the
+release build's `make signoff` on commit 48e0ee2.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every corner and mode | slack >= 0 at 1.0 GHz | +7.5 ps (func, SS) | whole sign-off run | f671aca |
-| Hold, every corner and mode | slack >= 0 | +3.6 ps (FF) | whole sign-off run | f671aca |
-| Slew, capacitance | <= 320 ps | no pin over | whole sign-off run | f671aca |
-| Routing, LVS, parasitics | no opens, no violations | pass | whole sign-off run | f671aca |
-| DRC | clean | 3 V1.S.2 markers in the deck's 107 sampled windows (pending) | whole sign-off run | f671aca |
-| Tile interval, workload | <= 8.0 cycles | 7.998 | whole sign-off run (bench) | f671aca |
-| Six-pass interval | <= 26.0 cycles | 24.488 | whole sign-off run (bench) | f671aca |
+| Setup, every corner and mode | slack >= 0 at 1.0 GHz | +7.5 ps (func, SS) | release build, sign-off | 48e0ee2 |
+| Hold, every corner and mode | slack >= 0 | +3.6 ps (FF) | release build, sign-off | 48e0ee2 |
+| Slew, capacitance | <= 320 ps | no pin over | release build, sign-off | 48e0ee2 |
+| Routing, LVS, parasitics | no opens, no violations | pass | release build, sign-off | 48e0ee2 |
+| DRC | clean | 0 markers in the deck's 107 sampled windows | release build, sign-off | 48e0ee2 |
+| Tile interval, workload | <= 8.0 cycles | 7.998 | release build, sign-off (bench) | 48e0ee2 |
+| Six-pass interval | <= 26.0 cycles | 24.488 | release build, sign-off (bench) | 48e0ee2 |
 | Alternating mix at NUM_ENGINES/2 passes | <= 8.0 cycles | 7.996 | `tests/bench/run.sh` | 998ee57 |
-| Standard cells | about 50,000 planned; the specification gives the measured size | 111,899 at three engines (synthesis) | `make synth` | 998ee57 |
-| Clock insertion, SS / TT / FF | <= 350 ps | 331.2 / 265.2 / 231.9 ps | `make signoff` (check-clock) | ef2e80c |
-| Clock skew, SS / TT / FF | <= 80 ps | 64.5 / 53.0 / 48.7 ps | `make signoff` (check-clock) | ef2e80c |
-| Clock pin slew, TT | <= 60 ps | 54.7 ps | whole sign-off run (clocks) | f671aca |
-| Flops behind clock gates | >= 90% | 96.18% | `make signoff` (check-gating) | ef2e80c |
-| SLVT share | <= 35% | 0.70% (883 cells) | `make signoff` (check-vt) | ef2e80c |
-| Idle / quarter power vs full, TT | <= 15% / 40% | 13.5% / 30.2% (5.45 / 12.21 / 40.47 mW) | `make signoff` (check-power) | ef2e80c |
-| Power, workload, TT | reported | 75.7 mW (SRAM 37.9 mW, estimate) | whole sign-off run | f671aca |
-| Static IR drop | <= 3% per rail | 1.95% | whole sign-off run | f671aca |
-| Outline | die <= 49,300 um2 | 181.224 x 271.890 um (49,273 um2), 48.0% start, 51.4% placed, 55.3% final | `make signoff` (check-floorplan), sign-off | ef2e80c |
-| Scan | 16 chains, 15 balanced on core_clk | 15 x 1,148 to 1,149, 1 x 157; shift simulation passes | `make signoff` (check-shift, check-floorplan) | ef2e80c |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | whole sign-off run | f671aca |
-| Coverage | 90% lines and branches | 99.8% / 99.8% | whole sign-off run | f671aca |
+| Standard cells | about 50,000 planned; the specification gives the measured size | 111,899 at three engines (synthesis) | release build, sign-off | 48e0ee2 |
+| Clock insertion, SS / TT / FF | <= 350 ps | 331.2 / 265.2 / 231.9 ps | release build (check-clock) | 48e0ee2 |
+| Clock skew, SS / TT / FF | <= 80 ps | 64.5 / 53.0 / 48.7 ps | release build (check-clock) | 48e0ee2 |
+| Clock pin slew, TT | <= 60 ps | 54.7 ps | release build, sign-off (clocks) | 48e0ee2 |
+| Flops behind clock gates | >= 90% | 96.18% | release build (check-gating) | 48e0ee2 |
+| SLVT share | <= 35% | 0.70% (883 cells) | release build (check-vt) | 48e0ee2 |
+| Idle / quarter power vs full, TT | <= 15% / 40% | 13.5% / 30.2% (5.45 / 12.21 / 40.47 mW) | release build (check-power) | 48e0ee2 |
+| Power, workload, TT | reported | 75.7 mW (SRAM 37.9 mW, estimate) | release build, sign-off | 48e0ee2 |
+| Static IR drop | <= 3% per rail | 1.95% | release build, sign-off | 48e0ee2 |
+| Outline | die <= 49,300 um2 | 181.224 x 271.890 um (49,273 um2), 48.0% start, 55.3% final | release build (check-floorplan), sign-off | 48e0ee2 |
+| Scan | 16 chains, 15 balanced on core_clk | 15 x 1,148 to 1,149, 1 x 157; shift simulation passes | release build (check-shift, check-floorplan) | 48e0ee2 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | release build, sign-off | 48e0ee2 |
+| Coverage | 90% lines and branches | 99.8% / 99.8% | release build, sign-off | 48e0ee2 |
 
 The SRAM timing and power views are typical-only, so figures on paths
 through the SRAMs, the power and the IR drop are estimates. The kit has no
 SRAM layout, so the macros are empty cells in the GDS. The DRC deck judges
-a sample of the die's windows, so markers outside them are not seen.
+a sample of 107 of the die's 532 windows. The diagnostic query
+`scripts/v1_corner_pairs.py`, which no make target runs, found no routed V1
+cut diagonal to a clock gate's own cut anywhere on a layout routed under the
+V1 guards (Balalaika-FBC Sixth Route: V1 Guards, Release).
 
 ## Status
-
-The block is not signed off: the whole sign-off run ends in SIGNOFF OPEN,
-with only the drc check open, on three V1.S.2 markers that the router does
-not check. Every other sign-off check and every own target check passes on
-the fifth routed build.
 
 Closed:
 - specification, interface, integration notes and the review table, with
@@ -64,49 +67,40 @@ Closed:
 - bit-exact reference model and its case files;
 - RTL at full size with three engines, frozen at commit 8387345, with one
   later change (998ee57) whose reason is in its commit message;
-- top-level testbench: twelve runs pass (the register reset run now also
-  holds an access across the reset's release), mutants 27 of 30 and 20 of
-  20, coverage 99.8% of lines and branches, gate-level runs pass;
+- top-level testbench: twelve runs pass, mutants 27 of 30 and 20 of 20,
+  coverage 99.8% of lines and branches, gate-level runs pass;
 - flow from RTL to GDS driven by make, with the outline fixed at the frozen
-  die; setup, hold, slew, clock pin slew, routing, LVS, IR drop, power grid,
-  crossings, structure and equivalence pass in sign-off;
-- the clock tree of cloned gates and SLVT cells with balance buffers shared
-  across branches and double spacing on the upper tree (Balalaika-FBC Clock
-  Tree Structure Run): insertion, skew, gated flops, SLVT share and both
-  power ratios meet their targets on the final database;
-- the route stage's slew repair on scaled capacitance, and the ECO stage
-  (`make eco`, Balalaika-FBC ECO Run): sessions of its own, a retry on a pin
-  without access point, a global route after the repair, a guard against
-  unrouted nets and a split of an overloaded clock gate;
-- hand-off views with their check (`make handoff`), written from the fifth
-  routed build with the check passing, power at three loads (Balalaika-FBC
-  Power Run), hold cells counted by path class;
-- CI (`.ci/run`) passed on a clean checkout of 129a1c0 with an empty HOME
-  and a dumb terminal, in 11.5 minutes; the commits after it change only
-  records and the README.
+  die, the clock tree of cloned gates and SLVT cells, the route stage's slew
+  repair on scaled capacitance, V1 guards beside the clock gates' cuts in
+  every detailed route, and the ECO stage (`make eco`);
+- sign-off: `SIGNOFF PASS` on the release build, with the pending list
+  empty;
+- hand-off views with their check (`make handoff`), power at three loads
+  (Balalaika-FBC Power Run), hold cells counted by path class;
+- CI (`.ci/run`) passed on a clean checkout of 48e0ee2 with an empty HOME
+  and a dumb terminal, in 9.8 minutes.
 
 Open:
-- three V1.S.2 markers (corner spacing of two V1 vias with M2 end-caps),
-  two at the same places on the fourth and fifth builds; no cause or fix
-  was found, and they stand in `signoff/pending`;
-- no release: `signoff run signoff/fbc.toml --release` on commit cc43b97
-  ended in `SIGNOFF FAIL fbc (not signed off): 28 passed; failed: drc`,
-  since an open item fails under the release bars, so the README does not
-  claim Release 1.0;
 - the cell count is 2.2 times the planned 50,000 at the smallest legal
   engine count; the specification gives the measured size;
-- three of the 30 drawn mutants survive. The reset value of the pass
-  controller's slot grant shows at no port, because the false grant lasts
-  only through the core reset and its first cycle (the design's own RTL
-  assertion `slot_granted_while_open` fires, but the mutation run simulates
-  the netlist, which has none). `last_started` of the pass sequencer stuck
-  at 1 changes only the order of two contexts' passes that become ready in
-  one cycle, which the interface leaves free, and directed sweeps of 350
-  tile pairs found no tie that moves a burst. For the word-queue stall
-  (`e5_quiet`), a monitor over every run and six random seeds met the
-  mutant's condition 2,063 times and never with two words queued; by
-  reasoning, not a proof, a word is granted within three cycles at three
-  engines, AXI back-pressure included;
+- three of the 30 drawn mutants survive, within the bar. The reset value of
+  the pass controller's slot grant shows at no port, because the false
+  grant lasts only through the core reset and its first cycle (the design's
+  own RTL assertion `slot_granted_while_open` fires, but the mutation run
+  simulates the netlist, which has none). `last_started` of the pass
+  sequencer stuck at 1 changes only the order of two contexts' passes that
+  become ready in one cycle, which the interface leaves free, and directed
+  sweeps of 350 tile pairs found no tie that moves a burst. For the
+  word-queue stall (`e5_quiet`), a monitor over every run and six random
+  seeds met the mutant's condition 2,063 times and never with two words
+  queued; by reasoning, not a proof, a word is granted within three cycles
+  at three engines, AXI back-pressure included;
+- the release build carries 8,479 hold cells, 5,798 of them on scan links
+  between flops of two leaf clock nets. Stitching the chains again by leaf
+  clock net after the clock tree (commit 149269d) cut the scan hold cells
+  at global route from 5,790 to 630 on the same placement, but is not in
+  Release 1.0, since its full build had not finished when the release was
+  made;
 - the review rows for five engines (DR-6 and DR-7 at five) are covered only
   at the chosen count of three; the early SRAM clock was not built, and the
   upper tree's rule is not held to M6 and M7, since no wider wire is legal
