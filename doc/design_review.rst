@@ -177,9 +177,9 @@ listed below.
 |         |                                            |          |                                          | scan, 1,009 functional (8,479).    |
 |         |                                            |          |                                          | Sign-off hold: +3.6 ps at FF in    |
 |         |                                            |          |                                          | func and shift, met.               |
-|         |                                            |          |                                          |                                    |
-|         |                                            |          |                                          |                                    |
-|         |                                            |          |                                          |                                    |
+|         |                                            |          |                                          | Chains stitched by leaf clock net  |
+|         |                                            |          |                                          | (not in Release 1.0) left 630 scan |
+|         |                                            |          |                                          | hold cells at global route.        |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | CR-5    | Without a gate for each engine, the        | Medium   | The engine gates are kept, as cloned     | Power script                       |
 |         | buffers that drive an idle engine's leaf   |          | copies that share the enable and drive   | (scripts/check_power.tcl) on the   |
