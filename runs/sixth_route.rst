@@ -182,3 +182,27 @@ The sign-off run noted the SRAM paths and power as estimates (typical-only
 views), the SRAMs as black boxes in drc and lvs, and the deck's sample of
 107 of 532 windows. The diagnostic query on the release GDS read
 ``275304 cell cuts, 4179951 routed cuts`` and ``0 pairs``.
+
+5. Release run
+==============
+
+The release run ``signoff run signoff/fbc.toml --release -j 8`` was made on
+the release commit d566c1e, in the release build's checkout, on its build:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed, 908 s
+   PASS  mutants      2 of 2 items passed, 947 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the release build's own run: setup +7.533 ps at
+SS, hold +3.609 ps at FF, power 75.65 mW, IR drop 1.95%, 0 judged DRC
+markers. What the run left out or estimated, from its notes: the
+equivalence and RTL checks compare only with ``scan_en`` and ``scan_mode``
+at 0, the SRAMs are black boxes in drc and lvs and typical-only in timing
+and power, lvs traces metal and vias to the cells' pins with no device
+extracted (the kit has no LVS deck), IR drop is static, power leaves out
+glitches, the deck ran on 107 of the die's 532 windows, and the routing
+check held the nets with the upper tree's rule to the LEF's spacing.

@@ -16,10 +16,12 @@ Release 1.0 is the layout built by `make signoff` from a clean checkout of
 commit 48e0ee2, in an empty build folder, on 25 December 2026. Its whole
 sign-off run ended in `SIGNOFF PASS fbc: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults`, and every own target check of that
-`make signoff` passed (Balalaika-FBC Sixth Route: V1 Guards, Release). The
-release commit differs from 48e0ee2 only in the README and the run records,
-since the scan reorder of 149269d is reverted in 6f9cab0. The block is signed
-off.
+`make signoff` passed. The release run `signoff run signoff/fbc.toml
+--release` on the release commit d566c1e, on that build, also ended in
+`SIGNOFF PASS fbc: 29 passed` (Balalaika-FBC Sixth Route: V1 Guards,
+Release). The release commit differs from 48e0ee2 only in the README and the
+run records, since the scan reorder of 149269d is reverted in 6f9cab0. The
+block is signed off.
 
 ## Targets and results
 
