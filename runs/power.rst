@@ -99,7 +99,25 @@ Idle     100%       3.390     1.840      0.218    5.449   27.773  33.222
     idle     standard cells at  13.5% of full load, target at most 15%  PASS
     quarter  standard cells at  30.2% of full load, target at most 40%  PASS
 
-5. Estimates and what was not checked
+5. Release build
+================
+
+The check of ``make signoff`` on the release build (commit 48e0ee2,
+Balalaika-FBC Sixth Route: V1 Guards, Release) read, in mW:
+
+=======  =========  ========  =========  =======  ======  ======  ======
+Load     Annotated  Internal  Switching  Leakage  Cells   SRAM    Total
+=======  =========  ========  =========  =======  ======  ======  ======
+Full     100%       23.214    17.044     0.212    40.470  38.386  78.856
+Quarter  100%       7.261     4.722      0.223    12.207  29.970  42.177
+Idle     100%       3.390     1.840      0.218    5.449   27.773  33.222
+=======  =========  ========  =========  =======  ======  ======  ======
+
+Idle is 13.5% and quarter load 30.2% of full-load standard-cell power, so
+both ratios meet their targets. The figures agree with the fifth build's to
+0.001 mW.
+
+6. Estimates and what was not checked
 =====================================
 
 The SRAM figures rest on the macros' typical-only Liberty and on the fixed
