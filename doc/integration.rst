@@ -106,8 +106,8 @@ clocked at the block's clock latency. The blend unit's and the cache fabric's
 port registers must therefore be balanced to the insertion delay of the
 block's ``core_clk`` tree, measured from the ``core_clk`` pin. The last
 measured figures are listed below. They come from the clock check (``make
-check-clock``) on the final database of the fifth routed build
-(Balalaika-FBC Fifth Route and Sign-off), with extracted parasitics.
+check-clock``) on the final database of Release 1.0 (Balalaika-FBC Sixth
+Route: V1 Guards, Release), with extracted parasitics.
 
 ======  ==================  ==========
 Corner  Insertion (ps)      Skew (ps)
@@ -165,8 +165,7 @@ The block's grid is sized for a static drop of at most 3% per rail (21 mV)
 from the M9 pins to any cell, at 100 mW in all (Balalaika-FBC Specification,
 section 10). The parent's drop to the M9 pins adds to the block's, so the
 parent grid must keep its own share within the chip's budget, with the
-block's 3% assumed. The sign-off run of the fifth routed build measured
-1.95%.
+block's 3% assumed. The sign-off run of Release 1.0 measured 1.95%.
 For the parent's analysis the block draws the full-load power of the
 Balalaika-FBC Power Run, standard cells and SRAMs together.
 
@@ -355,7 +354,7 @@ macros as empty cells.
 The block has sixteen scan chains of muxed scan flops, stitched in placement
 order. Every flop is scanned except the four of the two reset synchronizers.
 The chains as traced by the shift check (``make check-shift``) on the final
-database of the fifth routed build are listed below. Every scan flop
+database of Release 1.0 are listed below. Every scan flop
 (``SDFHx1_ASAP7_75t_L``) passes its data on from its inverting output, so a
 chain of odd length (parity 1) presents its input inverted at ``scan_out``.
 
@@ -402,5 +401,5 @@ Every figure that passes through them is therefore an estimate:
 * the block's area and timing wherever a real SRAM differs in size, pins or
   delay.
 
-The clock insertion delay of section 2.2 is that of the fifth routed build.
+The clock insertion delay of section 2.2 is that of Release 1.0.
 The power and IR figures of section 4 are at the typical corner only.
