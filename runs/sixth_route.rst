@@ -206,3 +206,15 @@ and power, lvs traces metal and vias to the cells' pins with no device
 extracted (the kit has no LVS deck), IR drop is static, power leaves out
 glitches, the deck ran on 107 of the die's 532 windows, and the routing
 check held the nets with the upper tree's rule to the LEF's spacing.
+
+6. Hand-off views
+=================
+
+``make handoff`` in the release build's checkout wrote every view from the
+release build's final database, and its check passed:
+
+.. code-block:: text
+
+   check_handoff: NOTE build/handoff/fbc.gds: fakeram7_64x256 has no layout in the kit and is an empty cell; its layout must be merged at integration
+   check_handoff: NOTE build/handoff/fbc.gds: fakeram7_256x32 has no layout in the kit and is an empty cell; its layout must be merged at integration
+   check_handoff: 10 views agree; 737 ports, 125889 cells, 161285 physical-only cells, clocks core_clk reg_clk
