@@ -207,6 +207,11 @@ extracted (the kit has no LVS deck), IR drop is static, power leaves out
 glitches, the deck ran on 107 of the die's 532 windows, and the routing
 check held the nets with the upper tree's rule to the LEF's spacing.
 
+Four further draws of the deck's windows on the release GDS (``signoff run
+signoff/fbc.toml --only drc --seed N`` for N = 2 to 5, 107 windows each) all
+passed with 0 judged markers. The draws may overlap, so together they cover
+at most 535 window checks of the die's 532 windows, not every window.
+
 6. Hand-off views
 =================
 

@@ -56,7 +56,8 @@ release build's `make signoff` on commit 48e0ee2.
 The SRAM timing and power views are typical-only, so figures on paths
 through the SRAMs, the power and the IR drop are estimates. The kit has no
 SRAM layout, so the macros are empty cells in the GDS. The DRC deck judges
-a sample of 107 of the die's 532 windows. The diagnostic query
+a sample of 107 of the die's 532 windows; four further draws (`--seed` 2
+to 5) on the release GDS also passed. The diagnostic query
 `scripts/v1_corner_pairs.py`, which no make target runs, found no routed V1
 cut diagonal to a clock gate's own cut anywhere on a layout routed under the
 V1 guards (Balalaika-FBC Sixth Route: V1 Guards, Release).
