@@ -209,8 +209,9 @@ check held the nets with the upper tree's rule to the LEF's spacing.
 
 Four further draws of the deck's windows on the release GDS (``signoff run
 signoff/fbc.toml --only drc --seed N`` for N = 2 to 5, 107 windows each) all
-passed with 0 judged markers. The draws may overlap, so together they cover
-at most 535 window checks of the die's 532 windows, not every window.
+passed with 0 judged markers. With the release run's own draw these are
+five draws of 107 windows, which may overlap, so not every one of the die's
+532 windows was checked.
 
 6. Hand-off views
 =================
