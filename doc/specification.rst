@@ -785,9 +785,9 @@ In general the count is 264 x (``NUM_ENGINES`` + 2) + 42. At three engines
 that is about 2,724 delay cells, about 160 um2, placed in the pin-face strips
 of section 9.2.
 
-The scan chains are stitched by placement (section 12), not by gate copy, so
-a scan link can join flops of two gate copies with unequal loads. Hold on
-such links is also met by delay cells.
+Each scan chain takes its flops leaf clock net by leaf net (section 12), so
+few scan links join flops of two gate copies with unequal loads. Hold on
+those links is also met by delay cells.
 
 12. Scan
 ========
@@ -797,6 +797,11 @@ There are sixteen scan chains. Fifteen hold the 17,222 ``core_clk`` flops,
 so no chain changes clock. The four reset synchronizer flops are not scanned.
 A core chain takes 11.5 us to shift at 100 MHz. The chains are stitched in
 placement order after global placement (``make place`` on commit 8387345).
+After the clock tree is built, each chain keeps its flops and is stitched
+again leaf clock net by leaf clock net, the nets in the order of their first
+flop along the chain. A synchronizer's two stages stay adjacent. On the
+fifth build's placement this cut the links between leaf nets from 8,058 to
+1,130 and the hold cells on scan links at global route from 5,790 to 630.
 
 13. Targets
 ===========

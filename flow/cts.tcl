@@ -422,6 +422,145 @@ detailed_placement
 global_connect
 
 # ============================================================================
+# Scan order by leaf clock
+# ============================================================================
+
+# On the fifth routed build a scan link between flops on different leaf
+# clock nets carried a hold buffer in three cases of four (6,299 on 8,058
+# links), and a link within one leaf net almost never (2 on 9,305). Each
+# chain keeps its flops but now takes them leaf net by leaf net, in the
+# order in which the nets first appear along the chain. A synchronizer's
+# two stages stay together as one unit.
+proc next_scan_load {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
+        set next_nets {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                    return $inst
+                }
+                if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                    lappend next_nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return ""
+}
+
+# The input of the buffer that drives the scan output port
+proc chain_tail {port} {
+    set net [$port getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            error "cts: [$port getName] is driven by [$driver getName]"
+        }
+        return [$driver findITerm A]
+    }
+    error "cts: [$port getName] has no driver"
+}
+
+# Buffers left without a load by the new order, and the buffers that fed them
+proc remove_idle_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+
+proc leaf_crossings {members} {
+    set count 0
+    set previous ""
+    foreach inst $members {
+        set clock [[$inst findITerm CLK] getNet]
+        if {$previous ne "" && $clock ne $previous} {
+            incr count
+        }
+        set previous $clock
+    }
+    return $count
+}
+
+set order_report [open $report_dir/scan_order.txt w]
+puts $order_report [format "%-6s %6s %6s %9s %9s" chain flops leaves crossings was]
+set crossings_before 0
+set crossings_after 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [next_scan_load [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    if {$first eq ""} {
+        error "cts: no scan flop behind scan_in\[$chain\]"
+    }
+    set head [[$first findITerm SI] getNet]
+    set members {}
+    set inst $first
+    while {$inst ne ""} {
+        lappend members $inst
+        set inst [next_scan_load [[$inst findITerm QN] getNet]]
+        if {[llength $members] > 100000} {
+            error "cts: scan chain $chain loops"
+        }
+    }
+    set tail [chain_tail [$block findBTerm "scan_out\[$chain\]"]]
+
+    set units [dict create]
+    for {set i 0} {$i < [llength $members]} {incr i} {
+        set inst [lindex $members $i]
+        set unit [list $inst]
+        if {[string match {*_sync.meta_reg*} [$inst getName]]} {
+            lappend unit [lindex $members [incr i]]
+        }
+        dict lappend units [[$inst findITerm CLK] getNet] {*}$unit
+    }
+    set order [concat {*}[dict values $units]]
+    if {[llength $order] != [llength $members]} {
+        error "cts: scan chain $chain lost flops in its new order"
+    }
+
+    # Each link runs straight from one flop's QN to the next SI
+    set previous $head
+    foreach inst $order {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+
+    set before [leaf_crossings $members]
+    set after [leaf_crossings $order]
+    incr crossings_before $before
+    incr crossings_after $after
+    puts $order_report [format "%-6d %6d %6d %9d %9d" $chain [llength $order] [dict size $units] $after $before]
+}
+close $order_report
+puts "cts: scan links across leaf clock nets $crossings_before -> $crossings_after,\
+    [remove_idle_buffers] buffers left without load removed"
+
+# ============================================================================
 # Port budgets and repair
 # ============================================================================
 
