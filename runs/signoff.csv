@@ -1,7 +1,7 @@
 name,figure,value
 fbc,bench_six_pass_interval_cycles,24.488
 fbc,bench_tile_interval_cycles,7.998
-fbc,cell_area_um2,17379.5
+fbc,cell_area_um2,16866.1
 fbc,core_area_um2,46378.8
 fbc,die_area_um2,49273
 fbc,excepted_endpoints,1047

@@ -224,3 +224,51 @@ release build's final database, and its check passed:
    check_handoff: NOTE build/handoff/fbc.gds: fakeram7_64x256 has no layout in the kit and is an empty cell; its layout must be merged at integration
    check_handoff: NOTE build/handoff/fbc.gds: fakeram7_256x32 has no layout in the kit and is an empty cell; its layout must be merged at integration
    check_handoff: 10 views agree; 737 ports, 125889 cells, 161285 physical-only cells, clocks core_clk reg_clk
+
+7. Build with the scan order by leaf clock net
+==============================================
+
+The same ``make signoff`` was made from a clean checkout of commit 149269d,
+which adds the scan reorder of section 3, after the release. Its first
+route stage was killed by the kernel for lack of memory while the release
+build's sign-off run ran beside it, so the checkout and its build folder
+were made anew and ``make signoff`` started again from an empty folder. Its
+detailed routes were also held back twice while the release run and further
+DRC draws ran (about 45 minutes in all). Its clock tree and global route
+repeat the trial of section 3 exactly (8,058 -> 1,130 links across leaf
+nets, 512 hold buffers at global route, setup -3.7 ps).
+
+==========================================  =================  ================
+Figure                                      Release 1.0        Scan reordered
+==========================================  =================  ================
+Cells without fill and taps, after the ECO  125,889            120,857
+Before the ECO, setup SS / hold FF          -14.5 / -4.5 ps    -5.4 / +3.4 ps
+ECO                                         25 cells, 2 gate   14 cells, two
+                                            splits, 1 attempt  attempts (one
+                                                               DRT-1231 stop)
+Sign-off setup SS / hold FF                 +7.5 / +3.6 ps     +19.3 / +5.3 ps
+Standard-cell area                          17,380 um2         16,866 um2
+Utilization                                 55.3%              54.2%
+Clock pin slew, TT                          54.7 ps            59.5 ps
+Power, workload                             75.65 mW           75.50 mW
+IR drop                                     1.95%              2.10%
+==========================================  =================  ================
+
+Its whole sign-off run passed every check but the record, which failed on
+the cell area alone:
+
+.. code-block:: text
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail cell_area_um2: 16866, recorded as 17380 (within 348)
+   SIGNOFF FAIL fbc (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The cell area was recorded again from that build (``signoff run
+signoff/fbc.toml --record --only placement``, cell_area_um2 16866.1).
+A whole sign-off run on that build with the new record (``signoff run
+signoff/fbc.toml -j 8``, commit 149269d with the renewed runs/signoff.csv of
+commit a67c394's successor) ended in:
+
+.. code-block:: text
+
+   SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -23,6 +23,28 @@ Release). The release commit differs from 48e0ee2 only in the README and the
 run records, since the scan reorder of 149269d is reverted in 6f9cab0. The
 block is signed off.
 
+## After Release 1.0
+
+The flow at the head of the repository also stitches the scan chains again
+by leaf clock net after the clock tree (commit 149269d, re-applied in
+a67c394), which removes most hold cells on scan links. Its `make signoff`
+from a clean checkout of 149269d passed every sign-off check except the
+record of the cell area, which moved by 3% and was then recorded again in
+runs/signoff.csv (Balalaika-FBC Sixth Route: V1 Guards, Release, section 7).
+A whole sign-off run of that build with the new record then ended in
+`SIGNOFF PASS fbc: 29 passed`. This build is not released.
+
+The table below compares it with Release 1.0.
+
+| Figure | Release 1.0 (48e0ee2) | Scan reordered (149269d) |
+|---|---|---|
+| Cells without fill and taps | 125,889 | 120,857 |
+| Setup SS / hold FF | +7.5 / +3.6 ps | +19.3 / +5.3 ps |
+| Standard-cell area | 17,380 um2 | 16,866 um2 |
+| Clock pin slew, TT | 54.7 ps | 59.5 ps (limit 60) |
+| Power, workload | 75.65 mW | 75.50 mW |
+| IR drop | 1.95% | 2.10% |
+
 ## Targets and results
 
 Each figure names the run that produced it and the commit it was measured
@@ -103,7 +125,7 @@ Open:
   clock net after the clock tree (commit 149269d) cut the scan hold cells
   at global route from 5,790 to 630 on the same placement, but is not in
   Release 1.0, since its full build had not finished when the release was
-  made;
+  made. That build leaves 0.5 ps of clock pin slew margin at TT;
 - the review rows for five engines (DR-6 and DR-7 at five) are covered only
   at the chosen count of three; the early SRAM clock was not built, and the
   upper tree's rule is not held to M6 and M7, since no wider wire is legal
