@@ -49,6 +49,9 @@ scan_order         global rt.   -3.7    -0.02   +2.6    0         n/a   n/a     
 route_release      global rt.   -10.6   -0.17   -9.2    0         n/a   n/a     25 Dec 16:05  998ee57
 eco_release        ECO          +7.5    0.0     +3.6    n/a       0     n/a     25 Dec 16:48  998ee57
 signoff_release    sign-off     +7.5    0.0     +3.6    n/a       0     17,380  25 Dec 17:14  998ee57
+route_reorder      global rt.   -3.7    -0.02   +2.6    0         n/a   n/a     25 Dec 18:49  998ee57
+eco_reorder        ECO          +19.3   0.0     +4.9    n/a       0     n/a     25 Dec 19:21  998ee57
+signoff_reorder    sign-off     +19.3   0.0     +5.3    n/a       0     16,866  25 Dec 20:03  998ee57
 =================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
 
 2. Records
@@ -100,3 +103,6 @@ electrical alone. scan_order is the clock tree and route stages up to the
 repair at global route on the fifth build's placement, with the chains
 stitched again by leaf clock net. The release build is ``make signoff``
 from a clean checkout of commit 48e0ee2.
+The rows route_reorder, eco_reorder and signoff_reorder are the build of
+commit 149269d, with the scan chains stitched again by leaf clock net; its
+sign-off row is the whole run after the cell area was recorded again.

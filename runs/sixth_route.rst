@@ -267,8 +267,23 @@ The cell area was recorded again from that build (``signoff run
 signoff/fbc.toml --record --only placement``, cell_area_um2 16866.1).
 A whole sign-off run on that build with the new record (``signoff run
 signoff/fbc.toml -j 8``, commit 149269d with the renewed runs/signoff.csv of
-commit a67c394's successor) ended in:
+commit 6d3d382) ended in:
 
 .. code-block:: text
 
    SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks of its ``make signoff`` all passed (the target itself ended
+in an error, since its sign-off run failed on the record):
+
+========================================  ============================
+Check                                     Scan reordered
+========================================  ============================
+Insertion, SS / TT / FF                   331.1 / 264.2 / 229.8 ps
+Skew, SS / TT / FF                        64.9 / 53.5 / 48.2 ps
+Gated flops                               96.18%
+SLVT cells                                0.73%
+Idle / quarter of full-load cell power    13.5% / 30.2%
+Scan shift, floorplan                     pass
+Hold cells, SRAM / scan / functional      1,696 / 632 / 1,126 (3,454)
+========================================  ============================

@@ -44,6 +44,8 @@ The table below compares it with Release 1.0.
 | Clock pin slew, TT | 54.7 ps | 59.5 ps (limit 60) |
 | Power, workload | 75.65 mW | 75.50 mW |
 | IR drop | 1.95% | 2.10% |
+| Hold cells, SRAM / scan / functional | 1,672 / 5,798 / 1,009 | 1,696 / 632 / 1,126 |
+| Insertion SS / skew SS | 331.2 / 64.5 ps | 331.1 / 64.9 ps |
 
 ## Targets and results
 
