@@ -105,7 +105,8 @@ Closed:
 - hand-off views with their check (`make handoff`), power at three loads
   (Balalaika-FBC Power Run), hold cells counted by path class;
 - CI (`.ci/run`) passed on a clean checkout of 48e0ee2 with an empty HOME
-  and a dumb terminal, in 9.8 minutes.
+  and a dumb terminal, in 9.8 minutes, and on 6d3d382 in 9.7 minutes; the
+  commits after 6d3d382 change only the README and run records.
 
 Open:
 - the cell count is 2.2 times the planned 50,000 at the smallest legal
