@@ -197,3 +197,31 @@ word queues was a timing path of the implementation, not a fault of the plan,
 so it has no row. The circular word queue of the Balalaika-FBC
 Specification, section 3.3, and a shorter arbiter in the slot ports removed
 it.
+
+2. Surviving mutants
+====================
+
+The mutation run of the sign-off simulates the netlist with 30 drawn
+mutants, and the release build's run catches 27 of them, against a bar of
+26. The three survivors are listed below with the reason that no run of the
+testbench catches them.
+
++------------------------+---------------------------------------------------+
+| Mutant                 | Reason                                            |
++========================+===================================================+
+| Reset value of the     | The false grant lasts only through the core reset |
+| pass controller's slot | and its first cycle, so it shows at no port. The  |
+| grant                  | RTL assertion ``slot_granted_while_open`` fires,  |
+|                        | but the netlist has no assertions.                |
++------------------------+---------------------------------------------------+
+| ``last_started`` of    | It changes only the order of two contexts' passes |
+| the pass sequencer     | that become ready in one cycle, which the         |
+| stuck at 1             | interface leaves free. Directed sweeps of 350     |
+|                        | tile pairs found no tie that moves a burst.       |
++------------------------+---------------------------------------------------+
+| Word-queue stall       | A monitor over every run and six random seeds met |
+| (``e5_quiet``)         | the mutant's condition 2,063 times and never with |
+|                        | two words queued. By reasoning, not a proof, a    |
+|                        | word is granted within three cycles at three      |
+|                        | engines, AXI back-pressure included.              |
++------------------------+---------------------------------------------------+

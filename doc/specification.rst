@@ -620,6 +620,16 @@ The pixel wires cross the tile buffer column on M6 (about 40 um) to the tile
 writer's input register beside the column's pin face. The AXI wires cross the
 slot buffers on M6 to the AXI master.
 
+The pixel span is centred on the die's mid-height, which at three engines is
+the middle of the centre band, so the pins face the middle tile buffer. The
+input register then stands between the write registers of the outer two
+tile buffers, about one band from each. The span is wider than the macro's
+46.8 um, so the port buffers gather in the west column's channels beside it.
+The congestion report of the build of commit 149269d, global route after
+repair, shows no overflow on the west edge, and its only two overflowing
+tiles (capacity 24, usage 25) lie at x = 138 um, y = 121 um, between the
+header queue and the slot buffers.
+
 10. Power grid
 ==============
 
@@ -689,11 +699,14 @@ wire length limit of the clock net repair. The upper tree, from the trunk to
 the engine gate copies, the other leaf gate copies and the flops that no
 gate covers, is built by the tool with ``BUFx12f_ASAP7_75t_SL`` and
 ``BUFx16f_ASAP7_75t_SL``. The nets that the tree's buffers drive, from the
-pin buffer to the leaf buffers, carry a routing rule of double width on M6
-and M7 and double spacing on M4 to M7 (``clock_upper``), assigned after the
-repair at clock tree synthesis; a double width on M4 and M5 left rect-only
-markers where the wide wires meet their vias. The levels from the pin to a
-flop of an engine stage are listed below.
+pin buffer to the leaf buffers, carry a routing rule (``clock_upper``) that
+keeps the minimum width on every layer and doubles the spacing on M4 to M7,
+which lowers the coupling. The rule is assigned after the repair at clock
+tree synthesis. No wider wire is legal on the kit's layers. A double width
+on M4 and M5 left 63 rect-only markers where the wide wires meet their vias,
+and on M6 and M7 the deck forbids even multiples of the minimum width
+(M6.W.3, M7.W.3) and vias narrower than the wire (V5.M6.AUX.2). The levels
+from the pin to a flop of an engine stage are listed below.
 
 =================  ==========================  ===============================
 Level              Cell                        Drives

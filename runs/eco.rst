@@ -123,9 +123,10 @@ and slew misses stand in the pending list.
 ====================================
 
 The stage was run twice more on the routed database of the third routed
-build (this session's flow files, commits 4c65a1e and ed36d7c). The repair
-was the same each time: 192 slew buffers in 86 nets, 19 cells resized and
-5 hold buffers (236 cells), 160 nets to route again.
+build, first as the run eco_third_retry and then with the flow files of
+commits 4c65a1e and ed36d7c. The repair was the same each time: 192 slew
+buffers in 86 nets, 19 cells resized and 5 hold buffers (236 cells), 160
+nets to route again.
 
 With the retries inside one session (the router's pin named in the log,
 the wires of that cell's nets destroyed, the router run again), the first

@@ -73,17 +73,17 @@ Sign-off. The third routed build was made from the files of commit 8a60df3
 with the final database taken from the route stage, and signed off on
 commit 4e64af5.
 
-This session's runs on the third build's placement are in Balalaika-FBC
-Clock Tree Structure Run (cts_tree_9: balance buffers shared and the upper
-tree rule, with the power at clock tree synthesis) and Balalaika-FBC ECO Run
-(eco_third_retry: the retries that ended at 3,255 stuck violations, and the
-stage in sessions of its own). trial_route_9 routed build 9 with double
-width on M4 to M7; its router left 63 rect-only markers on M4 and M5, all on
-the upper tree's nets, so the rule was narrowed to M6 and M7. Its final
-database (no ECO) read 338.5 / 275.9 / 242.5 ps of insertion and 69.0 /
-61.8 / 57.3 ps of skew at SS / TT / FF (``scripts/check_clock.tcl`` with
-its SPEF), setup -25.4 ps on reset paths from ``core_rst_n_sync_reg`` to
-AXI outputs, and hold -16.3 ps at an SRAM input and at port registers.
+The runs cts_tree_9 and eco_third_retry on the third build's placement are
+in Balalaika-FBC Clock Tree Structure Run (balance buffers shared and the
+upper tree rule, with the power at clock tree synthesis) and Balalaika-FBC
+ECO Run (the retries that ended at 3,255 stuck violations, and the stage in
+sessions of its own). trial_route_9 routed build 9 with double width on M4
+to M7. Its router left 63 rect-only markers on M4 and M5, all on the upper
+tree's nets, so the rule was narrowed to M6 and M7 (commit c08a428). Its
+final database (no ECO) read 338.5 / 275.9 / 242.5 ps of insertion and
+69.0 / 61.8 / 57.3 ps of skew at SS / TT / FF (``scripts/check_clock.tcl``
+with its SPEF), setup -25.4 ps on reset paths from ``core_rst_n_sync_reg``
+to AXI outputs, and hold -16.3 ps at an SRAM input and at port registers.
 
 The fourth routed build (the route_fourth, eco_fourth and signoff_fourth
 rows) is described in Balalaika-FBC Fourth Route and Sign-off. Its ECO row

@@ -10,43 +10,6 @@ on ASAP7 at 1.0 GHz, with three encode engines and six SRAM macros.
 
 ![Routed layout](runs/fbc_layout.png)
 
-## Release 1.0
-
-Release 1.0 is the layout built by `make signoff` from a clean checkout of
-commit 48e0ee2, in an empty build folder, on 25 December 2026. Its whole
-sign-off run ended in `SIGNOFF PASS fbc: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, and every own target check of that
-`make signoff` passed. The release run `signoff run signoff/fbc.toml
---release` on the release commit d566c1e, on that build, also ended in
-`SIGNOFF PASS fbc: 29 passed` (Balalaika-FBC Sixth Route: V1 Guards,
-Release). The release commit differs from 48e0ee2 only in the README and the
-run records, since the scan reorder of 149269d is reverted in 6f9cab0. The
-block is signed off.
-
-## After Release 1.0
-
-The flow at the head of the repository also stitches the scan chains again
-by leaf clock net after the clock tree (commit 149269d, re-applied in
-a67c394), which removes most hold cells on scan links. Its `make signoff`
-from a clean checkout of 149269d passed every sign-off check except the
-record of the cell area, which moved by 3% and was then recorded again in
-runs/signoff.csv (Balalaika-FBC Sixth Route: V1 Guards, Release, section 7).
-A whole sign-off run of that build with the new record then ended in
-`SIGNOFF PASS fbc: 29 passed`. This build is not released.
-
-The table below compares it with Release 1.0.
-
-| Figure | Release 1.0 (48e0ee2) | Scan reordered (149269d) |
-|---|---|---|
-| Cells without fill and taps | 125,889 | 120,857 |
-| Setup SS / hold FF | +7.5 / +3.6 ps | +19.3 / +5.3 ps |
-| Standard-cell area | 17,380 um2 | 16,866 um2 |
-| Clock pin slew, TT | 54.7 ps | 59.5 ps (limit 60) |
-| Power, workload | 75.65 mW | 75.50 mW |
-| IR drop | 1.95% | 2.10% |
-| Hold cells, SRAM / scan / functional | 1,672 / 5,798 / 1,009 | 1,696 / 632 / 1,126 |
-| Insertion SS / skew SS | 331.2 / 64.5 ps | 331.1 / 64.9 ps |
-
 ## Targets and results
 
 Each figure names the run that produced it and the commit it was measured
@@ -80,59 +43,50 @@ release build's `make signoff` on commit 48e0ee2.
 The SRAM timing and power views are typical-only, so figures on paths
 through the SRAMs, the power and the IR drop are estimates. The kit has no
 SRAM layout, so the macros are empty cells in the GDS. The DRC deck judges
-a sample of 107 of the die's 532 windows; four further draws (`--seed` 2
-to 5) on the release GDS also passed. The diagnostic query
-`scripts/v1_corner_pairs.py`, which no make target runs, found no routed V1
-cut diagonal to a clock gate's own cut anywhere on a layout routed under the
-V1 guards (Balalaika-FBC Sixth Route: V1 Guards, Release).
+a sample of 107 of the die's 532 windows, and four further draws (`--seed`
+2 to 5) on the release GDS also passed.
+
+## Releases
+
+### Release 1.0
+
+Release 1.0 is commit d566c1e. Its layout is the build of commit 48e0ee2 by
+`make signoff` from a clean checkout, in an empty build folder, on 25
+December 2026. The whole sign-off run of that build ended in `SIGNOFF PASS
+fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
+every own target check passed, and the release run `signoff run
+signoff/fbc.toml --release` on d566c1e also ended in `SIGNOFF PASS fbc: 29
+passed` (Balalaika-FBC Sixth Route: V1 Guards, Release, sections 4 and 5).
+To rebuild it, run `make signoff` in a clean checkout of d566c1e, which
+differs from 48e0ee2 only in the README and the run records.
 
 ## Status
 
 Closed:
-- specification, interface, integration notes and the review table, with
-  each finding's test or run;
-- bit-exact reference model and its case files;
-- RTL at full size with three engines, frozen at commit 8387345, with one
-  later change (998ee57) whose reason is in its commit message;
-- top-level testbench: twelve runs pass, mutants 27 of 30 and 20 of 20,
-  coverage 99.8% of lines and branches, gate-level runs pass;
-- flow from RTL to GDS driven by make, with the outline fixed at the frozen
-  die, the clock tree of cloned gates and SLVT cells, the route stage's slew
-  repair on scaled capacitance, V1 guards beside the clock gates' cuts in
-  every detailed route, and the ECO stage (`make eco`);
-- sign-off: `SIGNOFF PASS` on the release build, with the pending list
-  empty;
-- hand-off views with their check (`make handoff`), power at three loads
-  (Balalaika-FBC Power Run), hold cells counted by path class;
-- CI (`.ci/run`) passed on a clean checkout of 48e0ee2 with an empty HOME
-  and a dumb terminal, in 9.8 minutes, and on 6d3d382 in 9.7 minutes; the
-  commits after 6d3d382 change only the README and run records.
+- specification, interface, integration notes and the review table
+- bit-exact reference model and its case files
+- RTL with three engines, frozen at 8387345, one later change (998ee57)
+- top-level testbench: twelve runs pass, gate-level runs pass
+- mutants 27 of 30 and 20 of 20, coverage 99.8% of lines and branches
+- flow from RTL to GDS driven by make, with V1 guards and the ECO stage
+- sign-off: `SIGNOFF PASS` on the release build, pending list empty
+- hand-off views (`make handoff`), power at three loads, hold cells by class
+- CI (`.ci/run`) on clean checkouts of 48e0ee2 (9.8 min) and 6d3d382 (9.7 min)
 
 Open:
-- the cell count is 2.2 times the planned 50,000 at the smallest legal
-  engine count; the specification gives the measured size;
-- three of the 30 drawn mutants survive, within the bar. The reset value of
-  the pass controller's slot grant shows at no port, because the false
-  grant lasts only through the core reset and its first cycle (the design's
-  own RTL assertion `slot_granted_while_open` fires, but the mutation run
-  simulates the netlist, which has none). `last_started` of the pass
-  sequencer stuck at 1 changes only the order of two contexts' passes that
-  become ready in one cycle, which the interface leaves free, and directed
-  sweeps of 350 tile pairs found no tie that moves a burst. For the
-  word-queue stall (`e5_quiet`), a monitor over every run and six random
-  seeds met the mutant's condition 2,063 times and never with two words
-  queued; by reasoning, not a proof, a word is granted within three cycles
-  at three engines, AXI back-pressure included;
-- the release build carries 8,479 hold cells, 5,798 of them on scan links
-  between flops of two leaf clock nets. Stitching the chains again by leaf
-  clock net after the clock tree (commit 149269d) cut the scan hold cells
-  at global route from 5,790 to 630 on the same placement, but is not in
-  Release 1.0, since its full build had not finished when the release was
-  made. That build leaves 0.5 ps of clock pin slew margin at TT;
-- the review rows for five engines (DR-6 and DR-7 at five) are covered only
-  at the chosen count of three; the early SRAM clock was not built, and the
-  upper tree's rule is not held to M6 and M7, since no wider wire is legal
-  on the kit's layers.
+- cell count 2.2 times the planned 50,000, at the smallest legal engine count
+- three of the 30 drawn mutants survive, within the bar
+- 8,479 hold cells in Release 1.0, 5,798 of them on scan links
+- the scan reorder by leaf clock net (149269d, a67c394) is not released
+- review rows DR-6 and DR-7 are covered at three engines, not at five
+- the early SRAM clock was not built
+- the upper tree's rule doubles only the spacing, as no wider wire is legal
+
+The reasons for the surviving mutants are given in Balalaika-FBC Design
+Review, section 2. The build of commit 149269d, with the scan chains
+stitched again by leaf clock net, passed sign-off (`SIGNOFF PASS fbc: 29
+passed`) once its cell area was recorded again. It is compared with
+Release 1.0 in Balalaika-FBC Sixth Route: V1 Guards, Release, section 7.
 
 ## Tools
 
