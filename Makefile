@@ -258,7 +258,7 @@ CHECK_DB  ?= $(BUILD)/6_final.odb
 SPEF      ?=
 CHECK_RUN := openroad -no_init -no_splash -exit -threads 2
 
-.PHONY: check-clock check-gating check-vt check-power check-shift check-hold-cells checks
+.PHONY: check-clock check-gating check-vt check-power check-shift check-hold-cells report-setup-paths checks
 
 check-clock: $(CHECK_DB)
 	DB=$(CHECK_DB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) SPEF=$(SPEF) \
@@ -272,6 +272,9 @@ check-vt: $(CHECK_DB)
 
 check-hold-cells: $(CHECK_DB)
 	DB=$(CHECK_DB) $(CHECK_RUN) scripts/count_hold_cells.tcl
+
+report-setup-paths: $(CHECK_DB)
+	DB=$(CHECK_DB) SDC_FUNC=$(SDC_FUNC) SPEF=$(SPEF) $(CHECK_RUN) scripts/report_setup_paths.tcl
 
 check-power: $(CHECK_DB)
 	tests/power/run.sh $(CHECK_DB) $(CHECKS)/power

@@ -681,16 +681,29 @@ Every clock gate is mapped there to ``ICGx8DC_ASAP7_75t_SL``. The coarse gate
 of each engine drives other gates and is called the engine gate. Every other
 gate drives flops or an SRAM clock pin only and is called a leaf gate.
 
-Each leaf gate is cloned, one copy for each cluster of at most 32 of its
+Each leaf gate is cloned, one copy for each cluster of at most 28 of its
 sinks (``cts_leaf_sinks``). The clusters are cut across the longer side of
-the sinks' spread, and each copy is placed at the centre of its cluster. A
-copy drives its sinks with no buffer, because the tree builder skips the
-nets of every gate copy. Each engine gate is then cloned over the leaf gate
-copies of its band and the flops that it clocks directly, one copy for at
-most 6 loads (``cts_engine_loads``). Gate loads and flop loads go to
-separate copies. An engine gate copy therefore stands in place of the
-buffers that would drive its loads, and it still stops the band in idle,
-because every copy of a gate shares the gate's enable and test enable.
+the sinks' spread, and a cluster whose width plus height exceeds 30 um
+(``cts_leaf_span``) is halved again. Each copy is placed at the centre of
+its cluster. A copy drives its sinks with no buffer, because the tree
+builder skips the nets of every gate copy. Each engine gate is then cloned
+over the leaf gate copies of its band and the flops that it clocks directly,
+one copy for at most 6 loads (``cts_engine_loads``). Gate loads and flop
+loads go to separate copies. An engine gate copy therefore stands in place
+of the buffers that would drive its loads, and it still stops the band in
+idle, because every copy of a gate shares the gate's enable and test enable.
+
+The cluster limits hold the clock pin slew at TT to 57 ps, 3 ps under the
+limit of section 11.4. On the final database of the build of commit 149269d,
+the worst slew at the sinks of the 567 leaf gate copies that drive more than
+six sinks is fitted by -3.3 ps + 0.68 ps per sink + 0.51 ps per um of the
+sinks' width plus height, with a residual of 3.5 ps (one standard
+deviation). The largest residual, +26 ps, is at the worst pin of that build
+(59.5 ps on a copy of 30 sinks over 30.5 um), whose net the router laid
+mostly on M2 and M3. The copy's input slew adds nothing measurable (0.01 ps
+per ps). At 28 sinks and 30 um the fit gives 31 ps, and with the worst
+residual 57 ps. The ECO stage upsizes or splits a gate whose sinks still
+exceed 57 ps, as a backstop.
 
 A ``BUFx24_ASAP7_75t_SL`` stands at the ``core_clk`` pin on the south edge
 and drives the trunk to the first level of the tree. The builder's root
@@ -720,8 +733,8 @@ Engine gate copy   ``ICGx8DC_ASAP7_75t_SL``    At most 6 leaf gate copies, or
 Balance buffers    ``BUFx4_ASAP7_75t_L``       The highest pin above which
                                                every sink needs them, none or
                                                a chain
-Leaf gate copy     ``ICGx8DC_ASAP7_75t_SL``    At most 32 flops, or one SRAM
-                                               clock pin
+Leaf gate copy     ``ICGx8DC_ASAP7_75t_SL``    At most 28 flops within
+                                               30 um, or one SRAM clock pin
 =================  ==========================  ===============================
 
 ``reg_clk`` drives only the register port's 159 flops through a small tree of

@@ -271,10 +271,16 @@ proc sink_latencies {clock} {
 }
 
 proc branches {clock} {
+    global sram_entries
     set groups {}
+    set sram_entries {}
     foreach {pin corners} [sink_latencies $clock] {
-        set entry [branch_entry [lindex [sta::sta_to_db_pin $pin] 0]]
+        set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+        set entry [branch_entry $iterm]
         if {$entry eq ""} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict set sram_entries $entry 1
+        }
         dict for {corner time} $corners {
             set times {}
             if {[dict exists $groups $entry $corner]} {
@@ -381,31 +387,45 @@ proc place_delays {iterm already} {
     return $added
 }
 
-# Each branch is brought up to the latest one at the slow corner. Every
-# round measures again. The first two round down, since a buffer costs 25 to
-# 45 ps with its wire, and the last rounds to the nearest.
+# Each flop branch is brought up to the latest one at the slow corner, and
+# each SRAM branch to cts_sram_offset ahead of it, so that the SRAM inputs
+# meet their hold at FF with fewer delay cells (specification, section
+# 11.5). Every round measures again. The first two round down, since a
+# buffer costs 25 to 45 ps with its wire, and the last rounds to the
+# nearest. An SRAM branch has one sink and shares no buffer. It is rounded
+# up in every round, so that it never runs further ahead than the offset,
+# which the skew limit bounds.
 set delay_index 0
 set delay_unit  [expr {$cts_delay_step * 1e-12}]
+set sram_offset [expr {$cts_sram_offset * 1e-12}]
 set clock_root  [[$block findBTerm core_clk] getNet]
 foreach round {down again last} {
     array unset gate_below
     set groups [branches core_clk]
     set target 0.0
     dict for {entry corners} $groups {
+        if {[dict exists $sram_entries $entry]} continue
         set target [expr {max($target, [mean [dict get $corners slow]])}]
     }
     set table [open $report_dir/4_cts_branches_$round.txt w]
     dict for {entry corners} $groups {
-        puts $table [format "%8.1f %8.1f %6d  %s/%s" [expr {[mean [dict get $corners slow]] * 1e12}] \
+        puts $table [format "%8.1f %8.1f %6d  %s/%s%s" [expr {[mean [dict get $corners slow]] * 1e12}] \
             [expr {[mean [dict get $corners fast]] * 1e12}] [llength [dict get $corners slow]] \
-            [[$entry getInst] getName] [[$entry getMTerm] getName]]
+            [[$entry getInst] getName] [[$entry getMTerm] getName] \
+            [expr {[dict exists $sram_entries $entry] ? "  sram" : ""}]]
     }
     close $table
     set branch_delay {}
     set needed 0
     dict for {entry corners} $groups {
-        set short [expr {($target - [mean [dict get $corners slow]]) / $delay_unit}]
+        set arrival [mean [dict get $corners slow]]
+        set short [expr {($target - $arrival) / $delay_unit}]
         set count [expr {$round eq "last" ? int(round($short)) : int(floor($short))}]
+        if {[dict exists $sram_entries $entry]} {
+            set count [expr {int(ceil(($target - $sram_offset - $arrival) / $delay_unit))}]
+            puts [format "cts: round %s, SRAM branch %s at %.1f ps, %d delay buffers" $round \
+                [[$entry getInst] getName] [expr {$arrival * 1e12}] [expr {max($count, 0)}]]
+        }
         dict set branch_delay $entry [expr {max($count, 0)}]
         incr needed [expr {max($count, 0)}]
     }
@@ -575,7 +595,8 @@ repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -sequence
 # from the synthesis don't-use list here.
 unset_dont_use $hold_cells
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+    -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 global_connect

@@ -480,8 +480,9 @@ puts "eco: $clock_upsized clock drivers upsized or split, $gates_split gates spl
 # ============================================================================
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -sequence $setup_moves
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -sequence $setup_moves
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
+    -max_utilization $max_utilization
 
 # ============================================================================
 # Legal placement

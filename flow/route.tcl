@@ -57,7 +57,8 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 scale_layer_capacitance 1.0
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -sequence $setup_moves
-repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin \
+    -max_utilization $max_utilization
 detailed_placement
 
 # The repaired netlist is routed again from the start. Incremental global

@@ -145,11 +145,16 @@ set cts_buffers      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_root_buffer  BUFx24_ASAP7_75t_SL
 set cts_pin_buffer   BUFx24_ASAP7_75t_SL
 set cts_gate_cell    ICGx8DC_ASAP7_75t_SL
-set cts_leaf_sinks   32
-set cts_leaf_span    50
+# Leaf cluster limits from the clock pin slews of the build of commit
+# 149269d at TT (specification, section 11.2)
+set cts_leaf_sinks   28
+set cts_leaf_span    30
 set cts_engine_loads 6
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_delay_step   30.0
+# Most that an SRAM branch runs ahead of the flop branches at SS, the room
+# that the skew limit leaves (specification, section 11.5)
+set cts_sram_offset  50.0
 # Width and spacing of the upper tree's wires, by layer range. No wider
 # wire is legal on ASAP7's routing layers: a double width on M4 and M5 left
 # 63 rect-only markers where the wide wires meet their vias, and on M6 and
@@ -160,6 +165,9 @@ set cts_upper_width   {M1:M7 *1}
 set cts_upper_spacing {M1:M3 *1 M4:M7 *2}
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin      10
+# Hold repair leaves a driver alone where its setup slack would fall under
+# this margin, so that the delay goes on the hold endpoint's own branch.
+set hold_setup_margin 20
 
 # ============================================================================
 # Routing
@@ -200,7 +208,11 @@ set klayout_tech     $platform_dir/KLayout/asap7.lyt
 
 set eco_slew_margin       15
 set eco_cap_margin        15
+# Setup is repaired on extracted parasitics up to the release's own target
+# of +20 ps at SS, with 5 ps for the reroute of the changed nets.
+set eco_setup_margin      25
 set eco_hold_margin       5
+set eco_hold_setup_margin 10
 # Each stop on a pin without access point (DRT-1231) costs one more attempt
 set eco_route_attempts    8
 # Half-width in um of the window around such a pin whose nets are routed again
@@ -209,9 +221,11 @@ set eco_pin_window        2.0
 # Signal wire estimate for repaired nets, capacitance fitted to extraction
 set eco_signal_rc         {3.23151E-02 2.6E-01}
 
-# Clock pin slew at TT and the SS to TT ratio of the clock leaves. Driver
+# Clock pin slew at TT and the SS to TT ratio of the clock leaves. The
+# limit is the tree's own target of 57 ps, below sign-off's 60 ps, so that
+# the upsizing here only catches what clock tree synthesis missed. Driver
 # sizes are given without the threshold suffix, which is kept.
-set eco_clock_slew_limit  60
+set eco_clock_slew_limit  57
 set eco_clock_slew_margin 5
 set eco_clock_slew_scale  1.23
 set eco_clock_upsize {

@@ -83,7 +83,7 @@ proc endpoint_kind {iterm} {
 # Endpoints below one net, kept per net, since the cones of the hold cells
 # overlap
 proc net_endpoints {net} {
-    global below walking kind
+    global below walking kind endpoint_inst
     set name [$net getName]
     if {[info exists below($name)]} {
         return $below($name)
@@ -100,6 +100,7 @@ proc net_endpoints {net} {
         if {[$master isBlock] || [is_clocked $master]} {
             set key [$inst getName]/[[$iterm getMTerm] getName]
             set kind($key) [endpoint_kind $iterm]
+            set endpoint_inst($key) $inst
             lappend found $key
             continue
         }
@@ -143,6 +144,7 @@ foreach class $classes {
     dict set shared $class 0
 }
 set unclassed {}
+set functional_cells [dict create]
 set reached_endpoints [dict create]
 set functional_kinds [dict create data 0 port 0 enable 0 scan_enable 0 other 0]
 foreach inst $hold_cells {
@@ -176,6 +178,9 @@ foreach inst $hold_cells {
         set class [dict get $class_of $kind($key)]
         dict set reached $class 1
         dict set reached_endpoints $class $key 1
+    }
+    if {[dict size $reached] == 1 && [dict exists $reached functional]} {
+        dict set functional_cells $inst $endpoints
     }
     foreach class $classes {
         if {[dict exists $reached $class]} {
@@ -221,6 +226,121 @@ puts [format "functional endpoints: %d flop D, %d output port, %d clock gate ENA
     {*}[dict values $functional_kinds]]
 foreach class $classes {
     puts "FIGURE hold_cells_$class [dict get $cells $class]"
+}
+
+# ============================================================================
+# Functional path types
+# ============================================================================
+
+# Each hold cell of the functional class alone is typed by the start points
+# in its fan-in and the endpoints in its fan-out: an SRAM output, an input
+# port, the register port's clock on either side, one leaf clock net on
+# both sides, or several leaf nets.
+proc tree_nets {port} {
+    global block
+    set nets [list [[$block findBTerm $port] getNet]]
+    set found [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $found [$net getName]]} continue
+        dict set found [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match ICG* $name]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+set register_nets [tree_nets reg_clk]
+
+proc cone_starts {net} {
+    set starts {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets] && [dict size $seen] < 4000} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                lappend starts [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                lappend starts [list sram [$inst getName]]
+            } elseif {[is_clocked $master]} {
+                lappend starts [list flop [[$inst findITerm CLK] getNet]]
+            } else {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend nets [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $starts
+}
+
+set path_types {sram_output input_port register_port within_leaf_net across_leaf_nets}
+foreach type $path_types {
+    dict set typed $type 0
+}
+dict for {inst endpoints} $functional_cells {
+    set starts [cone_starts [[$inst findITerm A] getNet]]
+    set clock_nets {}
+    set type ""
+    foreach start $starts {
+        lassign $start what object
+        if {$what eq "sram"} {
+            set type sram_output
+            break
+        }
+        if {$what eq "port"} {
+            set type input_port
+        } elseif {$type eq ""} {
+            lappend clock_nets $object
+        }
+    }
+    if {$type eq ""} {
+        foreach key $endpoints {
+            if {[info exists endpoint_inst($key)]} {
+                lappend clock_nets [[$endpoint_inst($key) findITerm CLK] getNet]
+            }
+        }
+        set names [lsort -unique [lmap net $clock_nets {$net getName}]]
+        if {![llength $starts]} {
+            lappend unclassed "[$inst getName]: no start point in its fan-in"
+            continue
+        }
+        foreach name $names {
+            if {[dict exists $register_nets $name]} {
+                set type register_port
+            }
+        }
+        if {$type eq ""} {
+            set type [expr {[llength $names] == 1 ? "within_leaf_net" : "across_leaf_nets"}]
+        }
+    }
+    dict incr typed $type
+}
+puts ""
+puts [format "%-16s %11s" "functional path" "hold cells"]
+foreach type $path_types {
+    puts [format "%-16s %11d" $type [dict get $typed $type]]
+    puts "FIGURE hold_cells_functional_$type [dict get $typed $type]"
 }
 puts "FIGURE hold_cells [llength $hold_cells]"
 puts "FIGURE hold_cells_unclassed [llength $unclassed]"

@@ -119,6 +119,7 @@ and the floorplan check.
 | `make signoff` | the whole sign-off run and the project's own target checks |
 | `make checks` | clock tree, gating, SLVT share, power and scan shift checks on `CHECK_DB` |
 | `make check-hold-cells` | hold cells by path class on `CHECK_DB` |
+| `make report-setup-paths` | the 20 worst setup paths at SS with their hold cells and clock skew, on `CHECK_DB` and `SPEF` |
 
 Each stage is rebuilt only when the content of its inputs changes.
 
