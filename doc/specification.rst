@@ -787,15 +787,39 @@ Clock pin slew at TT                     60 ps max       54.7 ps
 11.5 SRAM clocks and hold
 -------------------------
 
-The SRAM clock pins are not scheduled early. They are balanced with the
-flops and counted in the skew. An early SRAM clock was planned and was not
-built. Hold at the SRAM inputs is met by delay cells alone. An SRAM input
-needs 50 ps x 1.1 + 10 ps = 65 ps of hold at FF, and a flop's clock to
-output there is about 43 ps. Each SRAM input therefore needs about
-two hold delay cells (``HB1xp67_ASAP7_75t_L``, about 14 ps each at FF), for
-about 71 ps, and more where OCV and the local skew make the SRAM clock late.
-Synthesis does not use the HB cells, and hold repair after clock tree
-synthesis inserts them. The SRAM inputs are counted below, at three engines.
+Each SRAM clock pin is scheduled ahead of the flops at clock tree synthesis,
+so that its inputs meet their hold at FF with fewer delay cells. An SRAM
+input needs 50 ps x 1.1 + 10 ps = 65 ps of hold at FF after its clock. Its
+data comes from a write register beside the macro's pin face through one
+inverter. On the final database of the build of commit 149269d the
+register's clock to output at FF is 30 to 50 ps and the inverter 5 to
+26 ps, and with the SRAM clock at about the arrival of its write registers
+the fastest input of each macro falls 23 to 32 ps short of its hold. Hold
+repair adds its margin of 10 ps, so the SRAM clock pin needs to lead by 33
+to 42 ps at FF, which is 48 to 61 ps at SS, since a balance buffer's delay
+at FF is 0.69 of that at SS.
+
+The lead is bounded by the skew limit of 80 ps at SS, which holds over every
+sink, the SRAM clock pins included. The balance (section 11.3) measures on
+placement parasitics. There the latest sink lies 14 ps after the latest
+branch (the balance target), and on global-route parasitics the flops' latest
+arrival rises by a further 12 ps while an SRAM pin, with its short net,
+rises by 5 ps. Extraction then added 4.5 ps to the skew of the build of
+commit 149269d. An SRAM branch that leads the target by x at clock tree
+synthesis therefore gives a skew of about 14 + 12 - 5 + 4.5 + x ps on the
+final database, and x must be at most 50 ps to keep 4 ps of margin. That is
+the SRAM offset (``cts_sram_offset``). It meets the lower end of the need
+and falls short of the upper end by 11 ps at SS.
+
+Each SRAM branch is balanced to the target less that offset with delay
+buffers of its own at its entry, ``BUFx2_ASAP7_75t_L`` at about 25 ps each
+at SS (``cts_sram_step``) in place of the balance buffers' 30 ps, rounded up
+so that it never leads by more than the offset. A branch therefore lands
+between 50 and 25 ps ahead of the target. The hold cells left on the SRAM
+inputs cover the rest.
+Synthesis does not use the HB delay cells, and hold repair after clock tree
+synthesis inserts them. The SRAM inputs are counted below, at three
+engines.
 
 =====================  ========================================  =====  ======
 Macro                  Inputs besides the clock                  Count  Inputs
@@ -807,9 +831,7 @@ Macro                  Inputs besides the clock                  Count  Inputs
 Total                                                                   1,362
 =====================  ========================================  =====  ======
 
-In general the count is 264 x (``NUM_ENGINES`` + 2) + 42. At three engines
-that is about 2,724 delay cells, about 160 um2, placed in the pin-face strips
-of section 9.2.
+In general the count is 264 x (``NUM_ENGINES`` + 2) + 42.
 
 Each scan chain takes its flops leaf clock net by leaf net (section 12), so
 few scan links join flops of two gate copies with unequal loads. Hold on

@@ -297,9 +297,9 @@ proc mean {values} {
 }
 
 # k delay buffers ahead of one entry pin, at the pin's own location
-proc delay_entry {entry count} {
+proc delay_entry {entry count {cell ""}} {
     global block db cts_delay_buffer delay_index
-    set master [$db findMaster $cts_delay_buffer]
+    set master [$db findMaster [expr {$cell eq "" ? $cts_delay_buffer : $cell}]]
     lassign [[$entry getInst] getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
         set old [$entry getNet]
@@ -392,12 +392,14 @@ proc place_delays {iterm already} {
 # meet their hold at FF with fewer delay cells (specification, section
 # 11.5). Every round measures again. The first two round down, since a
 # buffer costs 25 to 45 ps with its wire, and the last rounds to the
-# nearest. An SRAM branch has one sink and shares no buffer. It is rounded
-# up in every round, so that it never runs further ahead than the offset,
-# which the skew limit bounds.
+# nearest. An SRAM branch has one sink and shares no buffer. It takes the
+# smaller SRAM delay buffers at its own entry, rounded up in every round, so
+# that it never runs further ahead than the offset, which the skew limit
+# bounds.
 set delay_index 0
 set delay_unit  [expr {$cts_delay_step * 1e-12}]
 set sram_offset [expr {$cts_sram_offset * 1e-12}]
+set sram_unit   [expr {$cts_sram_step * 1e-12}]
 set clock_root  [[$block findBTerm core_clk] getNet]
 foreach round {down again last} {
     array unset gate_below
@@ -416,15 +418,18 @@ foreach round {down again last} {
     }
     close $table
     set branch_delay {}
+    set sram_delay {}
     set needed 0
     dict for {entry corners} $groups {
         set arrival [mean [dict get $corners slow]]
         set short [expr {($target - $arrival) / $delay_unit}]
         set count [expr {$round eq "last" ? int(round($short)) : int(floor($short))}]
         if {[dict exists $sram_entries $entry]} {
-            set count [expr {int(ceil(($target - $sram_offset - $arrival) / $delay_unit))}]
+            set count [expr {int(ceil(($target - $sram_offset - $arrival) / $sram_unit))}]
             puts [format "cts: round %s, SRAM branch %s at %.1f ps, %d delay buffers" $round \
                 [[$entry getInst] getName] [expr {$arrival * 1e12}] [expr {max($count, 0)}]]
+            dict set sram_delay $entry [expr {max($count, 0)}]
+            set count 0
         }
         dict set branch_delay $entry [expr {max($count, 0)}]
         incr needed [expr {max($count, 0)}]
@@ -433,6 +438,9 @@ foreach round {down again last} {
     set added 0
     foreach load [tree_loads $clock_root] {
         incr added [place_delays $load 0]
+    }
+    dict for {entry count} $sram_delay {
+        delay_entry $entry $count $cts_sram_buffer
     }
     puts [format "cts: balance round %s, %d branches, target %.1f ps, %d delay buffers for %d branch delays" \
         $round [dict size $groups] [expr {$target * 1e12}] $added $needed]
