@@ -801,21 +801,21 @@ at FF is 0.69 of that at SS.
 
 The lead is bounded by the skew limit of 80 ps at SS, which holds over every
 sink, the SRAM clock pins included. The balance (section 11.3) measures on
-placement parasitics. There the latest sink lies 14 ps after the latest
-branch (the balance target), and on global-route parasitics the flops' latest
-arrival rises by a further 12 ps while an SRAM pin, with its short net,
-rises by 5 ps. Extraction then added 4.5 ps to the skew of the build of
-commit 149269d. An SRAM branch that leads the target by x at clock tree
-synthesis therefore gives a skew of about 14 + 12 - 5 + 4.5 + x ps on the
-final database, and x must be at most 50 ps to keep 4 ps of margin. That is
-the SRAM offset (``cts_sram_offset``). It meets the lower end of the need
-and falls short of the upper end by 11 ps at SS.
+placement parasitics, where the latest sink lies 14 ps after the latest
+branch (the balance target). The routed wires then delay the flop branches
+more than the short SRAM clock nets. On the trial of the flow of commit
+e2b4d64, the SRAM branch that led the target most at clock tree synthesis,
+by 41 ps, was the earliest sink of the final database, whose skew at SS was
+75.4 ps, so the latest sink lies about 34 ps after the target there. With
+4 ps of margin an SRAM branch may lead by at most 42 ps, which is the SRAM
+offset (``cts_sram_offset``). That covers the lower end of the need and
+falls short of the upper end by 19 ps at SS.
 
 Each SRAM branch is balanced to the target less that offset with delay
 buffers of its own at its entry, ``BUFx2_ASAP7_75t_L`` at about 25 ps each
 at SS (``cts_sram_step``) in place of the balance buffers' 30 ps, rounded up
 so that it never leads by more than the offset. A branch therefore lands
-between 50 and 25 ps ahead of the target. The hold cells left on the SRAM
+between 42 and 17 ps ahead of the target. The hold cells left on the SRAM
 inputs cover the rest.
 Synthesis does not use the HB delay cells, and hold repair after clock tree
 synthesis inserts them. The SRAM inputs are counted below, at three

@@ -155,7 +155,7 @@ set cts_delay_step   30.0
 # Most that an SRAM branch runs ahead of the flop branches at SS, the room
 # that the skew limit leaves, and its own smaller delay buffer
 # (specification, section 11.5)
-set cts_sram_offset  50.0
+set cts_sram_offset  42.0
 set cts_sram_buffer  BUFx2_ASAP7_75t_L
 set cts_sram_step    25.0
 # Width and spacing of the upper tree's wires, by layer range. No wider
