@@ -476,6 +476,64 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "eco: $clock_upsized clock drivers upsized or split, $gates_split gates split"
 
 # ============================================================================
+# Clock skew trim
+# ============================================================================
+
+# The branch balance measures on placement parasitics, and the routed wires
+# leave the flops of a few leaf gate copies early. On the build of commit
+# 7839ff4 one copy of 26 flops sat 10 ps below every other, and the skew
+# over every sink read 81.7 ps at SS against the limit of 80. Each gate copy
+# with a sink more than eco_skew_window before the latest sink at SS, on
+# the extracted parasitics, takes one balance buffer at its clock pin.
+proc sink_arrivals {} {
+    set found {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        lappend found [lindex [sta::sta_to_db_pin $pin] 0] [dict get $corners slow]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0] rise]
+        lappend found [$inst findITerm clk] [dict get $times core_clk slow]
+    }
+    return $found
+}
+
+set arrivals [sink_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set early_gates {}
+foreach {iterm time} $arrivals {
+    if {$time >= $latest - $eco_skew_window * 1e-12} continue
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {![$candidate isOutputSignal]} continue
+        set driver [$candidate getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            dict set early_gates $driver 1
+        } else {
+            puts [format "eco: sink %s/%s %.1f ps early behind %s, not trimmed" [[$iterm getInst] getName] \
+                [[$iterm getMTerm] getName] [expr {($latest - $time) * 1e12}] [$driver getName]]
+        }
+    }
+}
+set trim_master [$db findMaster $cts_delay_buffer]
+set trim_index 0
+foreach gate [dict keys $early_gates] {
+    set entry [$gate findITerm CLK]
+    set name clkskew_[incr trim_index]
+    set buffer [odb::dbInst_create $block $trim_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    set old [$entry getNet]
+    $entry disconnect
+    $entry connect $net
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    puts "eco: clock gate [$gate getName] trimmed by one balance buffer"
+}
+puts [format "eco: latest sink %.1f ps at SS, %d gate copies trimmed" [expr {$latest * 1e12}] $trim_index]
+
+# ============================================================================
 # Slew, setup and hold
 # ============================================================================
 

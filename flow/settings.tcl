@@ -231,6 +231,11 @@ set eco_signal_rc         {3.23151E-02 2.6E-01}
 set eco_clock_slew_limit  57
 set eco_clock_slew_margin 5
 set eco_clock_slew_scale  1.23
+# Clock skew trim window at SS on the mean arrival, derates included. The
+# build of commit 7839ff4 read 73.6 ps there where the clock script read
+# 81.7 ps without derates on late arrivals, so 65 ps here is about 72 ps in
+# that script, 8 ps under the limit.
+set eco_skew_window       65
 set eco_clock_upsize {
     BUFx8    BUFx12f
     BUFx12f  BUFx16f
