@@ -71,11 +71,14 @@ listed below.
 |         | of a core about 245 um tall, leaving no    |          | five engines, computed from NUM_ENGINES. | five engines has been built, and   |
 |         | room for halos or pin access.              |          |                                          | three engines use one column.      |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
-| DR-8    | An SRAM input needs 65 ps of hold at FF    | Medium   | The SRAM clock pins are balanced with    | Sign-off timing at FF for hold.    |
-|         | and a flop gives 43 ps. Clocking the SRAMs |          | the flops and counted in the skew. Hold  | Clock script                       |
-|         | early enough would take 42 to 47 ps of the |          | repair adds about two hold delay cells   | (scripts/check_clock.tcl) for      |
-|         | 80 ps skew at SS.                          |          | on each of the 1,362 SRAM inputs at      | skew.                              |
-|         |                                            |          | three engines.                           |                                    |
+| DR-8    | An SRAM input needs 65 ps of hold at FF    | Medium   | Each SRAM clock pin is scheduled up to   | Sign-off timing at FF for hold.    |
+|         | and a flop gives 43 ps. Clocking the SRAMs |          | 42 ps ahead of the flops at SS, the room | Clock script                       |
+|         | early enough would take 42 to 47 ps of the |          | that the skew limit leaves               | (scripts/check_clock.tcl) for      |
+|         | 80 ps skew at SS.                          |          | (Balalaika-FBC Specification, section    | skew. Release 1.1 build: 1,002     |
+|         |                                            |          | 11.5), and hold repair adds delay cells  | hold cells on SRAM inputs, against |
+|         |                                            |          | where the lead falls short.              | 1,672 in Release 1.0               |
+|         |                                            |          |                                          | (Balalaika-FBC Seventh Route:      |
+|         |                                            |          |                                          | Release 1.1).                      |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | DR-9    | Valid and ready outputs from synchronously | Low      | The valid, ready and acknowledge outputs | +test=core_reset, +test=reg_reset, |
 |         | reset flops stayed high until the first    |          | are ANDed with the reset synchronizer    | +test=both_resets (checked at both |
@@ -169,17 +172,14 @@ listed below.
 |         |                                            |          |                                          | synthesis (Balalaika-FBC Clock     |
 |         |                                            |          |                                          | Tree Structure Run).               |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
-| CR-4    | An SRAM input needs 65 ps of hold at FF,   | Medium   | Hold is met by delay cells alone,        | Count of hold cells by path class  |
-|         | plus OCV and the local skew. Scan links    |          | inserted by hold repair at clock tree    | (scripts/count_hold_cells.tcl) on  |
-|         | between gate copies of unequal load miss   |          | synthesis and in the ECO stage. The SRAM | the final database of the fifth    |
-|         | hold by about 21 ps.                       |          | clocks are not scheduled early, and the  | routed build, after its ECO stage: |
-|         |                                            |          | scan chains keep their placement order.  | 1,672 on SRAM inputs, 5,798 on     |
-|         |                                            |          |                                          | scan, 1,009 functional (8,479).    |
-|         |                                            |          |                                          | Sign-off hold: +3.6 ps at FF in    |
-|         |                                            |          |                                          | func and shift, met.               |
-|         |                                            |          |                                          | Chains stitched by leaf clock net  |
-|         |                                            |          |                                          | (not in Release 1.0) left 630 scan |
-|         |                                            |          |                                          | hold cells at global route.        |
+| CR-4    | An SRAM input needs 65 ps of hold at FF,   | Medium   | Hold is met by delay cells, inserted by  | Count of hold cells by path class  |
+|         | plus OCV and the local skew. Scan links    |          | hold repair at clock tree synthesis, at  | (scripts/count_hold_cells.tcl) on  |
+|         | between gate copies of unequal load miss   |          | the route stage and in the ECO stage,    | the final database of the Release  |
+|         | hold by about 21 ps.                       |          | each with a setup margin. The SRAM       | 1.1 build: 1,002 on SRAM inputs,   |
+|         |                                            |          | clocks lead the flops, and the scan      | 669 on scan, 771 functional        |
+|         |                                            |          | chains are stitched again by leaf clock  | (2,442), against 8,479 in Release  |
+|         |                                            |          | net after the clock tree.                | 1.0. Sign-off hold: +2.1 ps at FF  |
+|         |                                            |          |                                          | in func and shift, met.            |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | CR-5    | Without a gate for each engine, the        | Medium   | The engine gates are kept, as cloned     | Power script                       |
 |         | buffers that drive an idle engine's leaf   |          | copies that share the enable and drive   | (scripts/check_power.tcl) on the   |

@@ -106,15 +106,15 @@ clocked at the block's clock latency. The blend unit's and the cache fabric's
 port registers must therefore be balanced to the insertion delay of the
 block's ``core_clk`` tree, measured from the ``core_clk`` pin. The last
 measured figures are listed below. They come from the clock check (``make
-check-clock``) on the final database of Release 1.0 (Balalaika-FBC Sixth
-Route: V1 Guards, Release), with extracted parasitics.
+check-clock``) on the final database of Release 1.1 (Balalaika-FBC Seventh
+Route: Release 1.1), with extracted parasitics.
 
 ======  ==================  ==========
 Corner  Insertion (ps)      Skew (ps)
 ======  ==================  ==========
-SS      331.2               64.5
-TT      265.2               53.0
-FF      231.9               48.7
+SS      329.1               72.7
+TT      269.8               65.4
+FF      241.2               63.9
 ======  ==================  ==========
 
 The insertion delay is that of the latest sink, and the sinks spread over the
@@ -122,7 +122,7 @@ skew below it. The target of the Balalaika-FBC Specification, section 11
 (350 ps) is met at every corner. A far-side register
 that is clocked earlier or later than the block's reference register eats
 into its side's budget by the difference, and across the corners that
-difference moves by up to 331.2 - 231.9 = 99.3 ps unless the far side's
+difference moves by up to 329.1 - 241.2 = 87.9 ps unless the far side's
 tree tracks the block's. The ``reg_clk`` tree is small and has not been
 measured on its own, and its 2.0 ns budgets leave room for it.
 
@@ -165,7 +165,7 @@ The block's grid is sized for a static drop of at most 3% per rail (21 mV)
 from the M9 pins to any cell, at 100 mW in all (Balalaika-FBC Specification,
 section 10). The parent's drop to the M9 pins adds to the block's, so the
 parent grid must keep its own share within the chip's budget, with the
-block's 3% assumed. The sign-off run of Release 1.0 measured 1.95%.
+block's 3% assumed. The sign-off run of Release 1.1 measured 2.33%.
 For the parent's analysis the block draws the full-load power of the
 Balalaika-FBC Power Run, standard cells and SRAMs together.
 
@@ -351,12 +351,14 @@ macros as empty cells.
 8. Scan and test mode
 =====================
 
-The block has sixteen scan chains of muxed scan flops, stitched in placement
-order. Every flop is scanned except the four of the two reset synchronizers.
-The chains as traced by the shift check (``make check-shift``) on the final
-database of Release 1.0 are listed below. Every scan flop
-(``SDFHx1_ASAP7_75t_L``) passes its data on from its inverting output, so a
-chain of odd length (parity 1) presents its input inverted at ``scan_out``.
+The block has sixteen scan chains of muxed scan flops. Each chain takes its
+flops in placement order and is stitched again by leaf clock net after the
+clock tree. Every flop is scanned except the four of the two reset
+synchronizers. The chains as traced by the shift check (``make check-
+shift``) on the final database of Release 1.1 are listed below. Every scan
+flop (``SDFHx1_ASAP7_75t_L``) passes its data on from its inverting output,
+so a chain of odd length (parity 1) presents its input inverted at
+``scan_out``.
 
 =======  ============  =======  ======  ====================================
 Chain    Clock         Flops    Parity  Ports
@@ -401,5 +403,5 @@ Every figure that passes through them is therefore an estimate:
 * the block's area and timing wherever a real SRAM differs in size, pins or
   delay.
 
-The clock insertion delay of section 2.2 is that of Release 1.0.
+The clock insertion delay of section 2.2 is that of Release 1.1.
 The power and IR figures of section 4 are at the typical corner only.

@@ -761,27 +761,38 @@ and the last rounds it to the nearest. The builder's own latency buffers are
 removed before the first round, because they balance the gated branches
 wrongly.
 
+The balance reads placement parasitics, and the routed wires leave a few
+branches early. The ECO stage therefore trims the skew on the extracted
+parasitics of the routed database. Each gate copy with a sink more than
+65 ps (``eco_skew_window``) before the latest sink at SS, on the mean
+arrival with its derates, takes one ``BUFx4_ASAP7_75t_L`` at its clock pin,
+and the stage's timing repair then runs on the result. The build of commit
+7839ff4, which had no trim, read 81.7 ps of skew at SS on the clock script,
+with the 26 flops of one E2 gate copy of engine 2 lying 10 ps below every
+other branch, and 73.6 ps on the mean arrival.
+
 11.4 Budget
 -----------
 
 Insertion delay must be at most 350 ps and skew at most 80 ps at SS, TT and
 FF on the final database with its extracted parasitics, over every sink of
 ``core_clk``, the port registers and the SRAM clock pins included. The slew
-at every clock pin must be at most 60 ps at TT. At clock tree synthesis the
+at every clock pin must be at most 60 ps at TT, and the tree is built for
+57 ps. At clock tree synthesis the
 tree is judged on placement parasitics against an insertion of about 300 to
 330 ps at SS, which leaves 20 to 50 ps for the routed wires. The gates and
 the tree buffers are SLVT, because a tree of LVT cells cannot reach 350 ps
 (Balalaika-FBC Design Review, CR-1). The balance buffers are LVT. The
-figures are given in the Balalaika-FBC Clock Tree Structure Run and listed
-below for the fifth routed build (Balalaika-FBC Fifth Route and Sign-off).
+figures of the build of Release 1.1 (commit 5ac73fb, Balalaika-FBC Seventh
+Route: Release 1.1) are listed below.
 
 =======================================  ==============  =========================
 Figure                                   Limit           Measured
 =======================================  ==============  =========================
-Insertion at SS, placement parasitics    300 to 330 ps   285.2 to 335.7 ps
-Insertion at SS, TT and FF               350 ps max      331.2 / 265.2 / 231.9 ps
-Skew at SS, TT and FF                    80 ps max       64.5 / 53.0 / 48.7 ps
-Clock pin slew at TT                     60 ps max       54.7 ps
+Insertion at SS, placement parasitics    300 to 330 ps   265.2 to 318.5 ps
+Insertion at SS, TT and FF               350 ps max      329.1 / 269.8 / 241.2 ps
+Skew at SS, TT and FF                    80 ps max       72.7 / 65.4 / 63.9 ps
+Clock pin slew at TT                     57 ps max       35.1 ps
 =======================================  ==============  =========================
 
 11.5 SRAM clocks and hold

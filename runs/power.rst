@@ -117,7 +117,29 @@ Idle is 13.5% and quarter load 30.2% of full-load standard-cell power, so
 both ratios meet their targets. The figures agree with the fifth build's to
 0.001 mW.
 
-6. Estimates and what was not checked
+6. Release 1.1 build
+====================
+
+The check of ``make signoff`` on the build of Release 1.1 (commit 5ac73fb,
+Balalaika-FBC Seventh Route: Release 1.1) read, in mW:
+
+=======  =========  ========  =========  =======  ======  ======  ======
+Load     Annotated  Internal  Switching  Leakage  Cells   SRAM    Total
+=======  =========  ========  =========  =======  ======  ======  ======
+Full     100%       23.813    17.505     0.225    41.543  38.386  79.929
+Quarter  100%       7.647     5.069      0.236    12.952  29.970  42.922
+Idle     100%       3.676     2.138      0.230    6.044   27.773  33.818
+=======  =========  ========  =========  =======  ======  ======  ======
+
+Idle is 14.5% and quarter load 31.2% of full-load standard-cell power, so
+both ratios meet their targets, idle with 0.5 points to spare against 1.5
+in Release 1.0. Idle power rose by 0.60 mW, mostly internal power (+0.29
+mW) and switching (+0.30 mW). The release build has 920 clock gate copies
+against 763, since the leaf clusters are smaller, and their clock pins
+switch while the block is idle and enabled. That cause was read from the
+gate counts and was not measured gate by gate.
+
+7. Estimates and what was not checked
 =====================================
 
 The SRAM figures rest on the macros' typical-only Liberty and on the fixed

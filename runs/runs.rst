@@ -52,6 +52,18 @@ signoff_release    sign-off     +7.5    0.0     +3.6    n/a       0     17,380  
 route_reorder      global rt.   -3.7    -0.02   +2.6    0         n/a   n/a     25 Dec 18:49  998ee57
 eco_reorder        ECO          +19.3   0.0     +4.9    n/a       0     n/a     25 Dec 19:21  998ee57
 signoff_reorder    sign-off     +19.3   0.0     +5.3    n/a       0     16,866  25 Dec 20:03  998ee57
+cts_room_60        clock tree   +0.7    0.0     +5.5    n/a       n/a   n/a     26 Dec 02:01  998ee57
+cts_room_55        clock tree   0.0     0.0     +5.4    n/a       n/a   n/a     26 Dec 02:07  998ee57
+cts_sram_50        clock tree   +1.3    0.0     +5.5    n/a       n/a   n/a     26 Dec 02:10  998ee57
+route_sram_50      global rt.   -1.4    -0.001  -4.9    0         n/a   n/a     26 Dec 02:21  998ee57
+eco_sram_50        ECO          +23.8   0.0     +4.0    n/a       0     n/a     26 Dec 02:58  998ee57
+signoff_sram_50    sign-off     +23.8   0.0     +4.0    n/a       0     16,884  26 Dec 03:50  998ee57
+cts_sram_50_bufx2  clock tree   0.0     0.0     +5.4    n/a       n/a   n/a     26 Dec 02:47  998ee57
+route_7839ff4      global rt.   -0.1    0.0     -12.5   0         n/a   n/a     26 Dec 03:30  998ee57
+eco_7839ff4        ECO          +26.6   0.0     +2.1    n/a       0     n/a     26 Dec 04:06  998ee57
+signoff_7839ff4    sign-off     +26.6   0.0     +2.1    n/a       0     16,883  26 Dec 04:23  998ee57
+eco_release_1_1    ECO          +24.8   0.0     +2.1    n/a       0     n/a     26 Dec 05:37  998ee57
+signoff_rel_1_1    sign-off     +26.6   0.0     +2.1    n/a       0     16,888  26 Dec 05:55  998ee57
 =================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
 
 2. Records
@@ -106,3 +118,14 @@ from a clean checkout of commit 48e0ee2.
 The rows route_reorder, eco_reorder and signoff_reorder are the build of
 commit 149269d, with the scan chains stitched again by leaf clock net; its
 sign-off row is the whole run after the cell area was recorded again.
+
+The rows from cts_room_60 to cts_sram_50_bufx2 are the trials of the SRAM
+clock schedule on the placement of commit 149269d, and the rows
+route_sram_50, eco_sram_50 and signoff_sram_50 the trial of commit e2b4d64
+taken to GDS. The rows route_7839ff4, eco_7839ff4 and signoff_7839ff4 are
+``make signoff`` from a clean checkout of commit 7839ff4, whose sign-off run
+passed and whose clock script failed on 81.7 ps of skew at SS. The rows
+eco_release_1_1 and signoff_rel_1_1 are ``make signoff`` from a clean
+checkout of commit 5ac73fb, the build of Release 1.1, whose global route
+equals that of 7839ff4. All are described in Balalaika-FBC Seventh Route:
+Release 1.1.

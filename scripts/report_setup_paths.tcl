@@ -45,17 +45,24 @@ set with_hold 0
 foreach end $ends {
     set path [$end path]
     set slack [expr {[$end slack] * 1e12}]
-    set start [get_full_name [[[$path start_path] pin] instance]]
+    # An input port starts a path at its delay after the mean clock
+    # arrival, so it has no launch latency of its own.
+    set start_pin [[$path start_path] pin]
+    set start [get_full_name [$start_pin instance]]
     set launch ""
-    dict for {key time} [::clock_arrival::edges [lindex [[get_pins $start/CLK] vertices] 0] rise max] {
-        if {[lrange $key 0 1] eq {core_clk slow}} {
-            set launch [expr {$time * 1e12}]
+    if {$start eq ""} {
+        set start [get_full_name $start_pin]
+    } else {
+        dict for {key time} [::clock_arrival::edges [lindex [[get_pins $start/CLK] vertices] 0] rise max] {
+            if {[lrange $key 0 1] eq {core_clk slow}} {
+                set launch [expr {$time * 1e12}]
+            }
         }
-    }
-    if {$launch eq ""} {
-        puts "report_setup_paths: no core_clk arrival at $start/CLK"
-        puts "FAIL"
-        exit 1
+        if {$launch eq ""} {
+            puts "report_setup_paths: no core_clk arrival at $start/CLK"
+            puts "FAIL"
+            exit 1
+        }
     }
     set capture [expr {[$end target_clk_delay] * 1e12}]
     set holds {}
@@ -71,8 +78,13 @@ foreach end $ends {
     if {[llength $holds]} {
         incr with_hold
     }
-    puts [format "%4d %8.1f %8.1f %8.1f %8.1f  %-5d %s -> %s" [incr rank] $slack $launch $capture \
-        [expr {$launch - $capture}] [llength $holds] $start $endpoint]
+    if {$launch eq ""} {
+        puts [format "%4d %8.1f %8s %8.1f %8s  %-5d %s -> %s" [incr rank] $slack port $capture \
+            - [llength $holds] $start $endpoint]
+    } else {
+        puts [format "%4d %8.1f %8.1f %8.1f %8.1f  %-5d %s -> %s" [incr rank] $slack $launch $capture \
+            [expr {$launch - $capture}] [llength $holds] $start $endpoint]
+    }
     foreach hold $holds {
         puts [format "%45s %s" "" $hold]
     }

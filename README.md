@@ -13,52 +13,85 @@ on ASAP7 at 1.0 GHz, with three encode engines and six SRAM macros.
 ## Targets and results
 
 Each figure names the run that produced it and the commit it was measured
-on. "Release build" is the whole sign-off run or the own checks of the
-release build's `make signoff` on commit 48e0ee2.
+on. "Release build" is the whole sign-off run or the own checks of
+`make signoff` from a clean checkout of commit 5ac73fb, the build of
+Release 1.1.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every corner and mode | slack >= 0 at 1.0 GHz | +7.5 ps (func, SS) | release build, sign-off | 48e0ee2 |
-| Hold, every corner and mode | slack >= 0 | +3.6 ps (FF) | release build, sign-off | 48e0ee2 |
-| Slew, capacitance | <= 320 ps | no pin over | release build, sign-off | 48e0ee2 |
-| Routing, LVS, parasitics | no opens, no violations | pass | release build, sign-off | 48e0ee2 |
-| DRC | clean | 0 markers in the deck's 107 sampled windows | release build, sign-off | 48e0ee2 |
-| Tile interval, workload | <= 8.0 cycles | 7.998 | release build, sign-off (bench) | 48e0ee2 |
-| Six-pass interval | <= 26.0 cycles | 24.488 | release build, sign-off (bench) | 48e0ee2 |
+| Setup, every corner and mode | slack >= 0 at 1.0 GHz | +26.6 ps (func, SS) | release build, sign-off | 5ac73fb |
+| Hold, every corner and mode | slack >= 0 | +2.1 ps (FF) | release build, sign-off | 5ac73fb |
+| Slew, capacitance | <= 320 ps | no pin over | release build, sign-off | 5ac73fb |
+| Routing, LVS, parasitics | no opens, no violations | pass | release build, sign-off | 5ac73fb |
+| DRC | clean | 0 markers in the deck's 107 sampled windows | release build, sign-off | 5ac73fb |
+| Tile interval, workload | <= 8.0 cycles | 7.998 | release build, sign-off (bench) | 5ac73fb |
+| Six-pass interval | <= 26.0 cycles | 24.488 | release build, sign-off (bench) | 5ac73fb |
 | Alternating mix at NUM_ENGINES/2 passes | <= 8.0 cycles | 7.996 | `tests/bench/run.sh` | 998ee57 |
-| Standard cells | about 50,000 planned; the specification gives the measured size | 111,899 at three engines (synthesis) | release build, sign-off | 48e0ee2 |
-| Clock insertion, SS / TT / FF | <= 350 ps | 331.2 / 265.2 / 231.9 ps | release build (check-clock) | 48e0ee2 |
-| Clock skew, SS / TT / FF | <= 80 ps | 64.5 / 53.0 / 48.7 ps | release build (check-clock) | 48e0ee2 |
-| Clock pin slew, TT | <= 60 ps | 54.7 ps | release build, sign-off (clocks) | 48e0ee2 |
-| Flops behind clock gates | >= 90% | 96.18% | release build (check-gating) | 48e0ee2 |
-| SLVT share | <= 35% | 0.70% (883 cells) | release build (check-vt) | 48e0ee2 |
-| Idle / quarter power vs full, TT | <= 15% / 40% | 13.5% / 30.2% (5.45 / 12.21 / 40.47 mW) | release build (check-power) | 48e0ee2 |
-| Power, workload, TT | reported | 75.7 mW (SRAM 37.9 mW, estimate) | release build, sign-off | 48e0ee2 |
-| Static IR drop | <= 3% per rail | 1.95% | release build, sign-off | 48e0ee2 |
-| Outline | die <= 49,300 um2 | 181.224 x 271.890 um (49,273 um2), 48.0% start, 55.3% final | release build (check-floorplan), sign-off | 48e0ee2 |
-| Scan | 16 chains, 15 balanced on core_clk | 15 x 1,148 to 1,149, 1 x 157; shift simulation passes | release build (check-shift, check-floorplan) | 48e0ee2 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | release build, sign-off | 48e0ee2 |
-| Coverage | 90% lines and branches | 99.8% / 99.8% | release build, sign-off | 48e0ee2 |
+| Standard cells | about 50,000 planned; the specification gives the measured size | 111,899 at three engines (synthesis) | release build, sign-off | 5ac73fb |
+| Clock insertion, SS / TT / FF | <= 350 ps | 329.1 / 269.8 / 241.2 ps | release build (check-clock) | 5ac73fb |
+| Clock skew, SS / TT / FF | <= 80 ps | 72.7 / 65.4 / 63.9 ps | release build (check-clock) | 5ac73fb |
+| Clock pin slew, TT | <= 60 ps (57 ps own target) | 35.1 ps | release build, sign-off (clocks) | 5ac73fb |
+| Flops behind clock gates | >= 90% | 96.18% | release build (check-gating) | 5ac73fb |
+| SLVT share | <= 35% | 0.88% (1,054 cells) | release build (check-vt) | 5ac73fb |
+| Idle / quarter power vs full, TT | <= 15% / 40% | 14.5% / 31.2% (6.04 / 12.95 / 41.54 mW) | release build (check-power) | 5ac73fb |
+| Power, workload, TT | reported | 76.7 mW (SRAM 37.9 mW, estimate) | release build, sign-off | 5ac73fb |
+| Static IR drop | <= 3% per rail | 2.33% | release build, sign-off | 5ac73fb |
+| Outline | die <= 49,300 um2 | 181.224 x 271.890 um (49,273 um2), 48.0% start, 54.2% final | release build (check-floorplan), sign-off | 5ac73fb |
+| Scan | 16 chains, 15 balanced on core_clk | 15 x 1,148 to 1,149, 1 x 157; shift simulation passes | release build (check-shift, check-floorplan) | 5ac73fb |
+| Hold cells | <= 3,000; SRAM inputs <= 836 | 2,442; SRAM inputs 1,002 (open) | `make check-hold-cells` on the release build | 5ac73fb |
+| Worst 20 setup paths | no hold cell, slack >= +20 ps | no hold cell; +26.6 ps at sign-off, +24.8 ps (an `axi_wready` path) in the report's session | `make report-setup-paths` on the release build | 5ac73fb |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | release build, sign-off | 5ac73fb |
+| Coverage | 90% lines and branches | 99.8% / 99.8% | release build, sign-off | 5ac73fb |
 
 The SRAM timing and power views are typical-only, so figures on paths
 through the SRAMs, the power and the IR drop are estimates. The kit has no
 SRAM layout, so the macros are empty cells in the GDS. The DRC deck judges
-a sample of 107 of the die's 532 windows, and four further draws (`--seed`
-2 to 5) on the release GDS also passed.
+a sample of 107 of the die's 532 windows.
 
 ## Releases
+
+### Release 1.1
+
+Release 1.1 recovers hold cells, area and margin on the same RTL (998ee57),
+outline, modes and port budgets as Release 1.0. Its flow stitches the scan
+chains by leaf clock net after the clock tree, clocks the SRAMs up to 42 ps
+ahead of the flops, cuts the leaf clusters at 28 sinks within 30 um, keeps
+a setup margin in every hold repair and repairs setup in the ECO stage to
+25 ps, and trims the clock skew there. Its layout is the build of commit
+5ac73fb by `make signoff` from a clean checkout, in an empty build folder,
+whose whole sign-off run ended in `SIGNOFF PASS fbc: 29 passed` with every
+own target check passing. To rebuild it, run `make signoff` in a clean
+checkout of the release commit. The table below compares it with Release 1.0
+(Balalaika-FBC Seventh Route: Release 1.1).
+
+| Figure | Release 1.0 (48e0ee2) | Release 1.1 (5ac73fb) |
+|---|---|---|
+| Cells without fill and taps | 125,889 | 120,105 |
+| Standard-cell area, utilization | 17,380 um2, 55.3% | 16,888 um2, 54.2% |
+| Hold cells, SRAM / scan / functional | 1,672 / 5,798 / 1,009 (8,479) | 1,002 / 669 / 771 (2,442) |
+| Setup SS / hold FF | +7.5 / +3.6 ps | +26.6 / +2.1 ps |
+| Clock pin slew, TT | 54.7 ps | 35.1 ps |
+| Insertion SS / TT / FF | 331.2 / 265.2 / 231.9 ps | 329.1 / 269.8 / 241.2 ps |
+| Skew SS / TT / FF | 64.5 / 53.0 / 48.7 ps | 72.7 / 65.4 / 63.9 ps |
+| Cell power full / quarter / idle, TT | 40.47 / 12.21 / 5.45 mW | 41.54 / 12.95 / 6.04 mW |
+| Idle / quarter of full | 13.5% / 30.2% | 14.5% / 31.2% |
+| Power, workload (sign-off) | 75.65 mW | 76.70 mW |
+| IR drop | 1.95% | 2.33% |
+
+Release 1.0 figures are from the make signoff of its build (48e0ee2);
+Release 1.1 figures from `make signoff` of 5ac73fb, the hold cells from
+`make check-hold-cells` on that build.
 
 ### Release 1.0
 
 Release 1.0 is commit d566c1e. Its layout is the build of commit 48e0ee2 by
-`make signoff` from a clean checkout, in an empty build folder, on 25
-December 2026. The whole sign-off run of that build ended in `SIGNOFF PASS
-fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
-every own target check passed, and the release run `signoff run
-signoff/fbc.toml --release` on d566c1e also ended in `SIGNOFF PASS fbc: 29
-passed` (Balalaika-FBC Sixth Route: V1 Guards, Release, sections 4 and 5).
-To rebuild it, run `make signoff` in a clean checkout of d566c1e, which
-differs from 48e0ee2 only in the README and the run records.
+`make signoff` from a clean checkout, in an empty build folder. The whole
+sign-off run of that build ended in `SIGNOFF PASS fbc: 29 passed`, every own
+target check passed, and the release run `signoff run signoff/fbc.toml
+--release` on d566c1e also ended in `SIGNOFF PASS` (Balalaika-FBC Sixth
+Route: V1 Guards, Release, sections 4 and 5). To rebuild it, run
+`make signoff` in a clean checkout of d566c1e, which differs from 48e0ee2
+only in the README and the run records.
 
 ## Status
 
@@ -69,24 +102,22 @@ Closed:
 - top-level testbench: twelve runs pass, gate-level runs pass
 - mutants 27 of 30 and 20 of 20, coverage 99.8% of lines and branches
 - flow from RTL to GDS driven by make, with V1 guards and the ECO stage
-- sign-off: `SIGNOFF PASS` on the release build, pending list empty
+- scan chains stitched by leaf clock net, SRAM clocks scheduled ahead
+- sign-off: `SIGNOFF PASS` on the Release 1.1 build, every own check passing
 - hand-off views (`make handoff`), power at three loads, hold cells by class
 - CI (`.ci/run`) on clean checkouts of 48e0ee2 (9.8 min) and 6d3d382 (9.7 min)
 
 Open:
 - cell count 2.2 times the planned 50,000, at the smallest legal engine count
 - three of the 30 drawn mutants survive, within the bar
-- 8,479 hold cells in Release 1.0, 5,798 of them on scan links
-- the scan reorder by leaf clock net (149269d, a67c394) is not released
+- SRAM hold cells 1,002 against the target of 836 (pending list)
+- the E3 to E4 register pairs are not kept under one engine gate copy
 - review rows DR-6 and DR-7 are covered at three engines, not at five
-- the early SRAM clock was not built
 - the upper tree's rule doubles only the spacing, as no wider wire is legal
 
 The reasons for the surviving mutants are given in Balalaika-FBC Design
-Review, section 2. The build of commit 149269d, with the scan chains
-stitched again by leaf clock net, passed sign-off (`SIGNOFF PASS fbc: 29
-passed`) once its cell area was recorded again. It is compared with
-Release 1.0 in Balalaika-FBC Sixth Route: V1 Guards, Release, section 7.
+Review, section 2, and the SRAM hold cells and the register pairs in
+Balalaika-FBC Seventh Route: Release 1.1, sections 2 and 5.
 
 ## Tools
 
