@@ -359,8 +359,36 @@ clock gate copies of the smaller leaf clusters switch. Idle stays under its
 target of 15% of full load with 0.5 points to spare (Balalaika-FBC Power
 Run, section 6). The IR drop rose with the power and stays under 3%.
 
-9. What is open
-===============
+9. Release run and hand-off views
+=================================
+
+The release run ``signoff run signoff/fbc.toml --release -j 8`` was made on
+the release commit 8816461, in the release build's checkout, on its build:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 209 s
+   PASS  clocks       16 of 16 items passed, 612 s
+   PASS  drc          3 of 3 items passed, 794 s
+   PASS  mutants      2 of 2 items passed, 836 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the build's own run: setup +26.6 ps at SS, hold
++2.1 ps at FF, power 76.70 mW, IR drop 2.33%, 0 judged DRC markers, and the
+record check compared them with the figures recorded from this build.
+
+``make handoff`` in the same checkout wrote every view from the release
+build's final database, and its check passed:
+
+.. code-block:: text
+
+   check_handoff: NOTE build/handoff/fbc.gds: fakeram7_64x256 has no layout in the kit and is an empty cell; its layout must be merged at integration
+   check_handoff: NOTE build/handoff/fbc.gds: fakeram7_256x32 has no layout in the kit and is an empty cell; its layout must be merged at integration
+   check_handoff: 10 views agree; 737 ports, 120105 cells, 161369 physical-only cells, clocks core_clk reg_clk
+
+10. What is open
+================
 
 - The SRAM hold cells (1,002) miss the target of 836 (section 2), and the
   item stands in the pending list with that figure.
@@ -369,3 +397,6 @@ Run, section 6). The IR drop rose with the power and stays under 3%.
   nets keep their cause (section 4).
 - ``runs/signoff.csv`` was renewed from the release build after its own
   ``make signoff``, not before it (section 7).
+- The SRAM figures rest on typical-only views and are estimates, the SRAMs
+  are empty cells in the GDS, and the deck judges 107 of the die's 532
+  windows.

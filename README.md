@@ -60,8 +60,12 @@ a setup margin in every hold repair and repairs setup in the ECO stage to
 25 ps, and trims the clock skew there. Its layout is the build of commit
 5ac73fb by `make signoff` from a clean checkout, in an empty build folder,
 whose whole sign-off run ended in `SIGNOFF PASS fbc: 29 passed` with every
-own target check passing. To rebuild it, run `make signoff` in a clean
-checkout of the release commit. The table below compares it with Release 1.0
+own target check passing. The release commit is 8816461, which differs
+from 5ac73fb only in the README, documents, run records, the renewed
+record of figures, the pending list and a report script. The release run
+`signoff run signoff/fbc.toml --release` on 8816461, on that build, ended
+in `SIGNOFF PASS fbc: 29 passed`, and `make handoff` on it passed its
+check. To rebuild it, run `make signoff` in a clean checkout of 8816461. The table below compares it with Release 1.0
 (Balalaika-FBC Seventh Route: Release 1.1).
 
 | Figure | Release 1.0 (48e0ee2) | Release 1.1 (5ac73fb) |
