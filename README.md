@@ -109,7 +109,7 @@ Closed:
 - scan chains stitched by leaf clock net, SRAM clocks scheduled ahead
 - sign-off: `SIGNOFF PASS` on the Release 1.1 build, every own check passing
 - hand-off views (`make handoff`), power at three loads, hold cells by class
-- CI (`.ci/run`) on clean checkouts of 48e0ee2 (9.8 min) and 6d3d382 (9.7 min)
+- CI (`.ci/run`) on a clean checkout of 8816461, empty HOME, dumb terminal (8.5 min)
 
 Open:
 - cell count 2.2 times the planned 50,000, at the smallest legal engine count
