@@ -6,7 +6,7 @@ Balalaika-FBC Seventh Route: Release 1.1
 ==========
 
 Release 1.1 keeps the RTL of commit 998ee57, the outline, the modes and the
-port budgets of Release 1.0. Its flow (commit 7839ff4) differs from that of
+port budgets of Release 1.0. Its flow (commit 5ac73fb) differs from that of
 Release 1.0 (commit 48e0ee2) in the clock tree and repair stages only:
 
 - the scan chains are stitched again by leaf clock net after the clock tree
@@ -21,8 +21,8 @@ Release 1.0 (commit 48e0ee2) in the clock tree and repair stages only:
   stage under 10 ps, so that hold delay goes on the hold endpoint's own
   branch;
 - the ECO stage repairs setup up to a margin of 25 ps on extracted
-  parasitics (0 before), and its clock slew backstop aims at 57 ps at TT
-  (60 before).
+  parasitics (0 before), its clock slew backstop aims at 57 ps at TT (60
+  before), and it trims the clock skew on extracted parasitics (section 6).
 
 The trials below were run on the placement of the build of commit 149269d,
 which a clean build of the new flow repeats exactly (same synthesized
