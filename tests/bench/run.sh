@@ -6,12 +6,12 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
 
 # Sources
 design_files=${DESIGN_FILES:-"rtl/fbc_pkg.sv $(ls rtl/*.sv | grep -v '/fbc_pkg.sv$') sim/*.sv"}
-bench_files="tb/fbc_tb_axi_slave.sv tb/fbc_tb.sv"
+bench_files=${BENCH_FILES:-"tb/fbc_tb_axi_slave.sv tb/fbc_tb.sv"}
 
 # Build
 verilator --binary --timing --assert -Wno-fatal -j 3 \
