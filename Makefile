@@ -226,6 +226,7 @@ signoff: $(BUILD)/6_final.gds
 	status=0; \
 	signoff run signoff/fbc.toml -j 8 || status=1; \
 	$(MAKE) -k check-floorplan checks CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -245,6 +246,9 @@ ci:
 	bash tests/engine/run.sh
 	bash tests/xcheck/run.sh
 	signoff run signoff/fbc.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(MAKE) eco-copy
+	RTL_DIR=$(ECO_SRC)/rtl XCHECK_BUILD=build/system/xcheck-busy-index bash tests/xcheck/run.sh
+	signoff run signoff/fbc_busy_index.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -253,36 +257,194 @@ ci:
 # Target checks
 # ============================================================================
 
-CHECKS    := build/checks
+CHECKS    ?= build/checks
 CHECK_DB  ?= $(BUILD)/6_final.odb
 SPEF      ?=
 CHECK_RUN := openroad -no_init -no_splash -exit -threads 2
+# CHECK_LIBS=eco/cone_liberty.tcl runs each check script through it, for a
+# database with SLVT logic cells
+CHECK_LIBS ?=
+check_tcl  = $(if $(CHECK_LIBS),ECO_SCRIPT=$(1) $(CHECK_RUN) $(CHECK_LIBS),$(CHECK_RUN) $(1))
 
 .PHONY: check-clock check-gating check-vt check-power check-shift check-hold-cells report-setup-paths checks
 
 check-clock: $(CHECK_DB)
 	DB=$(CHECK_DB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) SPEF=$(SPEF) \
-	    $(CHECK_RUN) scripts/check_clock.tcl
+	    $(call check_tcl,scripts/check_clock.tcl)
 
 check-gating: $(CHECK_DB)
 	python3 scripts/check_gating.py $(CHECK_DB) --work $(CHECKS)
 
 check-vt: $(CHECK_DB)
-	DB=$(CHECK_DB) $(CHECK_RUN) scripts/check_vt.tcl
+	DB=$(CHECK_DB) $(call check_tcl,scripts/check_vt.tcl)
 
 check-hold-cells: $(CHECK_DB)
-	DB=$(CHECK_DB) $(CHECK_RUN) scripts/count_hold_cells.tcl
+	DB=$(CHECK_DB) $(call check_tcl,scripts/count_hold_cells.tcl)
 
 report-setup-paths: $(CHECK_DB)
-	DB=$(CHECK_DB) SDC_FUNC=$(SDC_FUNC) SPEF=$(SPEF) $(CHECK_RUN) scripts/report_setup_paths.tcl
+	DB=$(CHECK_DB) SDC_FUNC=$(SDC_FUNC) SPEF=$(SPEF) $(call check_tcl,scripts/report_setup_paths.tcl)
 
 check-power: $(CHECK_DB)
 	tests/power/run.sh $(CHECK_DB) $(CHECKS)/power
 	DB=$(CHECK_DB) SDC_FUNC=$(SDC_FUNC) SPEF=$(SPEF) VCD_FULL=$(CHECKS)/power/full.vcd \
 	    VCD_QUARTER=$(CHECKS)/power/quarter.vcd VCD_IDLE=$(CHECKS)/power/idle.vcd \
-	    $(CHECK_RUN) scripts/check_power.tcl
+	    $(call check_tcl,scripts/check_power.tcl)
 
 check-shift: $(CHECK_DB)
 	tests/shift/run.sh $(CHECK_DB) $(CHECKS)/shift
 
 checks: check-vt check-gating check-shift check-power check-clock
+
+# ============================================================================
+# Busy table index ECO: patched copy of the RTL and testbench
+# ============================================================================
+
+# Release 1.1's RTL, testbench, constraints and flow stay as they are. The
+# index change is a patch that is applied to a copy, which is synthesised
+# with the frozen script and settings as the reference for equivalence.
+ECO       ?= build/busy_index
+ECO_SRC   := $(ECO)/src
+ECO_STAMPS := $(ECO)/stamps
+ECO_PATCH := eco/busy_index_rtl.patch eco/busy_index_tb.patch
+ECO_RTL    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-copy eco-synth
+
+eco-copy: $(ECO_SRC)/stamp
+
+$(ECO_STAMPS)/copy: FORCE
+	@$(STAMP) $@ $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_PATCH)
+
+$(ECO_SRC)/stamp: $(ECO_STAMPS)/copy
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCH); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+eco-synth: $(ECO)/1_synth.v
+
+$(ECO_STAMPS)/synth: FORCE $(ECO_SRC)/stamp
+	@$(STAMP) $@ NUM_ENGINES=$(NUM_ENGINES) $(ECO_RTL) flow/synth.tcl $(SETTINGS)@Synthesis
+
+$(ECO)/1_synth.v: $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	RTL_FILES="$(ECO_RTL)" NETLIST=$@ REPORT_DIR=$(ECO)/reports \
+	    yosys -q -l $(ECO)/logs/1_synth.log -c flow/synth.tcl
+	python3 scripts/synth_summary.py $(ECO)/reports/synth_stat.json > $(ECO)/reports/synth_summary.txt
+	cat $(ECO)/reports/synth_summary.txt
+
+# ============================================================================
+# Busy table index ECO: database
+# ============================================================================
+
+.PHONY: eco-place eco-route eco-final eco-gds
+
+# Index cone, mapped from the patched package's function
+$(ECO_STAMPS)/cone: FORCE $(ECO_SRC)/stamp
+	@$(STAMP) $@ $(ECO_SRC)/rtl/fbc_pkg.sv eco/busy_index_cone.sv eco/busy_index_cone.tcl \
+	    eco/busy_index_fa_map.v $(SETTINGS)@Synthesis
+
+$(ECO)/cone.json: $(ECO_STAMPS)/cone
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	PKG_FILE=$(ECO_SRC)/rtl/fbc_pkg.sv CONE_DELAY_PS=200 CONE_JSON=$@ REPORT=$(ECO)/reports/cone_stat.txt \
+	    yosys -q -l $(ECO)/logs/cone.log -c eco/busy_index_cone.tcl
+
+# Cones and rewiring, placement of the new cells and fill, global route
+eco-place: $(ECO)/5_1_placed.odb
+
+$(ECO_STAMPS)/place: FORCE $(BUILD)/6_final.odb $(ECO)/cone.json
+	@$(STAMP) $@ $(BUILD)/6_final.odb $(ECO)/cone.json $(SDC_FILES) eco/busy_index.tcl eco/cone_liberty.tcl \
+	    eco/busy_index_timing.tcl flow/open.tcl $(SETTINGS)
+
+$(ECO)/5_1_placed.odb: $(ECO_STAMPS)/place
+	DB_IN=$(BUILD)/6_final.odb CONE_JSON=$(ECO)/cone.json SDC_FUNC=$(SDC_FUNC) DB_OUT=$@ \
+	    REPORT_DIR=$(ECO)/reports THREADS=8 $(OPENROAD) -log $(ECO)/logs/5_1_placed.log eco/busy_index.tcl
+	DB=$@ SDC_FUNC=$(SDC_FUNC) REPORT=$(ECO)/reports/5_1_cone_timing.txt \
+	    $(OPENROAD) -log $(ECO)/logs/5_1_cone_timing.log eco/busy_index_timing.tcl
+
+# The routing passes and figures of the frozen ECO stage, on this database
+ECO_ROUTE_ENV := SDC_FUNC=$(SDC_FUNC) REPORT_DIR=$(ECO)/reports THREADS=6
+
+eco-route: $(ECO)/5_2_routed.odb
+
+$(ECO_STAMPS)/route: FORCE $(ECO)/5_1_placed.odb
+	@$(STAMP) $@ $(ECO)/5_1_placed.odb $(SDC_FILES) flow/eco.tcl flow/via_guard.tcl flow/open.tcl \
+	    eco/cone_liberty.tcl $(SETTINGS)
+
+$(ECO)/5_2_routed.odb: $(ECO_STAMPS)/route
+	$(ECO_ROUTE_ENV) ECO_ROUTE=first DB_IN=$(ECO)/5_1_placed.odb DB_OUT=$@ \
+	    $(OPENROAD) -log $(ECO)/logs/5_2_route.log flow/eco.tcl
+	$(ECO_ROUTE_ENV) ECO_ROUTE=second DB_OUT=$@ \
+	    $(OPENROAD) -log $(ECO)/logs/5_2_route_second.log flow/eco.tcl
+	$(ECO_ROUTE_ENV) ECO_FIGURES=1 DB_IN=$@ DB_OUT=$(ECO)/5_2_figures.odb ECO_SCRIPT=flow/eco.tcl \
+	    $(OPENROAD) -log $(ECO)/logs/5_2_figures.log eco/cone_liberty.tcl
+
+eco-final: $(ECO)/6_final.odb
+
+$(ECO_STAMPS)/final: FORCE $(ECO)/5_2_routed.odb
+	@$(STAMP) $@ $(ECO)/5_2_routed.odb $(SDC_FILES) flow/final.tcl flow/open.tcl eco/cone_liberty.tcl \
+	    eco/busy_index_timing.tcl $(SETTINGS)
+
+$(ECO)/6_final.odb: $(ECO_STAMPS)/final
+	DB_IN=$(ECO)/5_2_routed.odb STEM=$(ECO)/6_final SDC_FUNC=$(SDC_FUNC) REPORT_DIR=$(ECO)/reports \
+	    ECO_SCRIPT=flow/final.tcl $(OPENROAD) -log $(ECO)/logs/6_final.log eco/cone_liberty.tcl
+	DB=$@ SPEF=$(ECO)/6_final.spef SDC_FUNC=$(SDC_FUNC) REPORT=$(ECO)/reports/6_final_cone_timing.txt \
+	    $(OPENROAD) -log $(ECO)/logs/6_final_cone_timing.log eco/busy_index_timing.tcl
+
+eco-gds: $(ECO)/6_final.gds
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(KIT)/KLayout/asap7.lyt $(ECO)/6_final.def fbc $@ \
+	    "$(GDS_LEFS)" "$(GDS_CELLS)" 2>&1 | tee $(ECO)/logs/6_stream.log
+	@test -s $@
+
+# ============================================================================
+# Busy table index ECO: sign-off
+# ============================================================================
+
+# The whole sign-off run of the ECO, then the project's own checks on its
+# final database and on the patched copy (four-state reset)
+.PHONY: eco-signoff eco-checks
+
+ECO_CHECKS := build/checks-busy-index
+
+eco-signoff: $(ECO)/6_final.gds $(ECO)/1_synth.v
+	status=0; \
+	signoff run signoff/fbc_busy_index.toml -j 8 || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
+
+eco-checks: $(ECO)/6_final.odb $(ECO_SRC)/stamp
+	RTL_DIR=$(ECO_SRC)/rtl XCHECK_BUILD=$(ECO_CHECKS)/xcheck bash tests/xcheck/run.sh
+	DB=$(ECO)/6_final.odb SYNTH_SUMMARY=$(ECO)/reports/synth_summary.txt ECO_SCRIPT=scripts/check_floorplan.tcl \
+	    $(OPENROAD) eco/cone_liberty.tcl
+	$(MAKE) -k checks CHECK_DB=$(ECO)/6_final.odb SPEF=$(ECO)/6_final.spef CHECKS=$(ECO_CHECKS) \
+	    CHECK_LIBS=eco/cone_liberty.tcl RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb
+
+# ============================================================================
+# Busy table index ECO: testbench runs
+# ============================================================================
+
+# Every run of the patched testbench on the patched copy, and its strided
+# runs on the frozen RTL with the Release 1.1 index rule (the figures
+# before the change)
+.PHONY: eco-bench eco-bench-before
+
+ECO_BENCH_FILES := $(ECO_SRC)/tb/fbc_tb_axi_slave.sv $(ECO_SRC)/tb/fbc_tb.sv
+
+eco-bench: $(ECO_SRC)/stamp
+	DESIGN_FILES="$(ECO_RTL) $(wildcard sim/*.sv)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+	    BENCH_BUILD=build/bench-busy-index bash tests/bench/run.sh
+
+eco-bench-before: $(ECO_SRC)/stamp
+	BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_BUILD=build/bench-busy-index-before \
+	    bash tests/bench/run.sh "+test=alternate +busy_index=low" "+test=directed +busy_index=low"
+
+# Shares of strided tiles that meet a held tile's index, for the
+# specification (section 7.4)
+.PHONY: strides
+strides:
+	{ echo "# Generated by scripts/count_busy_strides.py (make strides); not edited by hand"; \
+	  python3 scripts/count_busy_strides.py; } > runs/busy_index_strides.txt.tmp
+	mv runs/busy_index_strides.txt.tmp runs/busy_index_strides.txt

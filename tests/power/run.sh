@@ -43,8 +43,11 @@ fi
 # simulator that dumps it by instance, so the workload run on the RTL records
 # the block's ports, and the netlist replays them under Icarus with every
 # output compared.
-rtl_files="rtl/fbc_pkg.sv $(ls rtl/*.sv | grep -v '/fbc_pkg.sv$') sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv sim/ICGx1_ASAP7_75t_L.sv"
-bench_files="tb/fbc_tb_axi_slave.sv tb/fbc_tb.sv tests/power/workload_record.sv"
+# RTL_DIR and TB_DIR name a patched copy of the RTL and testbench
+rtl_dir=${RTL_DIR:-rtl}
+tb_dir=${TB_DIR:-tb}
+rtl_files="$rtl_dir/fbc_pkg.sv $(ls $rtl_dir/*.sv | grep -v '/fbc_pkg.sv$') sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv sim/ICGx1_ASAP7_75t_L.sv"
+bench_files="$tb_dir/fbc_tb_axi_slave.sv $tb_dir/fbc_tb.sv tests/power/workload_record.sv"
 record=$out/record/Vrecord
 if [ ! -x "$record" ] || [ -n "$(find $rtl_files $bench_files -newer "$record")" ]; then
     verilator --binary --timing -Wno-fatal -j 3 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \

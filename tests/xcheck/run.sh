@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/system/xcheck
+build=${XCHECK_BUILD:-build/system/xcheck}
 rtl_dir=${RTL_DIR:-rtl}
 mkdir -p "$build"
 
