@@ -415,10 +415,18 @@ eco-signoff: $(ECO)/6_final.gds $(ECO)/1_synth.v
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
-eco-checks: $(ECO)/6_final.odb $(ECO_SRC)/stamp
+eco-checks: eco-xcheck eco-floorplan eco-target-checks
+
+.PHONY: eco-xcheck eco-floorplan eco-target-checks
+
+eco-xcheck: $(ECO_SRC)/stamp
 	RTL_DIR=$(ECO_SRC)/rtl XCHECK_BUILD=$(ECO_CHECKS)/xcheck bash tests/xcheck/run.sh
+
+eco-floorplan: $(ECO)/6_final.odb
 	DB=$(ECO)/6_final.odb SYNTH_SUMMARY=$(ECO)/reports/synth_summary.txt ECO_SCRIPT=scripts/check_floorplan.tcl \
 	    $(OPENROAD) eco/cone_liberty.tcl
+
+eco-target-checks: $(ECO)/6_final.odb $(ECO_SRC)/stamp
 	$(MAKE) -k checks CHECK_DB=$(ECO)/6_final.odb SPEF=$(ECO)/6_final.spef CHECKS=$(ECO_CHECKS) \
 	    CHECK_LIBS=eco/cone_liberty.tcl RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb
 

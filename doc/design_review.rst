@@ -10,8 +10,9 @@ area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Only
 faults shown by a failing case are kept. Rows DR-1 to DR-10 come from the
 review of the first plan, R2-1 to R2-4 from the review of the revised plan,
-SP-1 to SP-4 were found while the specification was written, and CR-1 to
-CR-5 come from the review of the clock plan. The specification contains every
+SP-1 to SP-4 were found while the specification was written, CR-1 to CR-5
+come from the review of the clock plan, and EC-1 to EC-4 from the review of
+the busy table index change of Release 1.2. The specification contains every
 fix, and the RTL frozen at commit 8387345, the testbenches and the flow follow
 them. The cases of the second review were already handled by the design as
 it stood and needed no change. The severity is high where a tile is lost or
@@ -125,13 +126,13 @@ listed below.
 |         | bits and the payloads go to neither        |          |                                          |                                    |
 |         | address.                                   |          |                                          |                                    |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
-| SP-2    | A copy receives every eighth tile of a     | Medium   | None in the block, whose table index is  | +test=workload (consecutive        |
-|         | frame (slice = tile[2:0]), so its tiles    |          | fixed. The Integration Notes require the | addresses). The strided case is    |
-|         | use 8 of the 64 busy entries. A single-    |          | tiles of one copy to differ in address   | not yet covered.                   |
-|         | pass tile's header response returns about  |          | bits [5:0] over any run of 64.           |                                    |
-|         | 70 cycles after acceptance at a 16-cycle B |          |                                          |                                    |
-|         | latency, and the ninth tile, 64 cycles     |          |                                          |                                    |
-|         | later, waits on it, so full rate is lost.  |          |                                          |                                    |
+| SP-2    | A copy receives every eighth tile of a     | Medium   | Release 1.2 changes the busy table index | +test=alternate, strides 8 and 64: |
+|         | frame (slice = tile[2:0]), so its tiles    |          | to (tile[5:0] + 3 x (tile[11:6] +        | 7.996 cycles a tile on Release     |
+|         | use 8 of the 64 busy entries. A single-    |          | tile[17:12])) mod 64 by ECO              | 1.2, against 12.178 and 70.154 on  |
+|         | pass tile's header response returns about  |          | (Balalaika-FBC Specification, section    | Release 1.1 (make eco-bench and    |
+|         | 70 cycles after acceptance at a 16-cycle B |          | 7.4), which spreads every power-of-two   | make eco-bench-before, commit      |
+|         | latency, and the ninth tile, 64 cycles     |          | stride. The Integration Notes list the   | 92eb3d2)                           |
+|         | later, waits on it, so full rate is lost.  |          | strides that still lose rate.            |                                    |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | SP-3    | The workload run queues tiles averaging    | Medium   | The workload run queues blocks of 64     | +test=workload, +test=alternate    |
 |         | 2.0 passes whatever the engine count. If   |          | tiles holding 32 x NUM_ENGINES passes,   |                                    |
@@ -190,6 +191,36 @@ listed below.
 |         |                                            |          |                                          | load, met. The third routed build, |
 |         |                                            |          |                                          | with a chain at each branch head,  |
 |         |                                            |          |                                          | read 15.4%.                        |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| EC-1    | The new index changes the next state of    | High     | The ECO adds one index cone of 54 cells  | Frozen check of the ECO's          |
+|         | 259 registers (64 busy flops, three write  |          | for each address register and moves to   | sign-off: CELLS_ADDED cells added, |
+|         | registers and 32 x 6 tracking queue bits). |          | it only the readers of tile bits [5:0]:  | 0 removed, against a goal of 185   |
+|         | Their fan-in cones, copied whole from the  |          | the mark decoder, both lookups and the   | (the first trial's count).         |
+|         | resynthesised netlist, bring about 350     |          | tracking queue's write data. The 23      | Sign-off equiv of the ECO's        |
+|         | cells against a goal of 300.               |          | cells that also feed other registers are | netlist with the patched copy's    |
+|         |                                            |          | copied (Balalaika-FBC Busy Table Index   | synthesis: EQUIV_RESULT.           |
+|         |                                            |          | ECO, section 2).                         |                                    |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| EC-2    | The plain sum of the three fields maps     | High     | The index is (tile[5:0] + 3 x            | +test=alternate on Release 1.2:    |
+|         | tiles 63 apart to one entry at 97.6% of    |          | (tile[11:6] + tile[17:12])) mod 64,      | 7.996 cycles a tile at strides 2,  |
+|         | bases, and strides 7 and 9 at about 97%,   |          | which meets a held index at no           | 8 and 64, 8.553 at 49, 7.996 at    |
+|         | all of which Release 1.1 runs at full      |          | power-of-two stride and at most 42.7% at | 63. On Release 1.1: 7.996, 12.178, |
+|         | rate.                                      |          | strides 1 to 60. The integration rule is | 70.154, 7.996 and 7.996.           |
+|         |                                            |          | replaced by the strides that lose rate.  | scripts/count_busy_strides.py for  |
+|         |                                            |          |                                          | the shares.                        |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| EC-3    | Engines finish out of order, so a six-pass | Medium   | Each strided sequence prints, at each    | +test=alternate on Release 1.2: no |
+|         | tile can stay held while younger tiles     |          | acceptance, the age in tiles of the      | wait at strides 2, 8, 63 and 64,   |
+|         | finish, and a count of held tiles does not |          | oldest held tile and whether the tile    | and 20 of 576 tiles at stride 49.  |
+|         | show why a tile waited.                    |          | waited on an index hit, and a count of   | On Release 1.1: 111 at stride 8    |
+|         |                                            |          | waits at its end.                        | and 575 at stride 64.              |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| EC-4    | Beat 0 at 0x00040 and beats 1 to 7 at      | Low      | The interface states that any differing  | Balalaika-FBC Interface, section   |
+|         | 0x00000. Bits [5:0] agree, so Release 1.1  |          | address bit can leave an entry set. The  | 2.1. A testbench check fails a run |
+|         | left nothing set. With the new index the   |          | rule that the eight beats of a tile      | in which a tile's beats carry two  |
+|         | mark and the clear go to different         |          | carry one address is unchanged.          | addresses, seen to fail with       |
+|         | entries, and the marked entry stays set    |          |                                          | +beat_address_fault on             |
+|         | until a core reset.                        |          |                                          | +test=directed.                    |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 
 The grant path that placement found between the slot ports and the engines'

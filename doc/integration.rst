@@ -263,14 +263,25 @@ Scan                Sixteen chains per copy (section 8).
 5.4 Tiles of a copy
 -------------------
 
-A tile waits while a tile with equal address bits [5:0] is still in the copy
-(Balalaika-FBC Interface, section 5.2). The tiles sent to one copy must
-therefore differ in those bits over any run of 64, or full rate is lost. A
-copy that receives every eighth tile of a frame by its low address bits
-(slice = tile[2:0]) would use only 8 entries, and at a B latency of 16 cycles
-its ninth tile waits on the first. Either the slices are chosen by address
-bits above bit 5, or each copy is given a slice-local tile number
-(tile >> 3) with bases of its own. The memory image then follows that number.
+A tile waits while a tile on the same busy table index is still in the
+copy (Balalaika-FBC Interface, section 5.2). From Release 1.2 the index
+mixes every address bit, and the tiles sent to one copy keep full rate at
+every power-of-two stride from 1 to 4,096 (slice = tile[2:0], for one).
+The rule of Release 1.1, which asked for slices chosen by address bits
+above bit 5 or a slice-local tile number, no longer applies.
+
+Some strides still lose rate. The share of tiles that meet a held index,
+with 16 tiles held, is 0 at 34 of the strides from 1 to 60 and at most
+42.7% (stride 49), and over 50% at the strides from 61 to 256 listed below
+(Balalaika-FBC Specification, section 7.4).
+
+  61, 65, 80, 83, 89, 102, 104, 107, 110, 122, 130, 141, 150, 153, 163,
+  165, 166, 171, 183, 187, 191, 202, 205, 208, 211, 214, 226, 227, 229,
+  244, 252
+
+The testbench measures 8.553 cycles a tile at stride 49 and full rate at
+strides 2, 8, 63 and 64. A GPU that sends one of the listed strides to a
+copy should choose another slice mapping for it.
 
 6. Software sequence
 ====================

@@ -124,11 +124,12 @@ with ``pix_data`` and ``pix_tile`` unchanged, until the beat is transferred.
 A tile is eight consecutive beats, row 0 first. The block counts beats, so the
 first beat after a core reset is row 0 of a tile, and every eighth beat after
 it starts a new tile. ``pix_tile`` must be the same for the eight beats of a
-tile. The block marks the busy table (section 5.2) with bits [5:0] of the
+tile. The block marks the busy table (section 5.2) with the index of the
 first beat's ``pix_tile`` and takes the memory address, the header and the
-busy table's release from the last beat's, so a tile that breaks this rule
-can leave a busy entry set until the next core reset, and every later tile
-with those bits then waits.
+busy table's release from the last beat's. The index depends on every
+address bit, so a tile whose beats differ in any bit of ``pix_tile`` can
+leave a busy entry set until the next core reset, and every later tile with
+that index then waits. In Release 1.1 only a difference in bits [5:0] did.
 
 Pixel ``c`` (0 to 7, left to right) of a row occupies ``pix_data[32c+31:32c]``
 with its channels laid out as follows.
@@ -153,14 +154,14 @@ following holds.
 
 * ENABLE is 0, or ENABLE has risen but the block is not yet idle (section 4.3).
 * No engine has a free tile place (eight per engine).
-* The tile's address hits the busy table (section 5.2).
+* The busy table holds the index of the tile's address (section 5.2).
 
 Because of the buffer, up to three beats can be transferred while no tile is
 being accepted, for example after ENABLE has fallen. These beats are kept and
 belong to the next tile that is accepted. A tile that was begun (its first
 beat written to a tile buffer) is always received whole, whatever ENABLE does
 meanwhile. With ENABLE set and free places, ``pix_ready`` stays high and the
-block takes one beat in every cycle unless a tile address hits the busy table.
+block takes one beat in every cycle unless the busy table holds a tile's index.
 
 3. AXI write master
 ===================
@@ -340,8 +341,15 @@ follows. None of them changes the memory image.
 5.2 Tiles and memory
 --------------------
 
-The outcome of requests that meet on one memory address, or on the base
-registers, is given below.
+Each tile in the block holds one entry of a 64-entry busy table, from its
+acceptance until the response of its header write is taken. The entry of a
+tile address ``tile[17:0]`` is its index::
+
+    index = (tile[5:0] + 3 x (tile[11:6] + tile[17:12])) mod 64
+
+Release 1.1 used ``tile[5:0]`` as the index. The outcome of requests that
+meet on one memory address, on one index, or on the base registers, is
+given below.
 
 +----------------------------------------+----------------------------------------------+
 | Case                                   | Outcome                                      |
@@ -353,18 +361,23 @@ registers, is given below.
 | Writes of different tiles              | Payloads and headers of different tiles can  |
 |                                        | be issued in any order.                      |
 +----------------------------------------+----------------------------------------------+
-| Equal tile addresses                   | A tile whose address matches, in bits [5:0], |
-|                                        | a tile accepted earlier whose header         |
-|                                        | response has not been taken waits in the     |
-|                                        | input buffer until that response is taken.   |
-|                                        | Every write of the later tile therefore      |
-|                                        | follows every response of the earlier one,   |
-|                                        | and memory ends with the later tile's header |
-|                                        | and its ceil(L / 256) payload words. Payload |
-|                                        | words past those keep the earlier contents.  |
-|                                        | A match of bits [5:0] alone also waits,      |
-|                                        | which costs time only. At most 64 tiles are  |
+| Equal tile addresses                   | A tile whose index equals that of a tile     |
+|                                        | accepted earlier whose header response has   |
+|                                        | not been taken waits in the input buffer     |
+|                                        | until that response is taken. Equal          |
+|                                        | addresses have equal indexes, so every write |
+|                                        | of the later tile follows every response of  |
+|                                        | the earlier one, and memory ends with the    |
+|                                        | later tile's header and its ceil(L / 256)    |
+|                                        | payload words. Payload words past those keep |
+|                                        | the earlier contents. At most 64 tiles are   |
 |                                        | in the block.                                |
++----------------------------------------+----------------------------------------------+
+| Different tile addresses on one index  | The later tile waits as for equal addresses, |
+|                                        | so its writes follow every response of the   |
+|                                        | earlier one. This costs time only. The       |
+|                                        | strides that lose rate are given in the      |
+|                                        | integration notes, section 5.4.              |
 +----------------------------------------+----------------------------------------------+
 | AXI error response                     | Each adds one to ERROR_COUNT, which stops at |
 |                                        | 0xFFFF. No write is retried. A payload with  |

@@ -433,6 +433,66 @@ Figure line                          Run and tiles           W    Required  Meas
                                      six passes each
 ===================================  ======================  ===  ========  ========
 
+7.4 Busy table index
+--------------------
+
+Each tile in the block holds one entry of the 64-entry busy table from its
+acceptance to the response of its header write (Balalaika-FBC Interface,
+section 5.2). From Release 1.2 the entry of a tile address ``tile[17:0]`` is::
+
+    index = (tile[5:0] + 3 x (tile[11:6] + tile[17:12])) mod 64
+
+The tile writer computes it from its main and input registers for the mark
+and both lookups, and the AXI master computes it from the header's tile
+field for the clear that it queues with each header write. Release 1.1 used
+``tile[5:0]``. A copy that receives every eighth tile of a frame then used
+8 entries, and its ninth tile waited on the first, so full rate was lost at
+every stride that is a multiple of 4.
+
+No index spreads every stride. The table below gives the share of tiles
+that meet, on one index, one of the 16 tiles sent before them at the same
+stride, over 50,000 random bases. The figures are the output of
+``scripts/count_busy_strides.py`` (seed 1), kept in
+``runs/busy_index_strides.txt``.
+
+===========================  =============  ================  ==============  ==================
+Index                        Powers of two  Strides 1 to 60,  Strides 61 to   Adjacent addresses
+                             1 to 4,096     worst             256 over 50%    on one entry
+===========================  =============  ================  ==============  ==================
+``tile[5:0]`` (Release 1.1)  100% from 4    100% (4)          49, the         none
+                                                              multiples of 4
+Plain sum of the fields      0              97.1% (21)        42              none
+Exclusive-or of the fields   0.4% at most   63.8% (42)        13              64 pairs, first
+                                                                              2047 and 2048
+Weighted sum (Release 1.2)   0              42.7% (49)        31              none
+===========================  =============  ================  ==============  ==================
+
+The plain sum loses strides 7, 9 and 63 (96.9%, 97.0% and 97.6%) and the
+exclusive-or gives 64 pairs of adjacent addresses one entry, so the weighted
+sum was chosen. It loses rate at 31 strides from 61 to 256, which are
+listed in the integration notes (Balalaika-FBC Integration Notes, section
+5.4). Equal addresses always give equal indexes, so the order rule for one
+address is that of Release 1.1.
+
+The testbench measures five strides in ``+test=alternate``, each over 576
+tiles of the workload's content from base 0x3B6A5 with the window of
+section 7.3. The run fails if stride 2, 8 or 64 exceeds 8.0 cycles. The
+same runs on the Release 1.1 RTL, with the testbench's index model set to
+``tile[5:0]`` (``+busy_index=low``), give the figures before the change.
+Both are from ``make eco-bench`` and ``make eco-bench-before`` on commit
+92eb3d2.
+
+======  ==========================  ==========================  ===========
+Stride  Release 1.1, cycles a tile  Release 1.2, cycles a tile  Requirement
+        (tiles that waited)         (tiles that waited)
+======  ==========================  ==========================  ===========
+2       7.996 (0)                   7.996 (0)                   8.0 max
+8       12.178 (111)                7.996 (0)                   8.0 max
+64      70.154 (575)                7.996 (0)                   8.0 max
+49      7.996 (0)                   8.553 (20)                  Recorded
+63      7.996 (0)                   7.996 (0)                   Recorded
+======  ==========================  ==========================  ===========
+
 8. Clocks, resets and modes
 ===========================
 

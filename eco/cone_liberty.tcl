@@ -19,8 +19,11 @@ proc read_cone_liberty {} {
 
 if {[info exists ::env(ECO_SCRIPT)]} {
     rename read_db read_db_plain
+    # A script that reads no Liberty (the floorplan check) gets none here
     proc read_db {args} {
-        read_cone_liberty
+        if {[info exists ::corners]} {
+            read_cone_liberty
+        }
         uplevel 1 [list read_db_plain {*}$args]
     }
     source $::env(ECO_SCRIPT)
