@@ -220,14 +220,20 @@ handoff: $(BUILD)/6_final.gds
 # Sign-off
 # ============================================================================
 
-# The whole sign-off run, then the project's own target checks on the
-# final database; the target fails if either does.
+# The whole sign-off run and the project's own target checks on the final
+# database, beside the build and sign-off of the busy table index ECO
+# (make eco-signoff); the target fails if any of them does. Four checks at
+# a time in each sign-off run keep the three branches within the memory.
+.PHONY: signoff-fbc signoff-fbc-checks
+
 signoff: $(BUILD)/6_final.gds
-	status=0; \
-	signoff run signoff/fbc.toml -j 8 || status=1; \
-	$(MAKE) -k check-floorplan checks CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	exit $$status
+	$(MAKE) -k -j 3 --output-sync=target signoff-fbc signoff-fbc-checks eco-signoff
+
+signoff-fbc: $(BUILD)/6_final.gds
+	signoff run signoff/fbc.toml -j 4
+
+signoff-fbc-checks: $(BUILD)/6_final.gds
+	$(MAKE) -k check-floorplan checks CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef
 
 # ============================================================================
 # Checks
@@ -410,14 +416,14 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb flow/stream.py
 ECO_CHECKS := build/checks-busy-index
 
 eco-signoff: $(ECO)/6_final.gds $(ECO)/1_synth.v
-	status=0; \
-	signoff run signoff/fbc_busy_index.toml -j 8 || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
-	exit $$status
+	$(MAKE) -k -j 2 --output-sync=target eco-signoff-run eco-checks
 
 eco-checks: eco-xcheck eco-floorplan eco-target-checks
 
-.PHONY: eco-xcheck eco-floorplan eco-target-checks
+.PHONY: eco-signoff-run eco-xcheck eco-floorplan eco-target-checks
+
+eco-signoff-run: $(ECO)/6_final.gds $(ECO)/1_synth.v
+	signoff run signoff/fbc_busy_index.toml -j 4
 
 eco-xcheck: $(ECO_SRC)/stamp
 	RTL_DIR=$(ECO_SRC)/rtl XCHECK_BUILD=$(ECO_CHECKS)/xcheck bash tests/xcheck/run.sh

@@ -265,9 +265,11 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    # The end code is the decoder's own constant; a fixed number hung on
+    # the first routed database that the check read.
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set op [$decoder next]] != 6} {
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
             fail "net [$net getName] is routed on [$layer getName]"
