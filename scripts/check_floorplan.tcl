@@ -323,7 +323,9 @@ proc clock_root {net} {
     return $root
 }
 
-# Scan inputs reached from a net through repair buffers, and the nets passed
+# Scan inputs reached from a net through repair buffers, and the nets passed.
+# Hold cells count as buffers, since a routed database has them on the
+# chains.
 proc scan_loads {net} {
     set loads {}
     set nets [list $net]
@@ -337,7 +339,7 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} {
                 lappend loads $inst
-            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL" && $output ni $nets} {
                     lappend nets $output
