@@ -6,6 +6,7 @@ export FLOW_HOME   ?= /opt/orfs/flow
 export NUM_ENGINES ?= 3
 
 BUILD    ?= build/fbc
+ECO      ?= build/busy_index
 STAMPS   := $(BUILD)/stamps
 REPORTS  := $(BUILD)/reports
 LOGS     := $(BUILD)/logs
@@ -196,25 +197,40 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_image.py
 # is then written in a session of its own from the functional constraints
 # so written. The kit has no SRAM layout, so the macros stay empty cells in
 # the GDS and the check reports them.
-HANDOFF    ?= build/handoff
-HANDOFF_DB := DB_IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef
+# Release 1.2 is the busy table index ECO's database, and make handoff
+# writes its views. make handoff-frozen writes those of the frozen Release
+# 1.1 database. Sessions on the ECO's database read the SLVT logic views of
+# its index cones through eco/cone_liberty.tcl.
+HANDOFF ?= build/handoff
 
-handoff: $(BUILD)/6_final.gds
+.PHONY: handoff handoff-frozen handoff-views
+
+handoff: $(ECO)/6_final.gds
+	$(MAKE) handoff-views HANDOFF_SRC=$(ECO) HANDOFF_LIBS=eco/cone_liberty.tcl
+
+handoff-frozen: $(BUILD)/6_final.gds
+	$(MAKE) handoff-views HANDOFF_SRC=$(BUILD) HANDOFF=build/handoff-frozen
+
+HANDOFF_LIBS ?=
+HANDOFF_DB    = DB_IN=$(HANDOFF_SRC)/6_final.odb SPEF=$(HANDOFF_SRC)/6_final.spef
+handoff_run   = $(if $(HANDOFF_LIBS),ECO_SCRIPT=flow/handoff.tcl $(OPENROAD) -log $(1) $(HANDOFF_LIBS),$(OPENROAD) -log $(1) flow/handoff.tcl)
+
+handoff-views:
 	rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF) $(LOGS)
+	@mkdir -p $(HANDOFF)/logs
 	$(HANDOFF_DB) CORNER=slow SDC=$(SDC_FUNC) SDC_OUT=$(HANDOFF)/fbc_func.sdc LEF=$(HANDOFF)/fbc.lef \
-	    NETLIST_PHYSICAL=$(HANDOFF)/fbc_physical.v $(OPENROAD) -log $(LOGS)/7_handoff_func.log flow/handoff.tcl
+	    NETLIST_PHYSICAL=$(HANDOFF)/fbc_physical.v $(call handoff_run,$(HANDOFF)/logs/handoff_func.log)
 	$(HANDOFF_DB) CORNER=slow SDC=$(SDC_SHIFT) SDC_OUT=$(HANDOFF)/fbc_shift.sdc \
-	    $(OPENROAD) -log $(LOGS)/7_handoff_shift.log flow/handoff.tcl
+	    $(call handoff_run,$(HANDOFF)/logs/handoff_shift.log)
 	for corner in slow typical fast; do \
 	    $(HANDOFF_DB) CORNER=$$corner SDC=$(HANDOFF)/fbc_func.sdc LIBERTY=$(HANDOFF)/fbc_$$corner.lib \
-	        $(OPENROAD) -log $(LOGS)/7_handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	        $(call handoff_run,$(HANDOFF)/logs/handoff_$$corner.log) || exit 1; \
 	done
-	cp $(BUILD)/6_final.gds $(HANDOFF)/fbc.gds
-	cp $(BUILD)/6_final.v $(HANDOFF)/fbc.v
-	cp $(BUILD)/6_final.spef $(HANDOFF)/fbc.spef
+	cp $(HANDOFF_SRC)/6_final.gds $(HANDOFF)/fbc.gds
+	cp $(HANDOFF_SRC)/6_final.v $(HANDOFF)/fbc.v
+	cp $(HANDOFF_SRC)/6_final.spef $(HANDOFF)/fbc.spef
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF) $(KIT)/KLayout/asap7.lyt --black-box 'fakeram7_*' \
-	    > $(LOGS)/7_handoff_check.log 2>&1; status=$$?; cat $(LOGS)/7_handoff_check.log; exit $$status
+	    > $(HANDOFF)/logs/handoff_check.log 2>&1; status=$$?; cat $(HANDOFF)/logs/handoff_check.log; exit $$status
 
 # ============================================================================
 # Sign-off
@@ -308,10 +324,9 @@ checks: check-vt check-gating check-shift check-power check-clock
 # Release 1.1's RTL, testbench, constraints and flow stay as they are. The
 # index change is a patch that is applied to a copy, which is synthesised
 # with the frozen script and settings as the reference for equivalence.
-ECO       ?= build/busy_index
-ECO_SRC   := $(ECO)/src
+ECO_SRC    := $(ECO)/src
 ECO_STAMPS := $(ECO)/stamps
-ECO_PATCH := eco/busy_index_rtl.patch eco/busy_index_tb.patch
+ECO_PATCH  := eco/busy_index_rtl.patch eco/busy_index_tb.patch
 ECO_RTL    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco-copy eco-synth

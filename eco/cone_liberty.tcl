@@ -19,9 +19,11 @@ proc read_cone_liberty {} {
 
 if {[info exists ::env(ECO_SCRIPT)]} {
     rename read_db read_db_plain
-    # A script that reads no Liberty (the floorplan check) gets none here
+    # Only a script that reads the flow's views through open.tcl gets them
+    # here. The floorplan check reads no Liberty, and the clock check reads
+    # the tree's cells at corners of its own.
     proc read_db {args} {
-        if {[info exists ::corners]} {
+        if {[llength [info procs ::read_mode_sdc]]} {
             read_cone_liberty
         }
         uplevel 1 [list read_db_plain {*}$args]

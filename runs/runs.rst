@@ -64,6 +64,10 @@ eco_7839ff4        ECO          +26.6   0.0     +2.1    n/a       0     n/a     
 signoff_7839ff4    sign-off     +26.6   0.0     +2.1    n/a       0     16,883  26 Dec 04:23  998ee57
 eco_release_1_1    ECO          +24.8   0.0     +2.1    n/a       0     n/a     26 Dec 05:37  998ee57
 signoff_rel_1_1    sign-off     +26.6   0.0     +2.1    n/a       0     16,888  26 Dec 05:55  998ee57
+busy_index_lvt     ECO, final   -58.8   -0.60   +2.1    n/a       0     n/a     26 Dec 07:40  92eb3d2
+busy_index_repair  ECO, final   -23.1   -0.17   +2.5    n/a       0     n/a     26 Dec 08:12  92eb3d2
+busy_index_slvt    ECO, final   +24.7   0.0     +2.1    n/a       0     16,909  26 Dec 08:36  92eb3d2
+signoff_eco        sign-off     +24.9   0.0     +2.1    n/a       0     16,909  26 Dec 09:00  92eb3d2
 =================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
 
 2. Records
@@ -129,3 +133,12 @@ eco_release_1_1 and signoff_rel_1_1 are ``make signoff`` from a clean
 checkout of commit 5ac73fb, the build of Release 1.1, whose global route
 equals that of 7839ff4. All are described in Balalaika-FBC Seventh Route:
 Release 1.1.
+
+The rows busy_index_lvt, busy_index_repair and busy_index_slvt are the three
+trials of the busy table index ECO on Release 1.1's final database, each
+taken through the ECO's routing passes and extraction, and signoff_eco is
+the ECO configuration's whole sign-off run on the third, SIGNOFF FAIL on the
+record alone, which had no row yet; the run with --record then passed. Hold
+is at FF over the whole block, unchanged from Release 1.1. The commit is
+that of the RTL patch. They are described in Balalaika-FBC Busy Table Index
+ECO: Release 1.2.
