@@ -192,13 +192,13 @@ listed below.
 |         |                                            |          |                                          | with a chain at each branch head,  |
 |         |                                            |          |                                          | read 15.4%.                        |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
-| EC-1    | The new index changes the next state of    | High     | The ECO adds one index cone of 54 cells  | Frozen check of the ECO's          |
-|         | 259 registers (64 busy flops, three write  |          | for each address register and moves to   | sign-off: CELLS_ADDED cells added, |
-|         | registers and 32 x 6 tracking queue bits). |          | it only the readers of tile bits [5:0]:  | 0 removed, against a goal of 185   |
-|         | Their fan-in cones, copied whole from the  |          | the mark decoder, both lookups and the   | (the first trial's count).         |
-|         | resynthesised netlist, bring about 350     |          | tracking queue's write data. The 23      | Sign-off equiv of the ECO's        |
-|         | cells against a goal of 300.               |          | cells that also feed other registers are | netlist with the patched copy's    |
-|         |                                            |          | copied (Balalaika-FBC Busy Table Index   | synthesis: EQUIV_RESULT.           |
+| EC-1    | The new index changes the next state of    | High     | The ECO adds one index cone of 54 cells  | Frozen check of the ECO's sign-off |
+|         | 259 registers (64 busy flops, three write  |          | for each address register and moves to   | in make signoff: 185 cells added,  |
+|         | registers and 32 x 6 tracking queue bits). |          | it only the readers of tile bits [5:0]:  | 0 removed, resized or moved,       |
+|         | Their fan-in cones, copied whole from the  |          | the mark decoder, both lookups and the   | against a goal of 185 (the first   |
+|         | resynthesised netlist, bring about 350     |          | tracking queue's write data. The 23      | trial's count). Sign-off equiv of  |
+|         | cells against a goal of 300.               |          | cells that also feed other registers are | the ECO's netlist with the patched |
+|         |                                            |          | copied (Balalaika-FBC Busy Table Index   | copy's synthesis: passed.          |
 |         |                                            |          | ECO, section 2).                         |                                    |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | EC-2    | The plain sum of the three fields maps     | High     | The index is (tile[5:0] + 3 x            | +test=alternate on Release 1.2:    |

@@ -106,15 +106,16 @@ clocked at the block's clock latency. The blend unit's and the cache fabric's
 port registers must therefore be balanced to the insertion delay of the
 block's ``core_clk`` tree, measured from the ``core_clk`` pin. The last
 measured figures are listed below. They come from the clock check (``make
-check-clock``) on the final database of Release 1.1 (Balalaika-FBC Seventh
-Route: Release 1.1), with extracted parasitics.
+check-clock``) on the final database of Release 1.2, the busy table index
+ECO (Balalaika-FBC Busy Table Index ECO: Release 1.2), with extracted
+parasitics. The ECO left the clock tree as it was in Release 1.1.
 
 ======  ==================  ==========
 Corner  Insertion (ps)      Skew (ps)
 ======  ==================  ==========
-SS      329.1               72.7
+SS      329.2               72.7
 TT      269.8               65.4
-FF      241.2               63.9
+FF      241.2               63.8
 ======  ==================  ==========
 
 The insertion delay is that of the latest sink, and the sinks spread over the
@@ -122,7 +123,7 @@ skew below it. The target of the Balalaika-FBC Specification, section 11
 (350 ps) is met at every corner. A far-side register
 that is clocked earlier or later than the block's reference register eats
 into its side's budget by the difference, and across the corners that
-difference moves by up to 329.1 - 241.2 = 87.9 ps unless the far side's
+difference moves by up to 329.2 - 241.2 = 88.0 ps unless the far side's
 tree tracks the block's. The ``reg_clk`` tree is small and has not been
 measured on its own, and its 2.0 ns budgets leave room for it.
 
@@ -165,7 +166,7 @@ The block's grid is sized for a static drop of at most 3% per rail (21 mV)
 from the M9 pins to any cell, at 100 mW in all (Balalaika-FBC Specification,
 section 10). The parent's drop to the M9 pins adds to the block's, so the
 parent grid must keep its own share within the chip's budget, with the
-block's 3% assumed. The sign-off run of Release 1.1 measured 2.33%.
+block's 3% assumed. The sign-off run of Release 1.2 measured 2.33%.
 For the parent's analysis the block draws the full-load power of the
 Balalaika-FBC Power Run, standard cells and SRAMs together.
 
@@ -366,7 +367,7 @@ The block has sixteen scan chains of muxed scan flops. Each chain takes its
 flops in placement order and is stitched again by leaf clock net after the
 clock tree. Every flop is scanned except the four of the two reset
 synchronizers. The chains as traced by the shift check (``make check-
-shift``) on the final database of Release 1.1 are listed below. Every scan
+shift``) on the final database of Release 1.2 are listed below. Every scan
 flop (``SDFHx1_ASAP7_75t_L``) passes its data on from its inverting output,
 so a chain of odd length (parity 1) presents its input inverted at
 ``scan_out``.
@@ -414,5 +415,5 @@ Every figure that passes through them is therefore an estimate:
 * the block's area and timing wherever a real SRAM differs in size, pins or
   delay.
 
-The clock insertion delay of section 2.2 is that of Release 1.1.
+The clock insertion delay of section 2.2 is that of Release 1.2.
 The power and IR figures of section 4 are at the typical corner only.

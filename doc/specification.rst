@@ -474,6 +474,13 @@ listed in the integration notes (Balalaika-FBC Integration Notes, section
 5.4). Equal addresses always give equal indexes, so the order rule for one
 address is that of Release 1.1.
 
+The index is added to the released layout as an ECO (Balalaika-FBC Busy
+Table Index ECO: Release 1.2). Each of the three registers that hold a tile
+address feeds a cone of 54 SLVT cells (a carry-save stage of full adders
+and a 6-bit adder), and the readers of its bits [5:0] that lead to the busy
+table, the engines' write registers or the tracking queue take the cone's
+output instead. No register is added, and the clock tree is not changed.
+
 The testbench measures five strides in ``+test=alternate``, each over 576
 tiles of the workload's content from base 0x3B6A5 with the window of
 section 7.3. The run fails if stride 2, 8 or 64 exceeds 8.0 cycles. The
@@ -703,8 +710,11 @@ sized for 100 mW in all (143 mA at 0.7 V), which leaves 73 mW for standard
 cells and is checked
 against the workload's power at sign-off.
 
-LVT is the main threshold voltage. SLVT is used by the clock tree alone
-(section 11.2), within the share given in section 13.
+LVT is the main threshold voltage. SLVT is used by the clock tree (section
+11.2) and, from Release 1.2, by the three busy table index cones (162
+cells, section 7.4), within the share given in section 13. In LVT the cone
+of the AXI master's header stage, whose registers stand 70 um apart in two
+groups, left its paths 23.1 ps short of setup at SS.
 
 11. Clock tree
 ==============
@@ -945,6 +955,7 @@ Scan                   Section 12                                Shift simulatio
 Throughput             Section 7.3                               ``+test=workload``,
                                                                  ``+test=alternate``,
                                                                  ``+test=six_pass``
+Strided tiles          Section 7.4, strides 2, 8 and 64          ``+test=alternate``
 Results                Bit-exact against the model               Every bench run
 Idle power             15% of full load max                      Power script
 Quarter-load power     40% of full load max                      Power script

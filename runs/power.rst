@@ -139,7 +139,28 @@ against 763, since the leaf clusters are smaller, and their clock pins
 switch while the block is idle and enabled. That cause was read from the
 gate counts and was not measured gate by gate.
 
-7. Estimates and what was not checked
+7. Release 1.2 build
+====================
+
+The check of ``make signoff`` on the ECO database of Release 1.2 (commit
+d6d4a1b, Balalaika-FBC Busy Table Index ECO: Release 1.2), with its SPEF
+and the activity of the patched copy, read, in mW:
+
+=======  =========  ========  =========  =======  ======  ======  ======
+Load     Annotated  Internal  Switching  Leakage  Cells   SRAM    Total
+=======  =========  ========  =========  =======  ======  ======  ======
+Full     100%       23.816    17.513     0.226    41.556  38.386  79.941
+Quarter  100%       7.650     5.074      0.238    12.961  29.970  42.931
+Idle     100%       3.676     2.139      0.231    6.047   27.773  33.820
+=======  =========  ========  =========  =======  ======  ======  ======
+
+Idle is 14.6% (14.551%) and quarter load 31.2% of full-load standard-cell
+power, so both ratios meet their targets. Against Release 1.1 the cells'
+power rose by 0.013 mW at full load and 0.003 mW when idle: the index cones
+switch only when a tile address register loads, and their 162 SLVT cells
+add 0.001 mW of leakage.
+
+8. Estimates and what was not checked
 =====================================
 
 The SRAM figures rest on the macros' typical-only Liberty and on the fixed

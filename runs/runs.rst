@@ -68,6 +68,8 @@ busy_index_lvt     ECO, final   -58.8   -0.60   +2.1    n/a       0     n/a     
 busy_index_repair  ECO, final   -23.1   -0.17   +2.5    n/a       0     n/a     26 Dec 08:12  92eb3d2
 busy_index_slvt    ECO, final   +24.7   0.0     +2.1    n/a       0     16,909  26 Dec 08:36  92eb3d2
 signoff_eco        sign-off     +24.9   0.0     +2.1    n/a       0     16,909  26 Dec 09:00  92eb3d2
+signoff_rel_1_2    sign-off     +26.6   0.0     +2.1    n/a       0     16,888  26 Dec 12:10  998ee57
+signoff_eco_1_2    sign-off     +24.9   0.0     +2.1    n/a       0     16,909  26 Dec 12:10  92eb3d2
 =================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
 
 2. Records
@@ -142,3 +144,7 @@ record alone, which had no row yet; the run with --record then passed. Hold
 is at FF over the whole block, unchanged from Release 1.1. The commit is
 that of the RTL patch. They are described in Balalaika-FBC Busy Table Index
 ECO: Release 1.2.
+The rows signoff_rel_1_2 and signoff_eco_1_2 are ``make signoff`` from a
+clean checkout of commit d6d4a1b in an empty build folder, the build of
+Release 1.2: the frozen design's sign-off (``SIGNOFF PASS fbc: 29 passed``)
+and the ECO's (``SIGNOFF PASS fbc_busy_index: 30 passed``).
