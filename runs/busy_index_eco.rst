@@ -160,6 +160,14 @@ checks at stride 49 in ``+test=alternate``, and failures in
 that the model tells the two indexes apart. With ``+busy_index=low`` every
 run passes on that RTL.
 
+The release commit 9cf6850 differs from d6d4a1b only in the README,
+documents, run records, the pending list and the layout picture. On it, on
+the release build, ``signoff run signoff/fbc.toml --release`` ended in
+``SIGNOFF PASS fbc: 29 passed`` and ``signoff run
+signoff/fbc_busy_index.toml --release`` in ``SIGNOFF PASS fbc_busy_index:
+30 passed``. ``make handoff`` wrote the views of the ECO database and its
+check passed (10 views agree, 737 ports, 120,290 cells).
+
 5. Not checked
 ==============
 

@@ -74,8 +74,13 @@ commit d6d4a1b in an empty build folder, whose two sign-off runs ended in
 `SIGNOFF PASS fbc: 29 passed` and `SIGNOFF PASS fbc_busy_index: 30 passed`
 with every own check passing. The release commit differs from d6d4a1b only
 in the README, documents, run records, the pending list and the layout
-picture. The table below compares it with Release 1.1 (Balalaika-FBC Busy
-Table Index ECO: Release 1.2).
+picture. The release runs `signoff run --release` of both configurations on
+the release commit 9cf6850, on that build, ended in `SIGNOFF PASS fbc: 29
+passed` and `SIGNOFF PASS fbc_busy_index: 30 passed`, and `make handoff` on
+it passed its check (10 views agree, 737 ports, 120,290 cells). To rebuild
+it, run `make signoff` in a clean checkout of 9cf6850. The table below
+compares it with Release 1.1 (Balalaika-FBC Busy Table Index ECO: Release
+1.2).
 
 | Figure | Release 1.1 (5ac73fb) | Release 1.2 (d6d4a1b) |
 |---|---|---|
@@ -168,8 +173,10 @@ Closed:
   the busy table index ECO on its final database
 - sign-off: `SIGNOFF PASS fbc: 29 passed` and `SIGNOFF PASS fbc_busy_index: 30 passed` in `make signoff` of d6d4a1b,
   every own check passing
-- hand-off views of Release 1.2 (`make handoff`), power at three loads,
-  hold cells by class
+- release runs (`--release`) of both configurations on 9cf6850: `SIGNOFF
+  PASS`
+- hand-off views of Release 1.2 (`make handoff`, check passed), power at
+  three loads, hold cells by class
 - CI (`.ci/run`) on a clean checkout of d6d4a1b, empty HOME, dumb terminal (15.1 min)
 
 Open:
