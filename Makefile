@@ -6,7 +6,6 @@ export FLOW_HOME   ?= /opt/orfs/flow
 export NUM_ENGINES ?= 3
 
 BUILD    ?= build/fbc
-ECO      ?= build/busy_index
 STAMPS   := $(BUILD)/stamps
 REPORTS  := $(BUILD)/reports
 LOGS     := $(BUILD)/logs
@@ -197,23 +196,15 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_image.py
 # is then written in a session of its own from the functional constraints
 # so written. The kit has no SRAM layout, so the macros stay empty cells in
 # the GDS and the check reports them.
-# Release 1.2 is the busy table index ECO's database, and make handoff
-# writes its views. make handoff-frozen writes those of the frozen Release
-# 1.1 database. Sessions on the ECO's database read the SLVT logic views of
-# its index cones through eco/cone_liberty.tcl.
 HANDOFF ?= build/handoff
 
-.PHONY: handoff handoff-frozen handoff-views
+.PHONY: handoff handoff-views
 
-handoff: $(ECO)/6_final.gds
-	$(MAKE) handoff-views HANDOFF_SRC=$(ECO) HANDOFF_LIBS=eco/cone_liberty.tcl
+handoff: $(BUILD)/6_final.gds
+	$(MAKE) handoff-views HANDOFF_SRC=$(BUILD)
 
-handoff-frozen: $(BUILD)/6_final.gds
-	$(MAKE) handoff-views HANDOFF_SRC=$(BUILD) HANDOFF=build/handoff-frozen
-
-HANDOFF_LIBS ?=
 HANDOFF_DB    = DB_IN=$(HANDOFF_SRC)/6_final.odb SPEF=$(HANDOFF_SRC)/6_final.spef
-handoff_run   = $(if $(HANDOFF_LIBS),ECO_SCRIPT=flow/handoff.tcl $(OPENROAD) -log $(1) $(HANDOFF_LIBS),$(OPENROAD) -log $(1) flow/handoff.tcl)
+handoff_run   = $(OPENROAD) -log $(1) flow/handoff.tcl
 
 handoff-views:
 	rm -rf $(HANDOFF)
@@ -237,13 +228,11 @@ handoff-views:
 # ============================================================================
 
 # The whole sign-off run and the project's own target checks on the final
-# database, beside the build and sign-off of the busy table index ECO
-# (make eco-signoff); the target fails if any of them does. Four checks at
-# a time in each sign-off run keep the three branches within the memory.
+# database; the target fails if any of them does.
 .PHONY: signoff-fbc signoff-fbc-checks
 
 signoff: $(BUILD)/6_final.gds
-	$(MAKE) -k -j 3 --output-sync=target signoff-fbc signoff-fbc-checks eco-signoff
+	$(MAKE) -k -j 2 --output-sync=target signoff-fbc signoff-fbc-checks
 
 signoff-fbc: $(BUILD)/6_final.gds
 	signoff run signoff/fbc.toml -j 4
@@ -268,9 +257,6 @@ ci:
 	bash tests/engine/run.sh
 	bash tests/xcheck/run.sh
 	signoff run signoff/fbc.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
-	$(MAKE) eco-copy
-	RTL_DIR=$(ECO_SRC)/rtl XCHECK_BUILD=build/system/xcheck-busy-index bash tests/xcheck/run.sh
-	signoff run signoff/fbc_busy_index.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -283,10 +269,7 @@ CHECKS    ?= build/checks
 CHECK_DB  ?= $(BUILD)/6_final.odb
 SPEF      ?=
 CHECK_RUN := openroad -no_init -no_splash -exit -threads 2
-# CHECK_LIBS=eco/cone_liberty.tcl runs each check script through it, for a
-# database with SLVT logic cells
-CHECK_LIBS ?=
-check_tcl  = $(if $(CHECK_LIBS),ECO_SCRIPT=$(1) $(CHECK_RUN) $(CHECK_LIBS),$(CHECK_RUN) $(1))
+check_tcl  = $(CHECK_RUN) $(1)
 
 .PHONY: check-clock check-gating check-vt check-power check-shift check-hold-cells report-setup-paths checks
 
@@ -318,157 +301,8 @@ check-shift: $(CHECK_DB)
 checks: check-vt check-gating check-shift check-power check-clock
 
 # ============================================================================
-# Busy table index ECO: patched copy of the RTL and testbench
+# Busy table index strides
 # ============================================================================
-
-# Release 1.1's RTL, testbench, constraints and flow stay as they are. The
-# index change is a patch that is applied to a copy, which is synthesised
-# with the frozen script and settings as the reference for equivalence.
-ECO_SRC    := $(ECO)/src
-ECO_STAMPS := $(ECO)/stamps
-ECO_PATCH  := eco/busy_index_rtl.patch eco/busy_index_tb.patch
-ECO_RTL    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-
-.PHONY: eco-copy eco-synth
-
-eco-copy: $(ECO_SRC)/stamp
-
-$(ECO_STAMPS)/copy: FORCE
-	@$(STAMP) $@ $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_PATCH)
-
-$(ECO_SRC)/stamp: $(ECO_STAMPS)/copy
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCH); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-eco-synth: $(ECO)/1_synth.v
-
-$(ECO_STAMPS)/synth: FORCE $(ECO_SRC)/stamp
-	@$(STAMP) $@ NUM_ENGINES=$(NUM_ENGINES) $(ECO_RTL) flow/synth.tcl $(SETTINGS)@Synthesis
-
-$(ECO)/1_synth.v: $(ECO_STAMPS)/synth
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	RTL_FILES="$(ECO_RTL)" NETLIST=$@ REPORT_DIR=$(ECO)/reports \
-	    yosys -q -l $(ECO)/logs/1_synth.log -c flow/synth.tcl
-	python3 scripts/synth_summary.py $(ECO)/reports/synth_stat.json > $(ECO)/reports/synth_summary.txt
-	cat $(ECO)/reports/synth_summary.txt
-
-# ============================================================================
-# Busy table index ECO: database
-# ============================================================================
-
-.PHONY: eco-place eco-route eco-final eco-gds
-
-# Index cone, mapped from the patched package's function
-$(ECO_STAMPS)/cone: FORCE $(ECO_SRC)/stamp
-	@$(STAMP) $@ $(ECO_SRC)/rtl/fbc_pkg.sv eco/busy_index_cone.sv eco/busy_index_cone.tcl \
-	    eco/busy_index_fa_map.v $(SETTINGS)@Synthesis
-
-$(ECO)/cone.json: $(ECO_STAMPS)/cone
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	PKG_FILE=$(ECO_SRC)/rtl/fbc_pkg.sv CONE_DELAY_PS=200 CONE_JSON=$@ REPORT=$(ECO)/reports/cone_stat.txt \
-	    yosys -q -l $(ECO)/logs/cone.log -c eco/busy_index_cone.tcl
-
-# Cones and rewiring, placement of the new cells and fill, global route
-eco-place: $(ECO)/5_1_placed.odb
-
-$(ECO_STAMPS)/place: FORCE $(BUILD)/6_final.odb $(ECO)/cone.json
-	@$(STAMP) $@ $(BUILD)/6_final.odb $(ECO)/cone.json $(SDC_FILES) eco/busy_index.tcl eco/cone_liberty.tcl \
-	    eco/busy_index_timing.tcl flow/open.tcl $(SETTINGS)
-
-$(ECO)/5_1_placed.odb: $(ECO_STAMPS)/place
-	DB_IN=$(BUILD)/6_final.odb CONE_JSON=$(ECO)/cone.json SDC_FUNC=$(SDC_FUNC) DB_OUT=$@ \
-	    REPORT_DIR=$(ECO)/reports THREADS=8 $(OPENROAD) -log $(ECO)/logs/5_1_placed.log eco/busy_index.tcl
-	DB=$@ SDC_FUNC=$(SDC_FUNC) REPORT=$(ECO)/reports/5_1_cone_timing.txt \
-	    $(OPENROAD) -log $(ECO)/logs/5_1_cone_timing.log eco/busy_index_timing.tcl
-
-# The routing passes and figures of the frozen ECO stage, on this database
-ECO_ROUTE_ENV := SDC_FUNC=$(SDC_FUNC) REPORT_DIR=$(ECO)/reports THREADS=6
-
-eco-route: $(ECO)/5_2_routed.odb
-
-$(ECO_STAMPS)/route: FORCE $(ECO)/5_1_placed.odb
-	@$(STAMP) $@ $(ECO)/5_1_placed.odb $(SDC_FILES) flow/eco.tcl flow/via_guard.tcl flow/open.tcl \
-	    eco/cone_liberty.tcl $(SETTINGS)
-
-$(ECO)/5_2_routed.odb: $(ECO_STAMPS)/route
-	$(ECO_ROUTE_ENV) ECO_ROUTE=first DB_IN=$(ECO)/5_1_placed.odb DB_OUT=$@ \
-	    $(OPENROAD) -log $(ECO)/logs/5_2_route.log flow/eco.tcl
-	$(ECO_ROUTE_ENV) ECO_ROUTE=second DB_OUT=$@ \
-	    $(OPENROAD) -log $(ECO)/logs/5_2_route_second.log flow/eco.tcl
-	$(ECO_ROUTE_ENV) ECO_FIGURES=1 DB_IN=$@ DB_OUT=$(ECO)/5_2_figures.odb ECO_SCRIPT=flow/eco.tcl \
-	    $(OPENROAD) -log $(ECO)/logs/5_2_figures.log eco/cone_liberty.tcl
-
-eco-final: $(ECO)/6_final.odb
-
-$(ECO_STAMPS)/final: FORCE $(ECO)/5_2_routed.odb
-	@$(STAMP) $@ $(ECO)/5_2_routed.odb $(SDC_FILES) flow/final.tcl flow/open.tcl eco/cone_liberty.tcl \
-	    eco/busy_index_timing.tcl $(SETTINGS)
-
-$(ECO)/6_final.odb: $(ECO_STAMPS)/final
-	DB_IN=$(ECO)/5_2_routed.odb STEM=$(ECO)/6_final SDC_FUNC=$(SDC_FUNC) REPORT_DIR=$(ECO)/reports \
-	    ECO_SCRIPT=flow/final.tcl $(OPENROAD) -log $(ECO)/logs/6_final.log eco/cone_liberty.tcl
-	DB=$@ SPEF=$(ECO)/6_final.spef SDC_FUNC=$(SDC_FUNC) REPORT=$(ECO)/reports/6_final_cone_timing.txt \
-	    $(OPENROAD) -log $(ECO)/logs/6_final_cone_timing.log eco/busy_index_timing.tcl
-
-eco-gds: $(ECO)/6_final.gds
-
-$(ECO)/6_final.gds: $(ECO)/6_final.odb flow/stream.py
-	$(PYTHON_EXE) flow/stream.py $(KIT)/KLayout/asap7.lyt $(ECO)/6_final.def fbc $@ \
-	    "$(GDS_LEFS)" "$(GDS_CELLS)" 2>&1 | tee $(ECO)/logs/6_stream.log
-	@test -s $@
-
-# ============================================================================
-# Busy table index ECO: sign-off
-# ============================================================================
-
-# The whole sign-off run of the ECO, then the project's own checks on its
-# final database and on the patched copy (four-state reset)
-.PHONY: eco-signoff eco-checks
-
-ECO_CHECKS := build/checks-busy-index
-
-eco-signoff: $(ECO)/6_final.gds $(ECO)/1_synth.v
-	$(MAKE) -k -j 2 --output-sync=target eco-signoff-run eco-checks
-
-eco-checks: eco-xcheck eco-floorplan eco-target-checks
-
-.PHONY: eco-signoff-run eco-xcheck eco-floorplan eco-target-checks
-
-eco-signoff-run: $(ECO)/6_final.gds $(ECO)/1_synth.v
-	signoff run signoff/fbc_busy_index.toml -j 4
-
-eco-xcheck: $(ECO_SRC)/stamp
-	RTL_DIR=$(ECO_SRC)/rtl XCHECK_BUILD=$(ECO_CHECKS)/xcheck bash tests/xcheck/run.sh
-
-eco-floorplan: $(ECO)/6_final.odb
-	DB=$(ECO)/6_final.odb SYNTH_SUMMARY=$(ECO)/reports/synth_summary.txt ECO_SCRIPT=scripts/check_floorplan.tcl \
-	    $(OPENROAD) eco/cone_liberty.tcl
-
-eco-target-checks: $(ECO)/6_final.odb $(ECO_SRC)/stamp
-	$(MAKE) -k checks CHECK_DB=$(ECO)/6_final.odb SPEF=$(ECO)/6_final.spef CHECKS=$(ECO_CHECKS) \
-	    CHECK_LIBS=eco/cone_liberty.tcl RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb
-
-# ============================================================================
-# Busy table index ECO: testbench runs
-# ============================================================================
-
-# Every run of the patched testbench on the patched copy, and its strided
-# runs on the frozen RTL with the Release 1.1 index rule (the figures
-# before the change)
-.PHONY: eco-bench eco-bench-before
-
-ECO_BENCH_FILES := $(ECO_SRC)/tb/fbc_tb_axi_slave.sv $(ECO_SRC)/tb/fbc_tb.sv
-
-eco-bench: $(ECO_SRC)/stamp
-	DESIGN_FILES="$(ECO_RTL) $(wildcard sim/*.sv)" BENCH_FILES="$(ECO_BENCH_FILES)" \
-	    BENCH_BUILD=build/bench-busy-index bash tests/bench/run.sh
-
-eco-bench-before: $(ECO_SRC)/stamp
-	BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_BUILD=build/bench-busy-index-before \
-	    bash tests/bench/run.sh "+test=alternate +busy_index=low" "+test=directed +busy_index=low"
 
 # Shares of strided tiles that meet a held tile's index, for the
 # specification (section 7.4)

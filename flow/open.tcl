@@ -35,8 +35,10 @@ dict for {corner kit_corner} $corners {
     foreach lib [kit_libs LVT $kit_corner] {
         read_liberty -corner $corner $lib
     }
-    # SLVT buffers and clock gates, for the clock tree only
-    foreach lib [lmap index {1 end} {lindex [kit_libs SLVT $kit_corner] $index}] {
+    # SLVT views of every class. The tree takes SLVT buffers and gates, and
+    # a database edited later can hold SLVT logic cells, which would go
+    # untimed without their views.
+    foreach lib [kit_libs SLVT $kit_corner] {
         read_liberty -corner $corner $lib
     }
     foreach macro $macro_masters {

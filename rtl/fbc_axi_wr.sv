@@ -363,10 +363,12 @@ module fbc_axi_wr (
   logic [6:0]                  track_head;
   logic [5:0]                  track_count_next;
   logic                        bready_q;
+  logic [5:0]                  header_index;
 
   assign track_pop        = b_take & (track_count != 6'd0);
   assign track_head       = track_queue[track_rd];
   assign track_count_next = track_count + 6'(issue) - 6'(track_pop);
+  assign header_index     = fbc_pkg::busy_index(h2_header[31:14]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -386,7 +388,7 @@ module fbc_axi_wr (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      track_queue[track_wr] <= header_issue ? {1'b1, h2_header[19:14]} : {1'b0, p2_index};
+      track_queue[track_wr] <= header_issue ? {1'b1, header_index} : {1'b0, p2_index};
     end
   end
 

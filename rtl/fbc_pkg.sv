@@ -23,4 +23,11 @@ package fbc_pkg;
   localparam logic [1:0] COUNT_RAW   = 2'd1;
   localparam logic [1:0] COUNT_ERROR = 2'd2;
 
+  // Busy table index. Three times the sum of the upper fields is added to
+  // the low field, so that no power-of-two stride between tiles maps a
+  // slice's tiles onto a few entries.
+  function automatic logic [5:0] busy_index(logic [17:0] tile);
+    return tile[5:0] + 6'd3 * (tile[11:6] + tile[17:12]);
+  endfunction
+
 endpackage

@@ -245,9 +245,14 @@ module fbc_tile_writer #(
   // --------------------------------------------------------------------------
 
   logic [63:0] busy;
+  logic [5:0]  main_index;
+  logic [5:0]  in_index;
   logic        main_hit;
   logic        in_hit;
   logic        busy_hit;
+
+  assign main_index = fbc_pkg::busy_index(main_tile);
+  assign in_index   = fbc_pkg::busy_index(in_tile);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -257,7 +262,7 @@ module fbc_tile_writer #(
         busy[clear_index] <= 1'b0;
       end
       if (first_consume) begin
-        busy[main_tile[5:0]] <= 1'b1;
+        busy[main_index] <= 1'b1;
       end
     end
   end
@@ -279,8 +284,8 @@ module fbc_tile_writer #(
   // Both registers are looked up in parallel from flops and the late
   // main_keep only selects between the two hits, to keep the 64-entry table
   // off the consume path.
-  assign main_hit         = busy[main_tile[5:0]];
-  assign in_hit           = busy[in_tile[5:0]];
+  assign main_hit         = busy[main_index];
+  assign in_hit           = busy[in_index];
   assign busy_hit         = main_keep ? main_hit : in_hit;
   assign tile_engine_next = first_consume ? write_q : tile_engine;
   assign go               = accept_enable & choice_valid & ~busy_hit;
@@ -414,7 +419,7 @@ module fbc_tile_writer #(
     consume |-> main_valid);
 
   accept_only_when_free: assert property (@(posedge clk) disable iff (rst)
-    first_consume |-> !busy[main_tile[5:0]]);
+    first_consume |-> !busy[main_index]);
 
   accept_only_when_enabled: assert property (@(posedge clk) disable iff (rst)
     first_consume |-> $past(accept_enable));

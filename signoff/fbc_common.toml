@@ -1,119 +1,0 @@
-# ----------------------------------------------------------------------
-# fbc_common.toml: sign-off settings shared by fbc and its ECO
-# ----------------------------------------------------------------------
-
-include = "signoff/fbc.limits.toml"
-design  = "$design"
-patience = 4
-
-[files]
-synth = "$build/1_synth.v"
-odb   = "$build/6_final.odb"
-gds   = "$build/6_final.gds"
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/fbc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/fbc_shift.sdc"]
-
-# ----------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.sv"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched into 16 chains after global placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_mode"]
-reason = "the test controller drives it with scan_en; the block has no test logic beyond the chains, and shift mode holds it by case analysis"
-
-[[allow]]
-what   = "constant_output"
-names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]",
-          "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
-reason = "every write is word aligned and a payload burst has at most four beats"
-
-[[allow]]
-what   = "unread_input"
-names  = ["axi_bresp[0]", "reg_addr[0]", "reg_addr[1]"]
-reason = "SLVERR and DECERR are told apart from OKAY by bresp[1] alone, and registers are word addressed"
-
-# ----------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-to     = ["core_rst_n_sync_reg", "u_core_reset_sync.meta_reg"]
-modes  = ["func"]
-reason = "asynchronous assertion, release through the core reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["reg_rst_n"]
-to     = ["reg_rst_n_sync_reg", "u_reg_reset_sync.meta_reg"]
-modes  = ["func"]
-reason = "asynchronous assertion, release through the register reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-to     = ["core_rst_n_sync_reg", "u_core_reset_sync.meta_reg"]
-modes  = ["shift"]
-reason = "the core reset synchronizer is not scanned; in shift the tester holds the reset released, and an assertion clears the synchronizer and is released through it as in func"
-
-[[crossing]]
-scheme = "reset"
-from   = ["reg_rst_n"]
-to     = ["reg_rst_n_sync_reg", "u_reg_reset_sync.meta_reg"]
-modes  = ["shift"]
-reason = "the register reset synchronizer is not scanned; in shift the tester holds the reset released, and an assertion clears the synchronizer and is released through it as in func"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["core_idle_reg", "core_ready_reg", "snap_ack_reg", "u_reg_port.ctrl_enable_reg",
-          "u_reg_port.snap_req_q_reg"]
-reason = "levels and handshake flags through two-flop synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_port.payload_hi[*]_reg", "u_reg_port.payload_lo[*]_reg",
-          "u_reg_port.header_hi[*]_reg", "u_reg_port.header_lo[*]_reg"]
-to     = ["u_reg_port.pending_payload[*]_reg", "u_reg_port.pending_header[*]_reg"]
-reason = "bases are captured only at the rise of the synchronized enable, and software holds them while enabled"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_port.snap_sel_q[*]_reg"]
-to     = ["snap_data[*]_reg"]
-reason = "the counter select is held from the request until the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["snap_data[*]_reg"]
-to     = ["reg_rdata[*]_reg"]
-reason = "the snapshot is held until the register port sees the synchronized acknowledge"
