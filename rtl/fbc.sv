@@ -156,11 +156,74 @@ module fbc #(
   logic                  core_ready;
 
   // --------------------------------------------------------------------------
+  // Block clock gate
+  // --------------------------------------------------------------------------
+
+  // Every core flop is behind the block gate except the reset and crossing
+  // synchronizers, the snapshot responder's flags, WLAST and the gate's own
+  // two registers, which stay on core_clk.
+  logic                  core_gclk;
+  logic                  block_enable;
+  logic                  block_reset_q;
+  logic                  block_active_q;
+  logic                  block_active_next;
+  logic                  enable_change;
+  logic                  request_change;
+  logic                  writer_active;
+  logic [E-1:0]          engine_active;
+  logic                  pass_active;
+  logic                  axi_active;
+  logic                  reg_core_active;
+
+  // The reset term is sampled by a flop of its own, so that an assertion
+  // near an edge cannot resolve late in the gate's latch and send a runt pulse
+  // down the tree.
+  always_ff @(posedge core_clk) begin
+    block_reset_q <= core_rst;
+  end
+
+  // Wake terms
+  assign request_change = snap_req & core_ready & ~snap_ack;
+
+  // Activity terms
+  assign engine_active = engine_busy;
+
+  // Gathered terms
+  assign block_active_next = block_reset_q
+                           | pix_valid
+                           | enable_change
+                           | request_change
+                           | writer_active
+                           | (|engine_active)
+                           | pass_active
+                           | axi_active
+                           | reg_core_active;
+
+  always_ff @(posedge core_clk) begin
+    block_active_q <= block_active_next;
+  end
+
+  // No settle count. A flop that still changes after its unit falls idle does
+  // so at the next edge, which the gathered register keeps open.
+  assign block_enable = block_reset_q
+                      | block_active_q
+                      | pix_valid
+                      | enable_change
+                      | request_change;
+
+  fbc_clock_gate u_block_gate (
+    .clk       (core_clk),
+    .enable    (block_enable),
+    .scan_en   (scan_en),
+    .gated_clk (core_gclk)
+  );
+
+  // --------------------------------------------------------------------------
   // Tile writer
   // --------------------------------------------------------------------------
 
   fbc_tile_writer #(.NUM_ENGINES(E)) u_tile_writer (
-    .clk            (core_clk),
+    .clk            (core_gclk),
     .rst            (core_rst),
     .scan_en        (scan_en),
     .pix_valid      (pix_valid),
@@ -172,6 +235,7 @@ module fbc #(
     .clear_index    (done_index),
     .tile_accept    (tile_accept),
     .writer_busy    (writer_busy),
+    .active         (writer_active),
     .tb_we          (tb_we),
     .tb_wr_addr     (tb_wr_addr),
     .tb_wr_data     (tb_wr_data),
@@ -192,7 +256,7 @@ module fbc #(
     logic [5:0] buffer_addr;
 
     fbc_engine u_engine (
-      .clk            (core_clk),
+      .clk            (core_gclk),
       .rst            (core_rst),
       .scan_en        (scan_en),
       .tile_valid     (tile_valid[e]),
@@ -227,7 +291,7 @@ module fbc #(
     assign buffer_addr = tb_we[e] ? tb_wr_addr[e] : tb_rd_addr[e];
 
     fbc_sram_64x256 u_tile_buffer (
-      .clk     (core_clk),
+      .clk     (core_gclk),
       .rst     (core_rst),
       .scan_en (scan_en),
       .ce      (buffer_ce),
@@ -248,7 +312,8 @@ module fbc #(
   // --------------------------------------------------------------------------
 
   fbc_pass_ctrl #(.NUM_ENGINES(E)) u_pass_ctrl (
-    .clk           (core_clk),
+    .clk           (core_gclk),
+    .free_clk      (core_clk),
     .rst           (core_rst),
     .scan_en       (scan_en),
     .slot_req      (slot_req),
@@ -280,7 +345,8 @@ module fbc #(
     .snap_sel      (snap_sel),
     .snap_ack      (snap_ack),
     .snap_data     (snap_data),
-    .core_ready    (core_ready)
+    .core_ready    (core_ready),
+    .active        (pass_active)
   );
 
   // --------------------------------------------------------------------------
@@ -295,7 +361,7 @@ module fbc #(
     logic [255:0] sram_rdata;
 
     fbc_slot_port #(.NUM_ENGINES(E)) u_slot_port (
-      .clk        (core_clk),
+      .clk        (core_gclk),
       .rst        (core_rst),
       .scan_en    (scan_en),
       .word_req   (port_word_req[s]),
@@ -314,7 +380,7 @@ module fbc #(
     );
 
     fbc_sram_64x256 u_slot_buffer (
-      .clk     (core_clk),
+      .clk     (core_gclk),
       .rst     (core_rst),
       .scan_en (scan_en),
       .ce      (sram_ce),
@@ -330,7 +396,7 @@ module fbc #(
   // --------------------------------------------------------------------------
 
   fbc_sram_256x32 u_header_queue (
-    .clk     (core_clk),
+    .clk     (core_gclk),
     .rst     (core_rst),
     .scan_en (scan_en),
     .ce      (hq_ce),
@@ -341,7 +407,8 @@ module fbc #(
   );
 
   fbc_axi_wr u_axi_wr (
-    .clk          (core_clk),
+    .clk          (core_gclk),
+    .free_clk     (core_clk),
     .rst          (core_rst),
     .scan_en      (scan_en),
     .axi_awvalid  (axi_awvalid),
@@ -378,7 +445,8 @@ module fbc #(
     .hq_rdata     (hq_rdata),
     .error_valid  (error_valid),
     .done_valid   (done_valid),
-    .done_index   (done_index)
+    .done_index   (done_index),
+    .active       (axi_active)
   );
 
   // --------------------------------------------------------------------------
@@ -394,7 +462,8 @@ module fbc #(
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
     .reg_rdata     (reg_rdata),
-    .core_clk      (core_clk),
+    .core_free_clk (core_clk),
+    .core_clk      (core_gclk),
     .core_rst      (core_rst),
     .core_idle     (core_idle),
     .accept_enable (accept_enable),
@@ -404,7 +473,9 @@ module fbc #(
     .snap_sel      (snap_sel),
     .snap_ack      (snap_ack),
     .snap_data     (snap_data),
-    .core_ready    (core_ready)
+    .core_ready    (core_ready),
+    .enable_change (enable_change),
+    .active        (reg_core_active)
   );
 
   // --------------------------------------------------------------------------
@@ -420,7 +491,7 @@ module fbc #(
 
   assign commit_take = commit_valid & commit_ready;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gclk) begin
     if (core_rst) begin
       slot_open <= '0;
     end else begin
@@ -435,7 +506,7 @@ module fbc #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gclk) begin
     for (int b = 0; b < 2; b++) begin
       for (int e = 0; e < E; e++) begin
         if (port_word_gnt[b][e]) begin
@@ -447,16 +518,25 @@ module fbc #(
 
   for (genvar b = 0; b < 2; b++) begin : gen_slot_check
     for (genvar e = 0; e < E; e++) begin : gen_engine_check
-      slot_word_in_open_slot: assert property (@(posedge core_clk) disable iff (core_rst)
+      slot_word_in_open_slot: assert property (@(posedge core_gclk) disable iff (core_rst)
         port_word_gnt[b][e] |-> slot_open[b][word_addr[e][5:2]]);
 
-      slot_word_in_order: assert property (@(posedge core_clk) disable iff (core_rst)
+      slot_word_in_order: assert property (@(posedge core_gclk) disable iff (core_rst)
         port_word_gnt[b][e] |-> word_addr[e][1:0] == 2'd0 ||
                                 word_addr[e][1:0] == slot_last_word[b][word_addr[e][5:2]] + 2'd1);
     end
   end
 
-  slot_granted_while_open: assert property (@(posedge core_clk) disable iff (core_rst)
+  slot_granted_while_open: assert property (@(posedge core_gclk) disable iff (core_rst)
     (|slot_gnt) |-> !slot_open[slot_gnt_buf][slot_gnt_idx]);
+
+  // --------------------------------------------------------------------------
+  // Block gate check
+  // --------------------------------------------------------------------------
+
+  // A core reset reaches the gated flops one edge late from a closed gate,
+  // which the register port cannot see only while IDLE already reads 1.
+  gate_closed_only_idle: assert property (@(posedge core_clk) disable iff (core_rst)
+    !block_enable |-> core_idle);
 
 endmodule

@@ -4,6 +4,7 @@
 
 module fbc_axi_wr (
   input  logic                 clk,
+  input  logic                 free_clk,
   input  logic                 rst,
   input  logic                 scan_en,
 
@@ -56,7 +57,10 @@ module fbc_axi_wr (
   // Events
   output logic                 error_valid,
   output logic                 done_valid,
-  output logic [5:0]           done_index
+  output logic [5:0]           done_index,
+
+  // Block clock activity
+  output logic                 active
 );
 
   localparam int JOB_DEPTH   = 4;
@@ -637,8 +641,10 @@ module fbc_axi_wr (
     {axi_wdata, axi_wstrb} <= w_beat[288:1];
   end
 
-  // WLAST is reset so that it is never unknown, even with WVALID low
-  always_ff @(posedge clk) begin
+  // WLAST is reset so that it is never unknown, even with WVALID low. It runs
+  // on core_clk ahead of the block gate, so that a core reset clears it at
+  // its first edge even while the gate is closed.
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       axi_wlast <= 1'b0;
     end else if (beat_pop) begin
@@ -647,6 +653,17 @@ module fbc_axi_wr (
   end
 
   assign axi_wvalid = w_valid_q & ~rst;
+
+  // --------------------------------------------------------------------------
+  // Block clock activity
+  // --------------------------------------------------------------------------
+
+  // From the commit queue's pop to the events of the last B response
+  assign active = hq_ce | fetch_1 | fetch_2 | (headers_ready != 7'd0)
+                | h1_valid | h2_valid | p1_valid | p2_valid
+                | aw_valid_q | aw_skid_valid | (job_count != 3'd0) | job_valid
+                | stage_1 | stage_2 | free_valid | (beat_count != 3'd0) | w_valid_q
+                | (track_count != 6'd0) | done_valid | error_valid;
 
   // --------------------------------------------------------------------------
   // Assertions

@@ -6,6 +6,7 @@ module fbc_pass_ctrl #(
   parameter int NUM_ENGINES = 4
 ) (
   input  logic                          clk,
+  input  logic                          free_clk,
   input  logic                          rst,
   input  logic                          scan_en,
 
@@ -49,7 +50,10 @@ module fbc_pass_ctrl #(
   input  logic [1:0]                    snap_sel,
   output logic                          snap_ack,
   output logic [31:0]                   snap_data,
-  output logic                          core_ready
+  output logic                          core_ready,
+
+  // Block clock activity
+  output logic                          active
 );
 
   import fbc_pkg::*;
@@ -325,13 +329,15 @@ module fbc_pass_ctrl #(
 
   // After a core reset core_ready stays low until the request is seen low, so
   // the register side abandons a request that met the reset instead of
-  // waiting for an acknowledge that will never come.
+  // waiting for an acknowledge that will never come. Both flags run on
+  // core_clk ahead of the block gate, so that a core reset clears them at its
+  // first edge even while the gate is closed, as the register port sees them.
   logic snap_take;
   logic snap_clk;
 
   assign snap_take = core_ready & snap_req & ~snap_ack;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       core_ready <= 1'b0;
       snap_ack   <= 1'b0;
@@ -375,6 +381,14 @@ module fbc_pass_ctrl #(
       core_idle  <= (tile_count == 7'd0) & ~tile_accept & ~writer_busy & ~(|engine_busy);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Block clock activity
+  // --------------------------------------------------------------------------
+
+  // Grants, commits and counter events
+  assign active = (|slot_gnt) | (|commit_ready) | (queue_count != 3'd0)
+                | (pass_add != 3'd0) | (raw_add != 3'd0) | error_event;
 
   // --------------------------------------------------------------------------
   // Assertions

@@ -15,7 +15,8 @@ module fbc_reg_port (
   input  logic [31:0]  reg_wdata,
   output logic [31:0]  reg_rdata,
 
-  // Core domain
+  // Core domain, synchronizers ahead of the block gate
+  input  logic         core_free_clk,
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         core_idle,
@@ -28,7 +29,11 @@ module fbc_reg_port (
   output logic [1:0]   snap_sel,
   input  logic         snap_ack,
   input  logic [31:0]  snap_data,
-  input  logic         core_ready
+  input  logic         core_ready,
+
+  // Block clock activity
+  output logic         enable_change,
+  output logic         active
 );
 
   import fbc_pkg::*;
@@ -215,14 +220,14 @@ module fbc_reg_port (
   logic enable_core;
 
   fbc_sync #(.WIDTH(1)) u_enable_sync (
-    .clk      (core_clk),
+    .clk      (core_free_clk),
     .rst      (core_rst),
     .async_in (ctrl_enable),
     .sync_out (enable_core)
   );
 
   fbc_sync #(.WIDTH(1)) u_snap_sync (
-    .clk      (core_clk),
+    .clk      (core_free_clk),
     .rst      (core_rst),
     .async_in (snap_req_q),
     .sync_out (snap_req)
@@ -281,6 +286,14 @@ module fbc_reg_port (
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Block clock activity
+  // --------------------------------------------------------------------------
+
+  // Enable wake and base capture
+  assign enable_change = enable_core ^ enable_last;
+  assign active        = pending_valid | pending_armed;
 
   // --------------------------------------------------------------------------
   // Assertions

@@ -21,6 +21,7 @@ module fbc_tile_writer #(
   input  logic [5:0]                      clear_index,
   output logic                            tile_accept,
   output logic                            writer_busy,
+  output logic                            active,
 
   // Tile buffer write ports
   output logic [NUM_ENGINES-1:0]          tb_we,
@@ -389,6 +390,15 @@ module fbc_tile_writer #(
     tile_place <= tile_place_q;
     tile_addr  <= main_tile;
   end
+
+  // --------------------------------------------------------------------------
+  // Block clock activity
+  // --------------------------------------------------------------------------
+
+  // A tile with some rows written holds the gate open, so that core_idle is
+  // always 1 while the gate is closed.
+  assign active = skid_valid | in_valid | main_valid | (|write_q)
+                | (|tb_we) | (|tile_valid) | (row != 3'd0);
 
   // --------------------------------------------------------------------------
   // Assertions
