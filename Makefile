@@ -238,7 +238,7 @@ signoff-fbc: $(BUILD)/6_final.gds
 	signoff run signoff/fbc.toml -j 4
 
 signoff-fbc-checks: $(BUILD)/6_final.gds
-	$(MAKE) -k check-floorplan checks CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef
+	$(MAKE) -k check-floorplan checks rtl-checks CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef
 
 # ============================================================================
 # Checks
@@ -256,6 +256,7 @@ ci:
 	python3 model/gen_cases.py --check
 	bash tests/engine/run.sh
 	bash tests/xcheck/run.sh
+	bash tests/gate_compare/run.sh
 	signoff run signoff/fbc.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) early
@@ -298,7 +299,32 @@ check-power: $(CHECK_DB)
 check-shift: $(CHECK_DB)
 	tests/shift/run.sh $(CHECK_DB) $(CHECKS)/shift
 
-checks: check-vt check-gating check-shift check-power check-clock
+# Idle power by group on the idle activity of check-power
+.PHONY: check-power-groups
+check-power-groups: $(CHECK_DB)
+	DB=$(CHECK_DB) SDC_FUNC=$(SDC_FUNC) SPEF=$(SPEF) VCD=$(CHECKS)/power/idle.vcd SCOPE=power_tb/dut \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/power_groups.tcl
+
+checks: check-vt check-gating check-shift check-power check-power-groups check-clock
+
+# ============================================================================
+# Block clock gate and reset checks on the RTL
+# ============================================================================
+
+# Every bench run and the wake runs against a copy whose block gate is
+# forced open, and the four-state reset simulation
+.PHONY: check-gate-compare check-wake check-xcheck rtl-checks
+
+check-gate-compare:
+	bash tests/gate_compare/run.sh
+
+check-wake:
+	bash tests/wake/run.sh
+
+check-xcheck:
+	bash tests/xcheck/run.sh
+
+rtl-checks: check-gate-compare check-xcheck
 
 # ============================================================================
 # Busy table index strides

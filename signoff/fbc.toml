@@ -141,3 +141,78 @@ figure = "bench_stride49_interval"
 
 [[goal]]
 figure = "bench_stride63_interval"
+
+# ----------------------------------------------------------------------
+# Faults of the block clock gate
+# ----------------------------------------------------------------------
+
+# Each activity or wake term of the block gate's enable, dropped alone. The
+# comparison against a copy with the gate forced open catches each one, and
+# the RTL's own assertion that the gate closes only while the core is idle
+# stops five of them first.
+
+[[fault]]
+name    = "drop_writer_active"
+patch   = "tests/faults/drop_writer_active.patch"
+command = "bash tests/gate_compare/run.sh"
+says    = "gate_closed_only_idle"
+
+[[fault]]
+name    = "drop_engine0_active"
+patch   = "tests/faults/drop_engine0_active.patch"
+command = "bash tests/gate_compare/run.sh"
+says    = "gate_closed_only_idle"
+
+[[fault]]
+name    = "drop_engine1_active"
+patch   = "tests/faults/drop_engine1_active.patch"
+command = "bash tests/gate_compare/run.sh"
+says    = "gate_closed_only_idle"
+
+[[fault]]
+name    = "drop_engine2_active"
+patch   = "tests/faults/drop_engine2_active.patch"
+command = "bash tests/gate_compare/run.sh"
+says    = "gate_closed_only_idle"
+
+[[fault]]
+name    = "drop_pass_active"
+patch   = "tests/faults/drop_pass_active.patch"
+command = "bash tests/gate_compare/run.sh"
+says    = "gate_closed_only_idle"
+
+[[fault]]
+name    = "drop_axi_active"
+patch   = "tests/faults/drop_axi_active.patch"
+command = "bash tests/gate_compare/run.sh"
+says    = "gate_closed_only_idle"
+
+[[fault]]
+name    = "drop_reg_core_active"
+patch   = "tests/faults/drop_reg_core_active.patch"
+command = "bash tests/gate_compare/run.sh"
+says    = "forced open"
+
+[[fault]]
+name    = "drop_pix_valid"
+patch   = "tests/faults/drop_pix_valid.patch"
+command = "bash tests/gate_compare/run.sh"
+says    = "forced open"
+
+[[fault]]
+name    = "drop_enable_change"
+patch   = "tests/faults/drop_enable_change.patch"
+command = "bash tests/gate_compare/run.sh"
+says    = "forced open"
+
+[[fault]]
+name    = "drop_request_change"
+patch   = "tests/faults/drop_request_change.patch"
+command = "bash tests/gate_compare/run.sh"
+says    = "forced open"
+
+[[fault]]
+name    = "drop_block_reset_q"
+patch   = "tests/faults/drop_block_reset_q.patch"
+command = "bash tests/gate_compare/run.sh"
+says    = "forced open"

@@ -46,6 +46,9 @@ while read -r _ chain _ length _ parity _ end; do
 done < <(grep "^chain " "$out/chains.txt")
 [ "$(wc -l < "$out/chains.svh")" -eq 16 ] || fail "chain trace gave $(wc -l < "$out/chains.svh") of 16 chains"
 
+# The bench waits for every copy of the block clock gate to close before the shift
+python3 tests/shift/block_gate.py "$netlist" > "$out/block_gate.svh" || fail "block clock gate not found"
+
 # ============================================================================
 # Simulation
 # ============================================================================
@@ -66,7 +69,7 @@ iverilog -g2012 -s shift_tb -I "$out" -o "$out/shift.vvp" \
     tests/shift/shift_tb.sv "$netlist" "$out"/models/*.v sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv \
     > "$out/compile.log" 2>&1 || { grep -v "sorry: ifnone" "$out/compile.log" | tail -20; fail "compile"; }
 vvp -n "$out/shift.vvp" > "$out/shift.log" 2>&1
-grep -E "^(chain|SHIFT)" "$out/shift.log"
+grep -E "^(chain|SHIFT|IDLE)" "$out/shift.log"
 
 longest=$(awk '$1 == "chain" { if ($4 > most) most = $4 } END { print most + 0 }' "$out/chains.txt")
 echo "FIGURE scan_flops $(awk '/^scan flops/ { print $3 }' "$out/chains.txt")"

@@ -6,10 +6,12 @@
 
 module shift_tb;
 
-  localparam int  CHAINS = 16;
-  localparam int  WINDOW = 256;
-  localparam int  MOST   = 4096;
-  localparam real PERIOD = 10.0;
+  localparam int  CHAINS      = 16;
+  localparam int  WINDOW      = 256;
+  localparam int  MOST        = 4096;
+  localparam int  IDLE_CLOSED = 100;
+  localparam int  IDLE_LIMIT  = 1000;
+  localparam real PERIOD      = 10.0;
 
   // Lengths and output inversion of each chain, written by run.sh
   int length [CHAINS];
@@ -21,14 +23,17 @@ module shift_tb;
   logic clk = 1'b0;
   always #(PERIOD / 2.0) clk = ~clk;
 
-  logic [CHAINS-1:0] scan_in = '0;
+  logic              core_rst_n = 1'b0;
+  logic              reg_rst_n  = 1'b0;
+  logic              scan_en    = 1'b0;
+  logic [CHAINS-1:0] scan_in    = '0;
   wire  [CHAINS-1:0] scan_out;
 
   fbc dut (
     .core_clk    (clk),
-    .core_rst_n  (1'b1),
+    .core_rst_n  (core_rst_n),
     .reg_clk     (clk),
-    .reg_rst_n   (1'b1),
+    .reg_rst_n   (reg_rst_n),
     .pix_valid   (1'b0),
     .pix_ready   (),
     .pix_data    (256'h0),
@@ -52,11 +57,43 @@ module shift_tb;
     .reg_addr    (8'h0),
     .reg_wdata   (32'h0),
     .reg_rdata   (),
-    .scan_en     (1'b1),
-    .scan_mode   (1'b1),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
+
+  // ==========================================================================
+  // Block clock gate
+  // ==========================================================================
+
+  // Every copy of the block gate, written by run.sh
+  `include "block_gate.svh"
+
+  int closed_run = 0;
+
+  always @(posedge clk) begin
+    #1;
+    if (block_gclk === '0) closed_run++;
+    else closed_run = 0;
+  end
+
+  // Functional reset, then idle until every copy has been closed for IDLE_CLOSED edges
+  task automatic enter_idle(output bit closed);
+    int waited = 0;
+
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    core_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
+    while (closed_run < IDLE_CLOSED && waited < IDLE_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    #2;
+    closed = closed_run >= IDLE_CLOSED;
+    $display("IDLE %0d block gate copies closed for %0d edges in a row before the shift", BLOCK_GATES, closed_run);
+  endtask
 
   // ==========================================================================
   // Shift and compare
@@ -70,9 +107,17 @@ module shift_tb;
   int wrong;
   int failures;
 
+  bit closed;
+
   initial begin
     longest = 0;
-    #1;
+    enter_idle(closed);
+    if (!closed) begin
+      $display("SHIFT FAIL block clock gate not closed before the shift");
+      $finish;
+    end
+    @(negedge clk);
+    scan_en = 1'b1;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (length[chain] > longest) longest = length[chain];
     end

@@ -6,8 +6,15 @@
 
 module xcheck_tb;
 
-  localparam int RESET_CYCLES = 8;
-  localparam int IDLE_CYCLES  = 40;
+  localparam int  POWER_ON_CYCLES = 8;
+  localparam int  IDLE_CLOSED     = 100;
+  localparam int  IDLE_LIMIT      = 2000;
+  localparam real CORE_PERIOD     = 1.0;
+  localparam real REG_PERIOD      = 4.0;
+
+  // Minimum lengths from the Balalaika-FBC Interface, section 6.1
+  localparam int  CORE_RESET_MIN  = 4;
+  localparam int  REG_RESET_MIN   = 4;
 
   logic core_clk   = 1'b0;
   logic reg_clk    = 1'b0;
@@ -44,11 +51,11 @@ module xcheck_tb;
   int errors = 0;
   bit checking = 1'b0;
 
-  always #0.5 core_clk = ~core_clk;
+  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
 
   initial begin
     #0.3;
-    forever #2.0 reg_clk = ~reg_clk;
+    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
   end
 
   fbc dut (
@@ -89,12 +96,16 @@ module xcheck_tb;
   // Output checks
   // --------------------------------------------------------------------------
 
+  function automatic void report(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("XCHECK %0t ps: %s", $time, message);
+    end
+  endfunction
+
   function automatic void check_known(string name, logic value);
     if ($isunknown(value)) begin
-      errors++;
-      if (errors <= 20) begin
-        $display("XCHECK %0t ps: %s is %b", $time, name, value);
-      end
+      report($sformatf("%s is %b", name, value));
     end
   endfunction
 
@@ -110,6 +121,41 @@ module xcheck_tb;
   // Sampled off both clock edges
   always @(negedge core_clk) if (checking) check_outputs();
   always @(negedge reg_clk)  if (checking) check_outputs();
+
+  // --------------------------------------------------------------------------
+  // Block clock gate
+  // --------------------------------------------------------------------------
+
+  // The gated clock is probed just after each rising edge of core_clk
+  int closed_run  = 0;
+  int opened      = 0;
+
+  always @(posedge core_clk) begin
+    #0.05;
+    if (checking && $isunknown(dut.core_gclk)) begin
+      report($sformatf("core_gclk is %b", dut.core_gclk));
+    end
+    if (dut.core_gclk === 1'b0) begin
+      closed_run++;
+    end else begin
+      closed_run = 0;
+      opened++;
+    end
+  end
+
+  task automatic enter_idle(string source);
+    int waited = 0;
+    while (closed_run < IDLE_CLOSED && waited < IDLE_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    #0.1;
+    if (closed_run < IDLE_CLOSED) begin
+      report($sformatf("gate closed for only %0d edges in a row before %s", closed_run, source));
+    end else begin
+      $display("XCHECK %0d closed edges in a row before %s", closed_run, source);
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Stimulus
@@ -131,6 +177,29 @@ module xcheck_tb;
     scan_in     = 'x;
   endtask
 
+  // Asserted a fraction of a cycle after a rising edge, held for the minimum
+  task automatic core_reset(real fraction);
+    int opened_before;
+
+    @(posedge core_clk);
+    #(CORE_PERIOD * fraction);
+    opened_before = opened;
+    core_rst_n = 1'b0;
+    #(CORE_PERIOD * real'(CORE_RESET_MIN));
+    core_rst_n = 1'b1;
+    if (opened == opened_before) begin
+      report("block gate stayed closed through a core reset");
+    end
+  endtask
+
+  task automatic reg_reset(real fraction);
+    @(posedge reg_clk);
+    #(REG_PERIOD * fraction);
+    reg_rst_n = 1'b0;
+    #(REG_PERIOD * real'(REG_RESET_MIN));
+    reg_rst_n = 1'b1;
+  endtask
+
   initial begin
     pix_valid   = 'x;
     pix_data    = 'x;
@@ -149,7 +218,7 @@ module xcheck_tb;
     #1.2;
     core_rst_n = 1'b0;
     reg_rst_n  = 1'b0;
-    repeat (RESET_CYCLES) @(posedge reg_clk);
+    repeat (POWER_ON_CYCLES) @(posedge reg_clk);
 
     // Release on the inactive clock edges
     @(negedge core_clk);
@@ -162,19 +231,35 @@ module xcheck_tb;
     repeat (3) @(posedge reg_clk);
     checking = 1'b1;
 
-    repeat (IDLE_CYCLES) begin
-      @(negedge core_clk);
-      axi_awready = 1'($urandom);
-      axi_wready  = 1'($urandom);
+    // Each reset alone and both together, every one from a closed gate
+    for (int round = 0; round < 3; round++) begin
+      enter_idle($sformatf("core reset %0d", round));
+      core_reset(0.15 + 0.3 * real'(round));
+      enter_idle($sformatf("register reset %0d", round));
+      reg_reset(0.2 + 0.3 * real'(round));
+      enter_idle($sformatf("both resets %0d", round));
+      fork
+        core_reset(0.25 + 0.3 * real'(round));
+        reg_reset(0.1 + 0.3 * real'(round));
+      join
     end
+    enter_idle("the end");
 
     if (errors == 0) begin
       $display("XCHECK PASS");
       $finish;
     end
-    $display("%0d unknown control output samples", errors);
+    $display("%0d unknown control output samples or gate errors", errors);
     $display("XCHECK FAIL");
     $fatal(1);
+  end
+
+  // Random readiness on the AXI channels throughout
+  always @(negedge core_clk) begin
+    if (checking) begin
+      axi_awready = 1'($urandom);
+      axi_wready  = 1'($urandom);
+    end
   end
 
 endmodule
