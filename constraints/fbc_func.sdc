@@ -17,6 +17,9 @@ set reg_outside  [at_mean_arrival reg_clk]
 # Pixel stream
 set pix_inputs  [get_ports {pix_valid pix_data[*] pix_tile[*]}]
 set pix_outputs [get_ports pix_ready]
+# pix_valid also opens the block clock gate, so this budget, counted from
+# the port registers' mean arrival, ends at the gate copies' clock gating
+# check as well, at their early clock.
 set_input_delay  {*}$core_outside -max 400 $pix_inputs
 set_input_delay  {*}$core_outside -min 0   $pix_inputs
 set_output_delay {*}$core_outside -max 400 $pix_outputs

@@ -57,8 +57,11 @@ proc centre {iterms} {
 # Sinks split into count clusters by cuts across the longer side. A cluster
 # wider than cts_leaf_span is halved again, since a leaf copy with 30 sinks
 # spread over 67 um reached 77 ps of clock slew at TT.
-proc split_sinks {iterms count} {
+proc split_sinks {iterms count {span_limit ""}} {
     global cts_leaf_span
+    if {$span_limit eq ""} {
+        set span_limit $cts_leaf_span
+    }
     set points {}
     foreach iterm $iterms {
         lassign [$iterm getAvgXY] found px py
@@ -70,7 +73,7 @@ proc split_sinks {iterms count} {
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set span [expr {($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
     if {$count <= 1} {
-        if {$span <= $cts_leaf_span || [llength $iterms] < 2} {
+        if {$span <= $span_limit || [llength $iterms] < 2} {
             return [list $iterms]
         }
         set count 2
@@ -80,7 +83,7 @@ proc split_sinks {iterms count} {
     set cut [expr {round([llength $points] * double($first) / $count)}]
     set low  [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
     set high [lmap point [lrange $points $cut end] {lindex $point 0}]
-    concat [split_sinks $low $first] [split_sinks $high [expr {$count - $first}]]
+    concat [split_sinks $low $first $span_limit] [split_sinks $high [expr {$count - $first}] $span_limit]
 }
 
 # Copies of one gate, each driving one cluster of its loads
@@ -128,11 +131,24 @@ proc clone_gate {gate limit} {
     return $nets
 }
 
+# The block gate is the one gate on the port's own net. It is cloned into
+# the upper tree once the tree is built (below), not here.
+set block_gate {}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend block_gate [$iterm getInst]
+    }
+}
+if {[llength $block_gate] != 1} {
+    error "cts: [llength $block_gate] clock gates on the core_clk port net, one block gate expected"
+}
+
 set gated_nets {}
 set engine_gates {}
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     $gate swapMaster $gate_master
+    if {$gate eq $block_gate} continue
     if {[drives_gate $gate]} {
         lappend engine_gates $gate
     } else {
@@ -200,10 +216,229 @@ puts "cts: [llength $delay_chain] latency buffers of the builder removed"
 if {[llength $delay_chain]} {
     remove_buffers {*}$delay_chain
 }
+
+# ============================================================================
+# Block gate
+# ============================================================================
+
+# The builder gave the block gate a root buffer below it and a chain of
+# its own above it, which would add two stages to every gated branch. Both
+# are taken out, so that the gate drives the first level of the upper tree.
+set feed {}
+set net [[$block_gate findITerm CLK] getNet]
+while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$driver eq "" || $driver eq $pin_buffer || $loads != 1
+        || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend feed [$driver getName]
+    set net [[$driver findITerm A] getNet]
+}
+set gate_roots {}
+foreach iterm [[[$block_gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend gate_roots [$inst getName]
+    }
+}
+set around [concat $feed $gate_roots]
+puts "cts: buffers [join $around {, }] around the block gate taken out"
+if {[llength $around]} {
+    remove_buffers {*}$around
+}
+
+# Each buffer left on the gate's net starts a first-level branch of the
+# upper tree. It becomes a last stage of the trunk, and the buffers that it
+# drives are replaced by copies of the gate at their place, two for each,
+# or more where a copy would drive over cts_block_load. The gate therefore
+# takes the place of a stage instead of adding one. A last stage cannot sit
+# a trunk repeater's distance away from the copies: at about 100 um, the
+# copies' clock pins slowed its slew to 197 ps at SS. The branch of the
+# flops that no unit gate covers holds no gate, is early and takes delay
+# buffers, so it keeps its root buffer and gets one copy ahead of it, where
+# the buffers drive a light load. The copies share the enable and the test
+# enable.
+proc gates_below {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        if {[string match BUF* [[$inst getMaster] getName]] && [gates_below [[$inst findITerm Y] getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+estimate_parasitics -placement
+set gate_net  [[$block_gate findITerm GCLK] getNet]
+set trunk_net [[$block_gate findITerm CLK] getNet]
+set trunk_master [$db findMaster $cts_trunk_buffer]
+set plan {}
+set stages {}
+foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set stage [$iterm getInst]
+    if {![string match BUF* [[$stage getMaster] getName]]} {
+        error "cts: [$stage getName] hangs on the block gate's net with no buffer of the upper tree"
+    }
+    $iterm disconnect
+    if {![gates_below [[$stage findITerm Y] getNet]]} {
+        puts "cts: branch [$stage getName] holds no gate, one copy ahead of it"
+        lappend plan $trunk_net [$stage getLocation] [list [list $iterm]]
+        continue
+    }
+    lappend stages $stage
+    $stage swapMaster $trunk_master
+    $iterm connect $trunk_net
+    set stage_net [[$stage findITerm Y] getNet]
+    foreach node_pin [$stage_net getITerms] {
+        if {[$node_pin isOutputSignal]} continue
+        set node [$node_pin getInst]
+        if {![string match BUF* [[$node getMaster] getName]]} {
+            error "cts: [$node getName] hangs on the trunk's last stage [$stage getName]"
+        }
+        set node_net [[$node findITerm Y] getNet]
+        set load [expr {[[sta::find_net [$node_net getName]] capacitance [sta::find_scene slow] max] * 1e15}]
+        set children {}
+        foreach child [$node_net getITerms] {
+            if {![$child isOutputSignal]} {
+                lappend children $child
+            }
+        }
+        set count [expr {min([llength $children], max($cts_block_copies, int(ceil($load / $cts_block_load))))}]
+        puts [format "cts: node %s below %s, %.1f fF, %d loads, %d copies" [$node getName] [$stage getName] \
+            $load [llength $children] $count]
+        lappend plan $stage_net [$node getLocation] [split_sinks $children $count 1e9]
+        $node_pin disconnect
+        foreach child $children {
+            $child disconnect
+        }
+        odb::dbInst_destroy $node
+        odb::dbNet_destroy $node_net
+    }
+}
+
+set enable [[$block_gate findITerm ENA] getNet]
+set test_enable [[$block_gate findITerm SE] getNet]
+[$block_gate findITerm CLK] disconnect
+set block_copies {}
+foreach {stage_net place clusters} $plan {
+    foreach cluster $clusters {
+        if {![dict size $block_copies]} {
+            set copy $block_gate
+            set net $gate_net
+        } else {
+            set name [$block_gate getName]_copy[dict size $block_copies]
+            set copy [odb::dbInst_create $block $gate_master $name]
+            [$copy findITerm ENA] connect $enable
+            [$copy findITerm SE] connect $test_enable
+            set net [odb::dbNet_create $block ${name}_gclk]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+        }
+        dict set block_copies $copy 1
+        [$copy findITerm CLK] connect $stage_net
+        foreach child $cluster {
+            $child connect $net
+        }
+        $copy setLocation {*}$place
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "cts: block gate in [dict size $block_copies] copies"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 set_dont_use [concat $cts_buffers $cts_root_buffer $cts_pin_buffer]
+
+# The free branch leaves the trunk through a buffer of its own at the
+# repeater that drives the last stages, so that its wire does not load the
+# trunk. It took 3 to 4 ps off the gated branches. The buffer is as strong
+# as a last stage, since it drives wires of up to 110 um to the branch's
+# leaves, where a BUFx4 left 154 to 186 ps of slew and 19 ps of spread.
+set free_index 0
+set free_leaves 0
+foreach net [lsort -unique [lmap stage $stages {[$stage findITerm A] getNet}]] {
+    set free_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[lsearch -exact $stages [$iterm getInst]] < 0 && ![dict exists $block_copies [$iterm getInst]]} {
+            lappend free_loads $iterm
+        }
+    }
+    if {![llength $free_loads]} continue
+    set name clkfree_[incr free_index]_core_clk
+    set tap [odb::dbInst_create $block $trunk_master $name]
+    set free_net [odb::dbNet_create $block ${name}_net]
+    $free_net setSigType CLOCK
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $free_net
+    foreach iterm $free_loads {
+        $iterm disconnect
+        $iterm connect $free_net
+    }
+    $tap setLocation {*}[$driver getLocation]
+    $tap setPlacementStatus PLACED
+
+    # The builder clusters the free branch's few flops by load alone. On the
+    # first build of Release 1.3 one of its leaf buffers reached a port flop
+    # 80 um away at 49 ps of clock slew at TT on placement parasitics, so the
+    # branch is built again below the tap with one buffer for each leaf
+    # cluster, within the leaf gates' limits.
+    set sinks {}
+    set buffers {}
+    set nets [list $free_net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    foreach inst $buffers {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    set clusters [split_sinks $sinks [expr {([llength $sinks] + $cts_leaf_sinks - 1) / $cts_leaf_sinks}]]
+    set leaf_master [$db findMaster [lindex $cts_buffers end]]
+    foreach cluster $clusters {
+        set leaf [odb::dbInst_create $block $leaf_master ${name}_leaf[incr free_leaves]]
+        set leaf_net [odb::dbNet_create $block ${name}_leaf${free_leaves}_net]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $free_net
+        [$leaf findITerm Y] connect $leaf_net
+        foreach iterm $cluster {
+            $iterm connect $leaf_net
+        }
+        $leaf setLocation {*}[centre $cluster]
+        $leaf setPlacementStatus PLACED
+    }
+    puts "cts: free branch of [llength $sinks] flops taps the trunk at [$driver getName],\
+        [llength $clusters] leaf buffers in place of the builder's [llength $buffers]"
+}
+estimate_parasitics -placement
 
 # ============================================================================
 # Branch balance
@@ -211,7 +446,8 @@ set_dont_use [concat $cts_buffers $cts_root_buffer $cts_pin_buffer]
 
 # A branch is the largest subtree above a group of sinks that holds no
 # clock gate: it starts at the clock pin of the gate nearest the sinks, or
-# at a tree buffer. Delay put there reaches those sinks alone.
+# at a tree buffer. Delay put there reaches those sinks alone. A branch of
+# the flops that no unit gate covers starts below the block gate copy.
 proc feeds_gate {net} {
     global gate_below
     if {[info exists gate_below($net)]} {
@@ -235,6 +471,7 @@ proc feeds_gate {net} {
 }
 
 proc branch_entry {iterm} {
+    global block_copies
     set entry ""
     set net [$iterm getNet]
     while {$net ne "NULL" && ![feeds_gate $net]} {
@@ -245,6 +482,12 @@ proc branch_entry {iterm} {
             }
         }
         if {$driver eq ""} break
+        if {[dict exists $block_copies $driver]} {
+            if {$entry eq ""} {
+                set entry $iterm
+            }
+            break
+        }
         set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
         if {$input eq "NULL"} break
         set entry $input
@@ -366,11 +609,56 @@ proc delay_below {iterm} {
 # that branches under one driver share them. In the third routed build every
 # branch had its own chain, 1,738 buffers in all, and these switched while
 # the block was idle: 2.95 of its 6.59 mW (Balalaika-FBC Power Run).
+# No buffer goes above a block gate copy, where it would switch while the
+# gate is closed. Buffers that every load of a copy needs go at its output.
+proc above_block_gate {iterm} {
+    global block_copies
+    set inst [$iterm getInst]
+    if {[dict exists $block_copies $inst]} {
+        return 1
+    }
+    set net [tree_output $iterm]
+    if {$net eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach load [tree_loads $net] {
+        if {[above_block_gate $load]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# k delay buffers between a block gate copy and the loads it drives
+proc delay_output {copy count} {
+    global block db cts_delay_buffer delay_index
+    set master [$db findMaster $cts_delay_buffer]
+    lassign [$copy getLocation] x y
+    set output [$copy findITerm GCLK]
+    for {set i 0} {$i < $count} {incr i} {
+        set old [$output getNet]
+        set name clkdelay_[incr delay_index]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $output disconnect
+        $output connect $net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $old
+    }
+}
+
 proc place_delays {iterm already} {
-    global branch_delay
+    global branch_delay block_copies
     set need [expr {[delay_below $iterm] - $already}]
     set added 0
-    if {$need > 0} {
+    if {$need > 0 && [dict exists $block_copies [$iterm getInst]]} {
+        delay_output [$iterm getInst] $need
+        set added $need
+        incr already $need
+    } elseif {$need > 0 && ![above_block_gate $iterm]} {
         delay_entry $iterm $need
         set added $need
         incr already $need
@@ -387,17 +675,34 @@ proc place_delays {iterm already} {
     return $added
 }
 
+# Mean at SS and FF, sinks and latest sink at SS of each branch
+proc branch_table {path groups} {
+    global sram_entries
+    set table [open $path w]
+    dict for {entry corners} $groups {
+        puts $table [format "%8.1f %8.1f %6d %8.1f  %s/%s%s" [expr {[mean [dict get $corners slow]] * 1e12}] \
+            [expr {[mean [dict get $corners fast]] * 1e12}] [llength [dict get $corners slow]] \
+            [expr {[tcl::mathfunc::max {*}[dict get $corners slow]] * 1e12}] \
+            [[$entry getInst] getName] [[$entry getMTerm] getName] \
+            [expr {[dict exists $sram_entries $entry] ? "  sram" : ""}]]
+    }
+    close $table
+}
+
 # Each flop branch is brought up to the latest one at the slow corner, and
 # each SRAM branch to cts_sram_offset ahead of it, so that the SRAM inputs
 # meet their hold at FF with fewer delay cells (specification, section
-# 11.5). Every round measures again. The first two round down, since a
-# buffer costs 25 to 45 ps with its wire, and the last rounds to the
-# nearest. An SRAM branch has one sink and shares no buffer. It takes the
+# 11.5). Every round measures again and rounds down, since a buffer costs
+# 25 to 45 ps with its wire. A last round to the nearest took 262 branches
+# of the first build of Release 1.3 up to 17 ps past the latest one, which
+# then set the insertion delay. An SRAM branch has one sink and shares no
+# buffer. It takes the
 # smaller SRAM delay buffers at its own entry, rounded up in every round, so
 # that it never runs further ahead than the offset, which the skew limit
 # bounds.
 set delay_index 0
 set delay_unit  [expr {$cts_delay_step * 1e-12}]
+set gate_unit   [expr {$cts_gate_delay_step * 1e-12}]
 set sram_offset [expr {$cts_sram_offset * 1e-12}]
 set sram_unit   [expr {$cts_sram_step * 1e-12}]
 set clock_root  [[$block findBTerm core_clk] getNet]
@@ -409,21 +714,15 @@ foreach round {down again last} {
         if {[dict exists $sram_entries $entry]} continue
         set target [expr {max($target, [mean [dict get $corners slow]])}]
     }
-    set table [open $report_dir/4_cts_branches_$round.txt w]
-    dict for {entry corners} $groups {
-        puts $table [format "%8.1f %8.1f %6d  %s/%s%s" [expr {[mean [dict get $corners slow]] * 1e12}] \
-            [expr {[mean [dict get $corners fast]] * 1e12}] [llength [dict get $corners slow]] \
-            [[$entry getInst] getName] [[$entry getMTerm] getName] \
-            [expr {[dict exists $sram_entries $entry] ? "  sram" : ""}]]
-    }
-    close $table
+    branch_table $report_dir/4_cts_branches_$round.txt $groups
     set branch_delay {}
     set sram_delay {}
     set needed 0
     dict for {entry corners} $groups {
         set arrival [mean [dict get $corners slow]]
-        set short [expr {($target - $arrival) / $delay_unit}]
-        set count [expr {$round eq "last" ? int(round($short)) : int(floor($short))}]
+        set unit [expr {[string match ICG* [[[$entry getInst] getMaster] getName]] ? $gate_unit : $delay_unit}]
+        set short [expr {($target - $arrival) / $unit}]
+        set count [expr {int(floor($short))}]
         if {[dict exists $sram_entries $entry]} {
             set count [expr {int(ceil(($target - $sram_offset - $arrival) / $sram_unit))}]
             puts [format "cts: round %s, SRAM branch %s at %.1f ps, %d delay buffers" $round \
@@ -446,6 +745,8 @@ foreach round {down again last} {
         $round [dict size $groups] [expr {$target * 1e12}] $added $needed]
     estimate_parasitics -placement
 }
+array unset gate_below
+branch_table $report_dir/4_cts_branches_balanced.txt [branches core_clk]
 detailed_placement
 global_connect
 
@@ -632,6 +933,10 @@ foreach inst [$block getInsts] {
     $net setNonDefaultRule $upper_rule
     incr upper_nets
 }
+foreach copy [dict keys $block_copies] {
+    [[$copy findITerm GCLK] getNet] setNonDefaultRule $upper_rule
+    incr upper_nets
+}
 puts "cts: upper tree rule on $upper_nets nets"
 write_stage $::env(DB_OUT)
 
@@ -667,6 +972,59 @@ report_tns -max -digits 1         >> $summary
 report_worst_slack -min -digits 1 >> $summary
 report_tns -min -digits 1         >> $summary
 puts [exec cat $clock_report $summary]
+
+# Block gate copies, the free branch, and the enable's gating checks at the
+# copies' early clock, with the path from pix_valid among them
+set gate_report $report_dir/4_cts_block_gate.txt
+set channel [open $gate_report w]
+puts $channel [format "%-28s %7s %7s %6s %8s %9s %9s" copy "x um" "y um" loads "load fF" "SS ps" "FF ps"]
+set enable_pins {}
+foreach copy [dict keys $block_copies] {
+    set pin [get_pins [$copy getName]/CLK]
+    set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
+    set net [[$copy findITerm GCLK] getNet]
+    lassign [$copy getLocation] x y
+    puts $channel [format "%-28s %7.1f %7.1f %6d %8.1f %9.1f %9.1f" [$copy getName] \
+        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] \
+        [expr {[llength [$net getITerms]] - 1}] \
+        [expr {[[sta::find_net [$net getName]] capacitance [sta::find_scene slow] max] * 1e15}] \
+        [expr {[dict get $times slow] * 1e12}] [expr {[dict get $times fast] * 1e12}]]
+    lappend enable_pins [get_pins [$copy getName]/ENA]
+}
+
+set free {}
+set nets [list [$clock_port getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [tree_loads $net] {
+        set output [tree_output $iterm]
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && $output ne "NULL"} {
+            lappend nets $output
+        } elseif {[[[$iterm getInst] getMaster] isSequential] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            dict set free $iterm 1
+        }
+    }
+}
+set times {}
+foreach {pin corners} [sink_latencies core_clk] {
+    if {![dict exists $free [lindex [sta::sta_to_db_pin $pin] 0]]} continue
+    dict for {corner time} $corners {
+        dict lappend times $corner [expr {$time * 1e12}]
+    }
+}
+puts $channel ""
+puts $channel [format "%-10s %-6s %8s %8s %8s" branch corner sinks "min ps" "max ps"]
+dict for {corner values} $times {
+    puts $channel [format "%-10s %-6s %8d %8.1f %8.1f" free $corner [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+puts $channel ""
+close $channel
+report_checks -scenes slow -path_delay max -to $enable_pins -format full_clock_expanded -digits 1 >> $gate_report
+report_checks -scenes fast -path_delay min -to $enable_pins -format full_clock_expanded -digits 1 >> $gate_report
+report_checks -scenes slow -path_delay max -through [get_ports pix_valid] -to $enable_pins \
+    -format full_clock_expanded -digits 1 >> $gate_report
+puts [exec cat $gate_report]
 
 report_checks -scenes slow -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_setup_paths.txt

@@ -65,3 +65,14 @@ report_checks -scenes fast -path_delay min -group_path_count $report_paths -endp
     -digits 1 > $report_dir/6_final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/6_final_electrical.txt
+
+# Clock gating checks at the block gate copies, and the path from pix_valid
+set enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" u_block_gate.*] -filter "name == ENA"]
+if {![llength $enable_pins]} {
+    error "final: no block gate copy found"
+}
+set gate_report $report_dir/6_final_block_gate.txt
+report_checks -scenes slow -path_delay max -to $enable_pins -format full_clock_expanded -digits 1 > $gate_report
+report_checks -scenes fast -path_delay min -to $enable_pins -format full_clock_expanded -digits 1 >> $gate_report
+report_checks -scenes slow -path_delay max -through [get_ports pix_valid] -to $enable_pins \
+    -format full_clock_expanded -digits 1 >> $gate_report

@@ -150,8 +150,17 @@ set cts_gate_cell    ICGx8DC_ASAP7_75t_SL
 set cts_leaf_sinks   28
 set cts_leaf_span    30
 set cts_engine_loads 6
+# Block gate copies for each node below a last trunk stage, the most that
+# one copy drives at SS, and the last stage that carries their clock pins
+set cts_block_copies 2
+set cts_block_load   46.0
+set cts_trunk_buffer BUFx24_ASAP7_75t_SL
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_delay_step   30.0
+# A delay buffer ahead of a gate's 5.9 fF clock pin costs more: 36 to
+# 41 ps at SS in the Liberty, and 37 to 39 ps on the second build of
+# Release 1.3, where a count at 30 ps took branches 7 ps past the latest.
+set cts_gate_delay_step 38.0
 # Most that an SRAM branch runs ahead of the flop branches at SS, the room
 # that the skew limit leaves, and its own smaller delay buffer
 # (specification, section 11.5)

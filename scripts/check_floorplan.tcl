@@ -241,6 +241,25 @@ note "$checked signal pins checked"
 # ============================================================================
 
 set tech [ord::get_db_tech]
+
+# SEED_LAYER=M8 adds one signal net with a wire on that layer, in this
+# session only, so that the rule below can be seen to fail.
+if {[info exists ::env(SEED_LAYER)]} {
+    set layer [$tech findLayer $::env(SEED_LAYER)]
+    if {$layer eq "NULL"} {
+        puts "check_floorplan: FAIL, no layer $::env(SEED_LAYER) to seed"
+        exit 1
+    }
+    set seeded [odb::dbNet_create $block seeded_[string tolower $::env(SEED_LAYER)]]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $seeded]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint [expr {[$core xMin] + 10 * $dbu}] [expr {[$core yMin] + 10 * $dbu}]
+    $encoder addPoint [expr {[$core xMin] + 20 * $dbu}] [expr {[$core yMin] + 10 * $dbu}]
+    $encoder end
+    note "net [$seeded getName] seeded with a wire on [$layer getName]"
+}
+
 set top_signal [[$tech findLayer M7] getRoutingLevel]
 set top_supply [[$tech findLayer M9] getRoutingLevel]
 regexp {M(\d+)$} $signal_layers -> signal_top

@@ -15,6 +15,7 @@ GATED_MIN = 0.90
 FLOP = re.compile(r"^(DFF|SDF)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 GATE = re.compile(r"^ICG")
+BLOCK_GATE = re.compile(r"^u_block_gate\.")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 IDENT = r"(?:\\\S+|[A-Za-z_][\w$]*)(?:\s*\[\d+\])?"
@@ -94,22 +95,25 @@ def read_netlist(path):
 
 
 def clock_source(net, cells, drivers, inputs):
-    """The gate or port at the root of a clock net, through buffers and inverters."""
+    """The port or cell at the root of a clock net, and the gates passed on the way."""
+    gates = []
     for _ in range(256):
         driver = drivers.get(net)
         if driver is None:
-            return ("port" if net in inputs else "undriven", net)
+            return ("port" if net in inputs else "undriven", net, gates)
         if driver[0] == "assign":
             net = driver[1]
             continue
         name, pin = driver
         cell, pins = cells[name]
-        if GATE.match(cell) and pin == "GCLK":
-            return ("gate", name)
+        if GATE.match(cell) and pin == "GCLK" and "CLK" in pins:
+            gates.append(name)
+            net = pins["CLK"]
+            continue
         if PASS_THROUGH.match(cell) and "A" in pins:
             net = pins["A"]
             continue
-        return ("logic", f"{cell} {name}")
+        return ("logic", f"{cell} {name}", gates)
     fail(f"clock path of {net} does not end")
 
 
@@ -134,9 +138,13 @@ def main():
 
     cells, drivers, inputs = read_netlist(path)
 
-    # Flops by clock source
+    # The block gate and its copies stop the whole tree at idle, and every
+    # flop but the free branch sits behind them. They say nothing of how the
+    # flops are gated by activity, so the target counts a flop as gated only
+    # behind a leaf or engine gate. The share behind any gate is reported too.
     flops = 0
     gated = 0
+    any_gate = 0
     ungated = collections.Counter()
     sources = collections.Counter()
     for name, (cell, pins) in cells.items():
@@ -145,23 +153,29 @@ def main():
         flops += 1
         if "CLK" not in pins:
             fail(f"flop {name} has no clock connection")
-        kind, source = clock_source(pins["CLK"], cells, drivers, inputs)
-        if kind == "gate":
+        kind, source, gates = clock_source(pins["CLK"], cells, drivers, inputs)
+        if gates:
+            any_gate += 1
+        if any(not BLOCK_GATE.match(gate) for gate in gates):
             gated += 1
-        else:
-            ungated[top_instance(name)] += 1
-            sources[f"{kind} {source}"] += 1
+            continue
+        ungated[top_instance(name)] += 1
+        behind = "block gate, " if gates else ""
+        sources[f"{behind}{kind} {source}"] += 1
     if flops == 0:
         fail(f"no flip-flops in {path}")
-    gates = sum(1 for cell, _ in cells.values() if GATE.match(cell))
+    gate_cells = [name for name, (cell, _) in cells.items() if GATE.match(cell)]
+    block_copies = sum(1 for name in gate_cells if BLOCK_GATE.match(name))
 
     share = gated / flops
-    print(f"check_gating: {path}, {gates} clock gates")
+    print(f"check_gating: {path}, {len(gate_cells)} clock gates, {block_copies} of them block gate copies")
     print(f"FIGURE gating_flops {flops}")
     print(f"FIGURE gating_gated_flops {gated}")
     print(f"FIGURE gating_gated_pct {100 * share:.2f}")
+    print(f"FIGURE gating_any_gate_flops {any_gate}")
+    print(f"FIGURE gating_any_gate_pct {100 * any_gate / flops:.2f}")
 
-    print(f"{'Ungated':>8}  Instance")
+    print(f"{'Ungated':>8}  Instance (no leaf or engine gate)")
     for instance, count in sorted(ungated.items(), key=lambda item: (-item[1], item[0])):
         print(f"{count:>8}  {instance}")
     print(f"{'Ungated':>8}  Clock source")
@@ -169,7 +183,7 @@ def main():
         print(f"{count:>8}  {source}")
 
     if share < GATED_MIN:
-        print(f"check_gating: {100 * share:.2f}% of flops gated, under {100 * GATED_MIN:.0f}%")
+        print(f"check_gating: {100 * share:.2f}% of flops behind a leaf or engine gate, under {100 * GATED_MIN:.0f}%")
         print("FAIL")
         return 1
     print("PASS")
