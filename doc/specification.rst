@@ -526,6 +526,15 @@ The only crossings are in the register port. They are listed below.
   synchronizers. The counter select is held with the request, and the data is
   held stable while the acknowledge is high.
 
+The core side of the register port has two clocks. The ENABLE and snapshot
+request synchronizers run on ``core_clk`` ahead of the block gate (section
+11.1), so they follow the register port while the gate is closed, and a
+change at their outputs opens the gate. The last taken copy of ENABLE, the
+pending and active bases and the acceptance flag are behind the gate. In the
+pass controller the snapshot responder's ready and acknowledge flags, which
+the register port samples, run ahead of the gate, and the snapshot data and
+IDLE are behind it.
+
 Every crossing path is bounded at 1.0 ns of delay, one core cycle in
 ``func``, and its hold check is removed.
 
@@ -559,10 +568,25 @@ ENABLE and snapshot request synchronizers have a synchronous reset.
 
 Every clock gate whose flops have a synchronous reset takes that reset into
 its enable, so the flops see clock edges during the reset. These are the
-coarse gate of each engine, the gates of the SRAM wrappers and the gates of
-the pass controller's counters. Every other gate in the RTL drives flops that
-hold only data. The gates that synthesis adds are on flops without a
-synchronous reset, so none of them can hold off a reset.
+block gate, the coarse gate of each engine, the gates of the SRAM wrappers
+and the gates of the pass controller's counters. Every other gate in the RTL
+drives flops that hold only data. The gates that synthesis adds are on flops
+without a synchronous reset, so none of them can hold off a reset.
+
+The block gate takes the core reset from ``block_reset_q``, a flop ahead of
+the gate that samples the synchronizer output (section 11.1). A core reset
+that meets a closed gate therefore reaches the flops behind it one edge after
+the flops ahead of it. The gate stays open until the second edge after the
+synchronizer releases the reset, and closes again once every term is low.
+The one-edge lag is never seen at the ports. The valid and ready outputs are
+ANDed with the synchronizer output, the data outputs have no reset, IDLE is 1
+whenever the gate is closed, and the three flops that a reset changes from
+their idle value and that a port or the register port reads (``core_ready``,
+``snap_ack`` and ``axi_wlast``) run ahead of the gate.
+
+A register reset alone does not act on the block gate. It clears ENABLE and
+the snapshot request in the register port, and the change at the core's
+synchronizers opens the gate as a register write does.
 
 8.3 Minimum reset length
 ------------------------
@@ -576,13 +600,17 @@ the reset to reach a flop's input or a clock gate's enable. Every
 synchronously reset flop therefore needs two edges with the reset present.
 The needs of each domain are these.
 
-* Core. The two edges clear the pipeline's valid flags, every queue pointer,
-  the busy table and the ENABLE and snapshot request synchronizers. The
-  snapshot handshake needs no length, because the responder stays unready
-  after the reset until it sees the request low, and the register port then
-  ends the read by itself. The SRAMs need no reset, because their enables come
-  from reset flops. The pixel source and the AXI fabric take the same reset
-  and must meet their own minimum. Two edges are needed and six are given.
+* Core. The two edges clear the ENABLE and snapshot request synchronizers
+  and the other flops ahead of the block gate. Behind the gate the reset
+  comes one edge later, because it opens the gate through ``block_reset_q``.
+  The first edge can come too soon for ``block_reset_q``, the second sets it,
+  and the third clears the pipeline's valid flags, every queue pointer and
+  the busy table. The snapshot handshake needs no length, because the
+  responder stays unready after the reset until it sees the request low, and
+  the register port then ends the read by itself. The SRAMs need no reset,
+  because their enables come from reset flops. The pixel source and the AXI
+  fabric take the same reset and must meet their own minimum. Three edges are
+  needed and six are given.
 * Register port. The two edges clear every control flop and the IDLE
   synchronizer, and the unreset synchronizers of the core's acknowledge and
   ready flag flush in the same two edges. A counter read cut by the reset
@@ -723,8 +751,93 @@ groups, left its paths 23.1 ps short of setup at SS.
 ----------------
 
 The gates are instantiated in the RTL (``fbc_clock_gate``, an
-``ICGx1_ASAP7_75t_L``), and each gate's test enable is ``scan_en``. Each
-engine has a coarse gate at its root, open during the core reset, while a
+``ICGx1_ASAP7_75t_L``), and each gate's test enable is ``scan_en``, so every
+gate is open in ``shift``.
+
+The block gate (``u_block_gate``) stands at the root of ``core_clk`` and
+stops the whole core tree while the block is idle. Its gated clock
+``core_gclk`` drives every core flop, clock gate and SRAM gate except the 11
+flops listed below, which run on ``core_clk`` ahead of it (the free branch).
+
+=========================================  =====  ===============================
+Flops (RTL names)                          Count  Reason
+=========================================  =====  ===============================
+``u_core_reset_sync``                      2      Core reset synchronizer, not
+                                                  scanned
+``u_reg_port.u_enable_sync``,              4      Crossing synchronizers into
+``u_reg_port.u_snap_sync``                        the core
+``block_reset_q``, ``block_active_q``      2      Registers of the gate's enable
+``u_pass_ctrl.core_ready``,                2      Read by the register port, and
+``u_pass_ctrl.snap_ack``                          changed by a core reset
+``u_axi_wr.axi_wlast``                     1      Port output, changed by a core
+                                                  reset
+=========================================  =====  ===============================
+
+The gate is open while any of the terms below is high. The wake terms come
+from the pixel input and from the crossing's synchronizers. The tile writer,
+each engine, the pass controller, the AXI master and the register port each
+give one activity term from their own flops.
+
+=====================  ====================  ==========================================
+Term                   Source                High while
+=====================  ====================  ==========================================
+``block_reset_q``      Free branch           The core reset is active, and for one
+                                             cycle after
+``pix_valid``          Port                  A beat is offered
+``enable_change``      ``u_reg_port``        The synchronized ENABLE differs from the
+                                             copy that the gated side last took
+``request_change``     Free branch           A snapshot request is ready to be taken
+``writer_active``      ``u_tile_writer``     A beat is held or written, a tile is
+                                             handed over, or a tile has some rows
+``engine_active[e]``   ``gen_engine[e]``     A tile is queued in the engine or held in
+                                             a context (``busy``)
+``pass_active``        ``u_pass_ctrl``       A slot grant, a commit, a queued commit
+                                             or a counter event is pending
+``axi_active``         ``u_axi_wr``          From the pop of a commit to the done and
+                                             error events of its last B response
+``reg_core_active``    ``u_reg_port``        A base capture is pending
+=====================  ====================  ==========================================
+
+Every term is gathered into one register on the free branch,
+``block_active_q``, so that the gather across the die has a whole cycle. The
+enable ``block_enable`` is ``block_active_q`` ORed with the reset term and the
+wake terms, which thus reach the gate through one level of logic. A wake
+therefore opens the edge that captures the beat or the crossing, and
+``block_active_q`` opens the next, by which the unit's own term is high.
+Every wake opens at least two edges.
+
+A term that is high in cycle n keeps the gate open through the edge that ends
+cycle n + 1. The gate needs a settle count only if some flop behind it still
+changes later than that after its unit falls idle. The longest chains after
+the last cycle n in which a term is high are listed below.
+
+====================  ==============================  ===========================================
+Term                  Last high                       Flops that still change, at edge
+====================  ==============================  ===========================================
+``axi_active``        Done event of a header's        Tile count and busy table (n + 1),
+                      B response                      IDLE flag ``core_idle`` (n + 2)
+``axi_active``        Slot release                    Slot map (n + 1), free count and lowest
+                                                      free slot (n + 2)
+``axi_active``        Error event                     Error event (n + 1), error count (n + 2)
+``engine_active[e]``  Cycle of the last commit        Place release (n + 1), tile writer's free
+                                                      places (n + 2), place choice (n + 3)
+``reg_core_active``   Promotion of the bases          Active bases, acceptance (n + 1)
+``request_change``    Snapshot request taken          Snapshot data (n + 1)
+====================  ==============================  ===========================================
+
+Every chain but the engine's ends by edge n + 2. The engine's ``busy`` falls
+only at a commit, which the pass controller holds in its commit queue in
+cycle n + 1, so ``pass_active`` keeps the gate open through edge n + 3. The
+settle count is therefore 0, and the gate has no counter beyond
+``block_active_q``. IDLE stays behind the gate, and the snapshot acknowledge
+and ready flags are ahead of it only for the core reset (section 8.2).
+
+The slot ports give no term. A slot port holds an access for one cycle,
+between the request of an engine or the AXI master and the edge of the
+macro, and the requester's own term is high through that edge. A slot port
+term could therefore never be the one that holds the gate open.
+
+Each engine has a coarse gate at its root, open during the core reset, while a
 tile is offered to the engine or held in it, and for one cycle after. Behind
 it, fine gates clock each of the stages E1 to E6, the holding register, the
 running length and pending word of E6, each word queue entry, each of the
@@ -741,15 +854,18 @@ its minimum of four, and leaves it ungated with a feedback multiplexer on
 every bit. Synthesis adds 8 gates on narrow banks. The frozen netlist has 97
 gates, and 16,719 of its 17,383 flops (96.2%) are behind one (gating script
 on ``make synth`` of commit 8387345), against the target of 90%. The
-register port's 203 flops are not gated.
+register port's 203 flops have no gate of their own. The block gate adds a
+gate above every ``core_clk`` flop but the 11 of the free branch.
 
 11.2 Structure
 --------------
 
 The ``core_clk`` tree is built at clock tree synthesis, after placement.
-Every clock gate is mapped there to ``ICGx8DC_ASAP7_75t_SL``. The coarse gate
-of each engine drives other gates and is called the engine gate. Every other
-gate drives flops or an SRAM clock pin only and is called a leaf gate.
+Every clock gate is mapped there to ``ICGx8DC_ASAP7_75t_SL``. The block gate
+(``u_block_gate``) stands at the root of the tree, and every sink but the
+flops of the free branch lies behind it. The coarse gate of each engine
+drives other gates and is called the engine gate. Every other gate drives
+flops or an SRAM clock pin only and is called a leaf gate.
 
 Each leaf gate is cloned, one copy for each cluster of at most 28 of its
 sinks (``cts_leaf_sinks``). The clusters are cut across the longer side of
@@ -776,12 +892,36 @@ residual 57 ps. The ECO stage upsizes or splits a gate whose sinks still
 exceed 57 ps, as a backstop.
 
 A ``BUFx24_ASAP7_75t_SL`` stands at the ``core_clk`` pin on the south edge
-and drives the trunk to the first level of the tree. The builder's root
-buffers are taken out, and the trunk is repeated where it is longer than the
-wire length limit of the clock net repair. The upper tree, from the trunk to
-the engine gate copies, the other leaf gate copies and the flops that no
-gate covers, is built by the tool with ``BUFx12f_ASAP7_75t_SL`` and
-``BUFx16f_ASAP7_75t_SL``. The nets that the tree's buffers drive, from the
+and drives the trunk north to the centre of the core. The trunk is repeated
+where it is longer than the wire length limit of the clock net repair. The
+upper tree is built by the tool on the block gate's output with
+``BUFx12f_ASAP7_75t_SL`` and ``BUFx16f_ASAP7_75t_SL``, and the builder's
+root buffers on both sides of the gate are taken out. Each first-level
+buffer of the upper tree then becomes a last stage of the trunk, upsized to
+a ``BUFx24_ASAP7_75t_SL`` and driven from the trunk, and each second-level
+buffer below it is replaced by two copies of the block gate at its place,
+each taking half of its loads. A further copy is added wherever one would
+drive more than 46 fF at SS (``cts_block_load``). The gate therefore takes
+the place of a level of the tree instead of adding one. A last stage stands
+beside its copies because a copy's clock pin (5.9 fF) is 2.5 times a
+buffer's input. On a trial with the copies in place of the first level,
+driven from the trunk's repeater about 100 um away, their clock pins saw
+197 ps of slew at SS. The subtree of the flops that no unit gate covers
+holds no gate and is early, so it keeps its root buffer and takes one copy
+ahead of it. Its balance buffers then drive that buffer's light input. Every
+copy shares the gate's enable and test enable.
+
+The free branch clocks the flops that must see edges while the block gate
+is closed (section 11.1). It leaves the trunk through a
+``BUFx24_ASAP7_75t_SL`` of its own at the repeater that drives the last
+stages, so that its wire does not load the trunk. Its flops are clustered
+like a leaf gate's sinks, at most 28 within 30 um, with one
+``BUFx16f_ASAP7_75t_SL`` at the centre of each cluster, because the
+builder's clusters put a port flop 80 um from its leaf buffer (49 ps of
+slew at TT on placement parasitics). The branch is balanced with the
+others.
+
+The nets that the tree's buffers and the block gate copies drive, from the
 pin buffer to the leaf buffers, carry a routing rule (``clock_upper``) that
 keeps the minimum width on every layer and doubles the spacing on M4 to M7,
 which lowers the coupling. The rule is assigned after the repair at clock
@@ -791,21 +931,26 @@ and on M6 and M7 the deck forbids even multiples of the minimum width
 (M6.W.3, M7.W.3) and vias narrower than the wire (V5.M6.AUX.2). The levels
 from the pin to a flop of an engine stage are listed below.
 
-=================  ==========================  ===============================
-Level              Cell                        Drives
-=================  ==========================  ===============================
-Pin buffer         ``BUFx24_ASAP7_75t_SL``     The trunk, repeated where it is
-                                               long
-Upper tree         ``BUFx12f_ASAP7_75t_SL``,   Engine gate copies, other leaf
-                   ``BUFx16f_ASAP7_75t_SL``    gate copies, ungated flops
-Engine gate copy   ``ICGx8DC_ASAP7_75t_SL``    At most 6 leaf gate copies, or
-                                               at most 6 flops
-Balance buffers    ``BUFx4_ASAP7_75t_L``       The highest pin above which
-                                               every sink needs them, none or
-                                               a chain
-Leaf gate copy     ``ICGx8DC_ASAP7_75t_SL``    At most 28 flops within
-                                               30 um, or one SRAM clock pin
-=================  ==========================  ===============================
+==================  ==========================  ==============================
+Level               Cell                        Drives
+==================  ==========================  ==============================
+Pin buffer          ``BUFx24_ASAP7_75t_SL``     The trunk, repeated where it
+                                                is long
+Last trunk stage    ``BUFx24_ASAP7_75t_SL``     Two block gate copies for each
+                                                second-level node
+Block gate copy     ``ICGx8DC_ASAP7_75t_SL``    Half the loads of a second-
+                                                level node, at most 46 fF
+Upper tree          ``BUFx16f_ASAP7_75t_SL``,   Engine gate copies, other leaf
+                    ``BUFx24_ASAP7_75t_SL``     gate copies, ungated flops
+Engine gate copy    ``ICGx8DC_ASAP7_75t_SL``    At most 6 leaf gate copies, or
+                                                at most 6 flops
+Balance buffers     ``BUFx4_ASAP7_75t_L``       The highest pin below the
+                                                block gate above which every
+                                                sink needs them, none or a
+                                                chain
+Leaf gate copy      ``ICGx8DC_ASAP7_75t_SL``    At most 28 flops within
+                                                30 um, or one SRAM clock pin
+==================  ==========================  ==============================
 
 ``reg_clk`` drives only the register port's 159 flops through a small tree of
 its own beside the register pins, built by the tool without gates.
@@ -815,21 +960,29 @@ its own beside the register pins, built by the tool without gates.
 
 The branches are balanced at SS once the tree is built. A branch starts at
 the clock pin of the gate copy nearest its sinks (a leaf gate copy, or an
-engine gate copy that drives flops), or at the root of the subtree of the
-flops that no gate covers. The figure of a branch is the mean arrival at its
-sinks' clock pins, so the delay of its own gate is counted. Each branch is
-brought up to the latest one by ``BUFx4_ASAP7_75t_L`` delay buffers, in
-three rounds, each measured again. Each round counts the buffers that each
-branch needs and puts them at the highest pin of the tree above which every
-sink needs at least that many, so that branches under one driver share
-them; a sink outside any branch stops the hoist above it. With a chain at
-each branch head the third routed build had 1,738 balance buffers, which
-switch while the block is idle because the engine gates stay open while it
-is enabled; shared, the same placement needs 700. The first two rounds round the
-number of buffers down, because a buffer costs 25 to 45 ps with its wire,
-and the last rounds it to the nearest. The builder's own latency buffers are
-removed before the first round, because they balance the gated branches
-wrongly.
+engine gate copy that drives flops), at the root of the subtree of the flops
+that no unit gate covers, or at the free branch's buffer on the trunk. The
+figure of a branch is the mean arrival at its sinks' clock pins, so the
+delay of its own gate is counted. Each branch is brought up to the latest
+one by ``BUFx4_ASAP7_75t_L`` delay buffers, in three rounds, each measured
+again. Each round counts the buffers that each branch needs and puts them
+at the highest pin of the tree above which every sink needs at least that
+many, so that branches under one driver share them; a sink outside any
+branch stops the hoist above it. No buffer goes at or above a block gate
+copy, where it would switch while the gate is closed. Buffers that every
+load of a copy needs go at the copy's output instead. With a chain at each
+branch head the third routed build had 1,738 balance buffers, which switch
+while the block is enabled; shared, the same placement needs 700. A buffer
+costs 25 to 45 ps with its wire, and 36 to 41 ps at SS ahead of a gate's
+5.9 fF clock pin. The count therefore takes 30 ps for a buffer at a
+buffer's input (``cts_delay_step``) and 38 ps at a gate's clock pin
+(``cts_gate_delay_step``), and every round rounds down, so that no branch
+is taken past the latest one. The branches then end within one buffer below
+it. On the first build of Release 1.3, a last round to the nearest with
+30 ps everywhere took 262 branches past the latest, by up to 17 ps, and the
+latest sink to 342.7 ps at SS where the latest branch before balance was at
+315.1 ps. The builder's own latency buffers are removed before the first
+round, because they balance the gated branches wrongly.
 
 The balance reads placement parasitics, and the routed wires leave a few
 branches early. The ECO stage therefore trims the skew on the extracted
@@ -846,24 +999,103 @@ other branch, and 73.6 ps on the mean arrival.
 
 Insertion delay must be at most 350 ps and skew at most 80 ps at SS, TT and
 FF on the final database with its extracted parasitics, over every sink of
-``core_clk``, the port registers and the SRAM clock pins included. The slew
-at every clock pin must be at most 60 ps at TT, and the tree is built for
-57 ps. At clock tree synthesis the
-tree is judged on placement parasitics against an insertion of about 300 to
-330 ps at SS, which leaves 20 to 50 ps for the routed wires. The gates and
-the tree buffers are SLVT, because a tree of LVT cells cannot reach 350 ps
-(Balalaika-FBC Design Review, CR-1). The balance buffers are LVT. The
-figures of the build of Release 1.1 (commit 5ac73fb, Balalaika-FBC Seventh
-Route: Release 1.1) are listed below.
+``core_clk``, the free branch, the port registers and the SRAM clock pins
+included. The slew at every clock pin must be at most 60 ps at TT, and the
+tree is built for 57 ps. At clock tree synthesis the tree is judged on
+placement parasitics against an insertion of 300 to 330 ps at SS, which
+leaves 20 to 50 ps for the routed wires. The gates and the tree buffers are
+SLVT, because a tree of LVT cells cannot reach 350 ps (Balalaika-FBC Design
+Review, CR-1). The balance buffers are LVT.
 
-=======================================  ==============  =========================
-Figure                                   Limit           Measured
-=======================================  ==============  =========================
-Insertion at SS, placement parasitics    300 to 330 ps   265.2 to 318.5 ps
-Insertion at SS, TT and FF               350 ps max      329.1 / 269.8 / 241.2 ps
-Skew at SS, TT and FF                    80 ps max       72.7 / 65.4 / 63.9 ps
-Clock pin slew at TT                     57 ps max       35.1 ps
-=======================================  ==============  =========================
+The block gate's cost was derived before the tree was built, level by
+level, from the latest sink of Release 1.2 at SS on its final database
+(derates removed, as the clock script reads it) and from the SS Liberty.
+Only the trunk's end and the two levels that the gate replaces change. The
+last trunk stage drives the clock pins of four copies (23.7 fF) in place
+of two buffer inputs (4.7 fF), so it is a ``BUFx24_ASAP7_75t_SL``, which
+takes 29 to 34 ps at its 30 fF against 21 to 25 ps for the
+``BUFx16f_ASAP7_75t_SL`` at 11 fF. The 19 fF more at the ends of its wires,
+about 35 um of M5 each, add about 5 ps. A copy at half the load of a
+second-level node (6 fF) takes 17 to 19 ps against 22 to 25 ps for the
+``BUFx16f_ASAP7_75t_SL`` at 13 fF. The copy of the ungated flops' subtree
+loads the trunk's repeater with 3.6 fF more than that subtree's root buffer
+did. The budget is listed below.
+
+=====================  ======================  =======  ===========  =======
+Level                  Cell, Release 1.3       1.2 ps   Change (ps)  1.3 ps
+=====================  ======================  =======  ===========  =======
+Pin buffer             ``BUFx24``              27.5     0            27.5
+Trunk repeater         ``BUFx16f``             55.7     +1           56.7
+First level            ``BUFx24`` last stage   100.0    +9, +5       115.0
+Second level           ``ICGx8DC`` copies      127.0    -3           139.0
+Latest sink            unchanged below         329.2    +12          341.2
+=====================  ======================  =======  ===========  =======
+
+The gate therefore costs about 12 ps at SS, which leaves about 9 ps under
+the cap on the final database, and puts the judgement at clock tree
+synthesis near 330 ps, the top of its range.
+
+The block gate's enable is timed as the copies' own clock gating check
+(the ``ICGx8DC_ASAP7_75t_SL`` setup and hold on ENA) in both modes, at the
+copies' early clock. At SS the copies see the clock at about 115 ps, over
+200 ps before the leaf flops, and the ENA setup is 70 to 87 ps for a rising
+enable. With 30 ps of uncertainty the enable must arrive by about 1,000 ps
+after the edge. The gathered register (``block_active_q``) is on the free
+branch, which is balanced to the leaf latency (about 340 ps), and its clock
+to output takes about 70 ps, which leaves about 590 ps for its gate and its
+wire to the copies. ``pix_valid`` is launched by the blend unit's port
+register, whose edge the port budget puts at the block's mean insertion
+(about 320 ps), 400 ps before the port. That leaves about 280 ps for the
+input buffer, one gate and the wire to the copies, which run up to 130 um
+from the west pins, since the copies stand at the second-level nodes. Both
+paths are reported by the clock tree and final stages, and the clock script
+reads their worst slack at every corner in both modes.
+
+The latest branch of Release 1.3 before balance lies 15.7 ps later at SS
+than that of Release 1.1 (315.8 against 300.1 ps), near the derived 12 ps.
+The balance of section 11.3, which takes no branch past the latest one, took
+that back at the latest sink. On placement parasitics the clock script reads
+within 1 ps of the insertion at SS of Release 1.1's placed tree, which that
+release carried to 329.1 ps on its final database. The cost moved to the
+hold cells. The branches now end up to one balance buffer below the latest,
+and so closer to the SRAM clocks, and hold repair at clock tree synthesis
+put in 3,203 cells (1,601 on SRAM inputs, 606 on scan links, 996 functional)
+against 2,253 (930, 606 and 717). A last round that rounds up where that
+takes a branch at most 10 ps past the latest read 323.5 ps and 3,036 cells,
+and one that rounds to the nearest 338.8 ps and 2,731 cells.
+
+On the same build, the path from ``pix_valid`` to the farthest copy is the
+worst setup path of the block once the tree is built (-89.6 ps at SS), and
+the stage's repair closes it at +1.6 ps. Its input buffer and gates then
+take 207 ps, one of them an inverter that also drives the tile writer's
+input registers (77 ps), and two repeaters on the way to the copy take 75
+ps, against the 280 ps derived above. The paths from the registers of the
+free branch keep 299 ps or more, 502 ps from the gathered register.
+
+The figures at clock tree synthesis (``make cts``) are listed below with
+those of the build of Release 1.1 (commit 5ac73fb, Balalaika-FBC Seventh
+Route: Release 1.1), whose tree Release 1.2 kept. The clock script reads
+the late arrival without derates, and the stage report the mean arrival
+with them.
+
+=========================================  =============  =================  =================
+Figure                                     Limit          Release 1.1        Release 1.3
+=========================================  =============  =================  =================
+Latest branch before balance at SS         none           300.1 ps           315.8 ps
+Insertion at SS, stage report              300 to 330 ps  265.2 to 318.5 ps  271.6 to 315.1 ps
+Insertion at SS, TT and FF, clock script   350 ps max     330.2 / 263.5 /    330.7 / 270.6 /
+on placement parasitics                                   229.1 ps           241.3 ps
+Skew at SS, TT and FF, clock script on     80 ps max      57.5 / 47.4 /      48.1 / 42.1 /
+placement parasitics                                      42.8 ps            49.4 ps
+Insertion at SS, TT and FF, final          350 ps max     329.1 / 269.8 /    not routed
+                                                          241.2 ps
+Skew at SS, TT and FF, final               80 ps max      72.7 / 65.4 /      not routed
+                                                          63.9 ps
+Clock pin slew at TT, placement and final  57 ps max      26.9 / 35.1 ps     29.8 ps / not
+                                                                             routed
+Worst enable setup slack at SS, stage      0 ps min       none               +1.6 ps
+report                                                                       (``pix_valid``)
+=========================================  =============  =================  =================
 
 11.5 SRAM clocks and hold
 -------------------------
