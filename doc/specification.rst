@@ -535,6 +535,13 @@ pass controller the snapshot responder's ready and acknowledge flags, which
 the register port samples, run ahead of the gate, and the snapshot data and
 IDLE are behind it.
 
+The register port (``u_reg_port``) holds 203 flops in the placed netlist of
+Release 1.3 (``3_place.odb`` of the build of commit 5914948). Of these, 157
+are on ``reg_clk`` and 46 on the core side, 4 of them the synchronizers on
+the free branch. With the two flops of its reset synchronizer, the
+``reg_clk`` domain has 159 flops, and the 157 that are not synchronizer
+stages form the sixteenth scan chain. Other sections refer to these counts.
+
 Every crossing path is bounded at 1.0 ns of delay, one core cycle in
 ``func``, and its hold check is removed.
 
@@ -854,8 +861,11 @@ its minimum of four, and leaves it ungated with a feedback multiplexer on
 every bit. Synthesis adds 8 gates on narrow banks. The frozen netlist has 97
 gates, and 16,719 of its 17,383 flops (96.2%) are behind one (gating script
 on ``make synth`` of commit 8387345), against the target of 90%. The
-register port's 203 flops have no gate of their own. The block gate adds a
-gate above every ``core_clk`` flop but the 11 of the free branch.
+register port's flops (section 8.1) have no gate of their own. The block gate adds a
+gate above every ``core_clk`` flop but the 11 of the free branch. It is not
+counted toward the target of 90%, because it gates by the block's activity
+and not by a register's own enable, so the target is judged on the unit and
+engine gates alone. The gating check prints both shares.
 
 11.2 Structure
 --------------
@@ -952,8 +962,9 @@ Leaf gate copy      ``ICGx8DC_ASAP7_75t_SL``    At most 28 flops within
                                                 30 um, or one SRAM clock pin
 ==================  ==========================  ==============================
 
-``reg_clk`` drives only the register port's 159 flops through a small tree of
-its own beside the register pins, built by the tool without gates.
+``reg_clk`` drives only the flops of its domain (section 8.1) through a
+small tree of its own beside the register pins, built by the tool without
+gates.
 
 11.3 Balance
 ------------
@@ -1153,8 +1164,9 @@ those links is also met by delay cells.
 12. Scan
 ========
 
-There are sixteen scan chains. Fifteen hold the 17,222 ``core_clk`` flops,
-1,148 or 1,149 to a chain, and the sixteenth holds the 157 ``reg_clk`` flops,
+There are sixteen scan chains. Fifteen hold the 17,224 scanned ``core_clk`` flops of Release 1.3,
+1,148 or 1,149 to a chain, and the sixteenth holds the scanned ``reg_clk``
+flops (section 8.1),
 so no chain changes clock. The four reset synchronizer flops are not scanned.
 A core chain takes 11.5 us to shift at 100 MHz. The chains are stitched in
 placement order after global placement (``make place`` on commit 8387345).
