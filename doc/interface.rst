@@ -7,7 +7,9 @@ on a 256-bit pixel stream, compresses each tile into a 1,024-bit slot and
 writes the result to the system cache through an AXI4 write master. Software
 controls it through a request/acknowledge register port on its own clock. The
 encoding and the internal design are given in the Balalaika-FBC
-Specification.
+Specification. Release 1.3 stops the core clock inside the block while it is
+idle, and every port behaves exactly as in Release 1.2, cycle for cycle, so
+nothing in this document changes with it.
 
 1. Ports
 ========
