@@ -11,8 +11,9 @@ and corners, the clock and power plans, and the design's own hazards. Only
 faults shown by a failing case are kept. Rows DR-1 to DR-10 come from the
 review of the first plan, R2-1 to R2-4 from the review of the revised plan,
 SP-1 to SP-4 were found while the specification was written, CR-1 to CR-5
-come from the review of the clock plan, and EC-1 to EC-4 from the review of
-the busy table index change of Release 1.2. The specification contains every
+come from the review of the clock plan, EC-1 to EC-4 from the review of
+the busy table index change of Release 1.2, and BG-1 to BG-5 from the review
+of the block clock gate of Release 1.3. The specification contains every
 fix, and the RTL frozen at commit 8387345, the testbenches and the flow follow
 them. The cases of the second review were already handled by the design as
 it stood and needed no change. The severity is high where a tile is lost or
@@ -221,6 +222,53 @@ listed below.
 |         | mark and the clear go to different         |          | carry one address is unchanged.          | addresses, seen to fail with       |
 |         | entries, and the marked entry stays set    |          |                                          | +beat_address_fault on             |
 |         | until a core reset.                        |          |                                          | +test=directed.                    |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| BG-1    | A counter read arrives while the gate is   | High     | The gathered register block_active_q     | Forced-open comparison             |
+|         | closed. The request synchronizer opens     |          | also samples pix_valid, each             | (tests/gate_compare) on the 12     |
+|         | edge k+1, but in cycle k+1 the difference  |          | synchronizer difference and the reset    | bench runs and 10 wake runs: no    |
+|         | is gone and the gathered register still    |          | term, so every wake opens at least two   | difference. Dropping pix_valid     |
+|         | holds the terms of cycle k, so edge k+2    |          | edges (Balalaika-FBC Specification,      | from the gathered register alone   |
+|         | stays closed and the acknowledge slips a   |          | section 11.1). The snapshot responder's  | is caught by the wake pixel run.   |
+|         | cycle. A first beat followed by a one-     |          | flags run on the free branch.            | Dropping request_change from it    |
+|         | cycle gap in pix_valid loses its write-    |          |                                          | alone is caught by nothing,        |
+|         | data load the same way.                    |          |                                          | because the responder's flags are  |
+|         |                                            |          |                                          | on the free branch (listed as      |
+|         |                                            |          |                                          | redundant in the run record).      |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| BG-2    | The enable is cleared in mid-frame and the | High     | The specification derives the settle     | Wake run +test=disable: IDLE read  |
+|         | last header B response is taken at edge m. |          | count from the longest chain still       | as 1 after the last B response     |
+|         | A gated IDLE flop fed from the gathered    |          | changing after a unit falls idle. Every  | with the gate closed. Forced-open  |
+|         | register would load 1 at m+2, which never  |          | chain ends within the edge that          | comparison on every run. A trial   |
+|         | comes, so software waits on an idle block. |          | block_active_q keeps open, the engine's  | with the gate held one more edge   |
+|         |                                            |          | through the pass controller's term, so   | let the drops of pass_active and   |
+|         |                                            |          | the count is 0. IDLE stays behind the    | reg_core_active go uncaught, so    |
+|         |                                            |          | gate.                                    | the count stays 0.                 |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| BG-3    | One ICGx8DC copy in place of each first-   | Medium   | Each first-level buffer becomes a BUFx24 | Clock tree synthesis: latest sink  |
+|         | level BUFx16f takes 39 to 65 ps into 46 to |          | last trunk stage, and each second-level  | 315.1 ps and skew 43.6 ps at SS on |
+|         | 92 fF at SS against 32 to 49 ps for the    |          | buffer is replaced by two copies at no   | placement parasitics (stage        |
+|         | buffer, with 61 to 118 ps of output slew,  |          | more than 46 fF each. Copies in the      | report). Final database (make      |
+|         | and either form of the gate spends 10 to   |          | first level, driven from the trunk's     | check-clock): insertion 324.3 /    |
+|         | 20 ps of the 20.8 ps left under the cap.   |          | repeater, saw 197 ps of slew at SS and   | 268.6 / 243.4 ps and skew 59.5 /   |
+|         |                                            |          | cost about +23 ps. The budget is derived | 51.6 / 61.2 ps at SS, TT and FF,   |
+|         |                                            |          | level by level in the specification,     | release build of 5914948.          |
+|         |                                            |          | section 11.4.                            |                                    |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| BG-4    | The reset synchronizer's output is         | Low      | The reset term enters the enable from    | Wake runs at the minimum length    |
+|         | asserted asynchronously. If it fed the     |          | block_reset_q, a free-branch flop that   | from a closed gate, core reset     |
+|         | enable directly and core_rst_n fell near a |          | samples the synchronizer's output. The   | alone, register reset alone and    |
+|         | copy's clock edge while the gate was       |          | core reset needs three edges instead of  | both, also at 3 and 2 cycles.      |
+|         | closed, the latch could resolve late and   |          | two, within the six that the 4-cycle     | Four-state reset simulation        |
+|         | send a runt pulse down every gated branch, |          | minimum gives, so the interface's        | (tests/xcheck), which fails with   |
+|         | the SRAM clock pins included.              |          | minimum does not change.                 | block_reset_q dropped.             |
++---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
+| BG-5    | At one single-pass tile per 32 cycles the  | Low      | Quarter-load and full-load standard-cell | make check-power on the final      |
+|         | gate never closes, while the copies'       |          | power are each held within 2% of Release | database: full load 41.25 mW (0.7% |
+|         | heavier clock pins, the free branch's      |          | 1.2's (12.96 and 41.56 mW).              | under Release 1.2), quarter 12.64  |
+|         | buffers and the gather add a little power, |          |                                          | mW (2.5% under, outside the band   |
+|         | so a goal of no more than 31.2% had no     |          |                                          | on the low side), idle 0.69 mW     |
+|         | tolerance.                                 |          |                                          | (1.7% of full), release build of   |
+|         |                                            |          |                                          | 5914948.                           |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 
 The grant path that placement found between the slot ports and the engines'

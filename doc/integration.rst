@@ -106,16 +106,17 @@ clocked at the block's clock latency. The blend unit's and the cache fabric's
 port registers must therefore be balanced to the insertion delay of the
 block's ``core_clk`` tree, measured from the ``core_clk`` pin. The last
 measured figures are listed below. They come from the clock check (``make
-check-clock``) on the final database of Release 1.2, the busy table index
-ECO (Balalaika-FBC Busy Table Index ECO: Release 1.2), with extracted
-parasitics. The ECO left the clock tree as it was in Release 1.1.
+check-clock``) on the final database of Release 1.3 (``make signoff`` of
+commit 5914948), with extracted parasitics. The block clock gate of Release
+1.3 changed the tree, and the far-side trees must be balanced again to
+these figures.
 
 ======  ==================  ==========
 Corner  Insertion (ps)      Skew (ps)
 ======  ==================  ==========
-SS      329.2               72.7
-TT      269.8               65.4
-FF      241.2               63.8
+SS      324.3               59.5
+TT      268.6               51.6
+FF      243.4               61.2
 ======  ==================  ==========
 
 The insertion delay is that of the latest sink, and the sinks spread over the
@@ -123,7 +124,7 @@ skew below it. The target of the Balalaika-FBC Specification, section 11
 (350 ps) is met at every corner. A far-side register
 that is clocked earlier or later than the block's reference register eats
 into its side's budget by the difference, and across the corners that
-difference moves by up to 329.2 - 241.2 = 88.0 ps unless the far side's
+difference moves by up to 324.3 - 243.4 = 80.9 ps unless the far side's
 tree tracks the block's. The ``reg_clk`` tree is small and has not been
 measured on its own, and its 2.0 ns budgets leave room for it.
 
@@ -166,9 +167,28 @@ The block's grid is sized for a static drop of at most 3% per rail (21 mV)
 from the M9 pins to any cell, at 100 mW in all (Balalaika-FBC Specification,
 section 10). The parent's drop to the M9 pins adds to the block's, so the
 parent grid must keep its own share within the chip's budget, with the
-block's 3% assumed. The sign-off run of Release 1.2 measured 2.33%.
+block's 3% assumed. The sign-off run of Release 1.3 measured 1.81%.
 For the parent's analysis the block draws the full-load power of the
 Balalaika-FBC Power Run, standard cells and SRAMs together.
+
+From Release 1.3 on, a clock gate at the root of ``core_clk`` stops the
+whole core clock tree while the block is idle, that is with no beat offered,
+no tile held, no AXI transfer queued or outstanding and no register access
+under way. Only the trunk, the gate's copies, a free-running branch of 11
+flops and the ``reg_clk`` domain then switch. The standard cells draw
+0.69 mW at idle against 41.25 mW at full load (1.7%, at TT, in the release
+build), where Release 1.2 drew 6.05 mW. The SRAMs' own idle figure is an
+estimate from their typical-only views.
+
+The gate needs no action from the parent. A beat on the pixel stream, a
+register access that changes ENABLE or reads a counter, and a core reset
+each open it at the edge that takes them, and the block then behaves
+exactly as if its clock had never stopped, so the ports show no extra
+latency. The block closes the gate by itself once every unit has settled.
+Both clocks must keep running while the block is idle, because the free
+branch watches for the wake. In ``shift`` the test enable opens the gate. The load that the parent's clock driver sees does not
+change with the gate, because the copies stand behind the block's own pin
+buffer and trunk.
 
 5. Eight copies
 ===============
@@ -367,7 +387,7 @@ The block has sixteen scan chains of muxed scan flops. Each chain takes its
 flops in placement order and is stitched again by leaf clock net after the
 clock tree. Every flop is scanned except the four of the two reset
 synchronizers. The chains as traced by the shift check (``make check-
-shift``) on the final database of Release 1.2 are listed below. Every scan
+shift``) on the final database of Release 1.3 are listed below. Every scan
 flop (``SDFHx1_ASAP7_75t_L``) passes its data on from its inverting output,
 so a chain of odd length (parity 1) presents its input inverted at
 ``scan_out``.
@@ -375,9 +395,13 @@ so a chain of odd length (parity 1) presents its input inverted at
 =======  ============  =======  ======  ====================================
 Chain    Clock         Flops    Parity  Ports
 =======  ============  =======  ======  ====================================
-0 to 6   ``core_clk``  1,148    0       ``scan_in[n]``, ``scan_out[n]``
+0 to 2   ``core_clk``  1,148    0       ``scan_in[n]``, ``scan_out[n]``
+3        ``core_clk``  1,149    1       ``scan_in[3]``, ``scan_out[3]``
+4 to 6   ``core_clk``  1,148    0       ``scan_in[n]``, ``scan_out[n]``
 7        ``core_clk``  1,149    1       ``scan_in[7]``, ``scan_out[7]``
-8 to 13  ``core_clk``  1,148    0       ``scan_in[n]``, ``scan_out[n]``
+8 to 10  ``core_clk``  1,148    0       ``scan_in[n]``, ``scan_out[n]``
+11       ``core_clk``  1,149    1       ``scan_in[11]``, ``scan_out[11]``
+12, 13   ``core_clk``  1,148    0       ``scan_in[n]``, ``scan_out[n]``
 14       ``core_clk``  1,149    1       ``scan_in[14]``, ``scan_out[14]``
 15       ``reg_clk``   157      1       ``scan_in[15]``, ``scan_out[15]``
 =======  ============  =======  ======  ====================================
@@ -415,5 +439,5 @@ Every figure that passes through them is therefore an estimate:
 * the block's area and timing wherever a real SRAM differs in size, pins or
   delay.
 
-The clock insertion delay of section 2.2 is that of Release 1.2.
+The clock insertion delay of section 2.2 is that of Release 1.3.
 The power and IR figures of section 4 are at the typical corner only.

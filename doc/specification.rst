@@ -474,12 +474,11 @@ listed in the integration notes (Balalaika-FBC Integration Notes, section
 5.4). Equal addresses always give equal indexes, so the order rule for one
 address is that of Release 1.1.
 
-The index is added to the released layout as an ECO (Balalaika-FBC Busy
-Table Index ECO: Release 1.2). Each of the three registers that hold a tile
-address feeds a cone of 54 SLVT cells (a carry-save stage of full adders
-and a 6-bit adder), and the readers of its bits [5:0] that lead to the busy
-table, the engines' write registers or the tracking queue take the cone's
-output instead. No register is added, and the clock tree is not changed.
+Release 1.2 added the index to the released layout of Release 1.1 as an
+ECO (Balalaika-FBC Busy Table Index ECO: Release 1.2), with one cone of 54
+SLVT cells for each of the three registers that hold a tile address. From
+Release 1.3 on the index is part of the RTL (``fbc_pkg::busy_index``) and is
+synthesized with the rest of the block.
 
 The testbench measures five strides in ``+test=alternate``, each over 576
 tiles of the workload's content from base 0x3B6A5 with the window of
@@ -1098,15 +1097,19 @@ Insertion at SS, TT and FF, clock script   350 ps max     330.2 / 263.5 /    330
 on placement parasitics                                   229.1 ps           241.3 ps
 Skew at SS, TT and FF, clock script on     80 ps max      57.5 / 47.4 /      48.1 / 42.1 /
 placement parasitics                                      42.8 ps            49.4 ps
-Insertion at SS, TT and FF, final          350 ps max     329.1 / 269.8 /    not routed
-                                                          241.2 ps
-Skew at SS, TT and FF, final               80 ps max      72.7 / 65.4 /      not routed
-                                                          63.9 ps
-Clock pin slew at TT, placement and final  57 ps max      26.9 / 35.1 ps     29.8 ps / not
-                                                                             routed
-Worst enable setup slack at SS, stage      0 ps min       none               +1.6 ps
-report                                                                       (``pix_valid``)
+Insertion at SS, TT and FF, final          350 ps max     329.1 / 269.8 /    324.3 / 268.6 /
+                                                          241.2 ps           243.4 ps
+Skew at SS, TT and FF, final               80 ps max      72.7 / 65.4 /      59.5 / 51.6 /
+                                                          63.9 ps            61.2 ps
+Clock pin slew at TT, placement and final  57 ps max      26.9 / 35.1 ps     29.8 / 36.3 ps
+Worst enable setup slack at SS, stage      0 ps min       none               +1.6 / +25.4 ps
+report and final                                                             (``pix_valid``)
 =========================================  =============  =================  =================
+
+The final figures of Release 1.3 are those of ``make signoff`` from a clean
+checkout of commit 5914948: the clock script on the final database with its
+SPEF, sign-off's clock pin slew, and the final stage's report of the
+enable paths.
 
 11.5 SRAM clocks and hold
 -------------------------

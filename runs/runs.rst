@@ -70,6 +70,14 @@ busy_index_slvt    ECO, final   +24.7   0.0     +2.1    n/a       0     16,909  
 signoff_eco        sign-off     +24.9   0.0     +2.1    n/a       0     16,909  26 Dec 09:00  92eb3d2
 signoff_rel_1_2    sign-off     +26.6   0.0     +2.1    n/a       0     16,888  26 Dec 12:10  998ee57
 signoff_eco_1_2    sign-off     +24.9   0.0     +2.1    n/a       0     16,909  26 Dec 12:10  92eb3d2
+cts_gate_first     clock tree   n/a     n/a     n/a     n/a       n/a   n/a     26 Dec        scratch
+cts_round_near     clock tree   n/a     n/a     n/a     n/a       n/a   n/a     26 Dec        f6d92f1
+cts_round_up       clock tree   n/a     n/a     n/a     n/a       n/a   n/a     26 Dec        f6d92f1
+cts_round_down     clock tree   +0.3    0.0     +3.6    n/a       n/a   n/a     26 Dec 15:37  f6d92f1
+route_rel_1_3      global rt.   -2.1    -0.005  +6.4    0         n/a   n/a     26 Dec 15:46  f6d92f1
+route_rel_1_3      detail rt.   +6.8    0.0     +4.8    0         0     n/a     26 Dec 16:08  f6d92f1
+eco_rel_1_3        ECO, final   +25.4   0.0     +5.3    n/a       0     n/a     26 Dec 16:30  f6d92f1
+signoff_rel_1_3    sign-off     +25.4   0.0     +4.1    n/a       0     17,000  26 Dec 17:08  f6d92f1
 =================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
 
 2. Records
@@ -148,3 +156,14 @@ The rows signoff_rel_1_2 and signoff_eco_1_2 are ``make signoff`` from a
 clean checkout of commit d6d4a1b in an empty build folder, the build of
 Release 1.2: the frozen design's sign-off (``SIGNOFF PASS fbc: 29 passed``)
 and the ECO's (``SIGNOFF PASS fbc_busy_index: 30 passed``).
+
+The rows cts_gate_first to cts_round_down are the clock tree trials of
+Release 1.3 on one placement of the block gate RTL, the first on a scratch
+copy of the RTL with the gate added by hand: copies in place of the
+first-level buffers (about +23 ps), then three rules for the last balance
+round, to the nearest (338.8 ps at SS, 2,731 hold cells), up within 10 ps
+(323.5 ps, 3,036) and down (315.1 ps, 3,203), which was kept. Only the kept
+rule's slacks were recorded. The rows route_rel_1_3 to signoff_rel_1_3 are
+``make signoff`` from a clean checkout of commit 5914948 in an empty build
+folder, the build of Release 1.3 (``SIGNOFF PASS fbc: 30 passed``). All are
+described in Balalaika-FBC Block Clock Gate: Release 1.3.

@@ -29,13 +29,10 @@ KINDS = (
     ("hold",   (235, 150, 40)),
     ("clock",  (210, 40, 40)),
     ("macro",  (90, 90, 90)),
-    ("eco",    (220, 0, 220)),
 )
 
 
 def kind_of(name, master):
-    if name.startswith("eco_busy_"):
-        return "eco"
     if master.startswith(("FILLER", "DECAP")):
         return "fill"
     if master.startswith("TAPCELL"):
