@@ -39,6 +39,15 @@ Sign-off             +25.4 ps  +4.1 ps   n/a        0         120,861
 The route and ECO rows are the flow's own reports on extracted parasitics,
 the sign-off row the whole run, and the cell counts leave out fill and taps.
 
+The release commit efde318 differs from the build's commit only in
+documents, run records, the pending list, the layout picture and the
+picture script. ``signoff run signoff/fbc.toml --release`` on efde318, on
+the same build, ended in ``SIGNOFF PASS fbc: 30 passed``, and ``make
+handoff`` on it passed its check (10 views agree, 737 ports, 120,867
+cells). ``signoff run --record`` with the checks that give the main figures
+then renewed ``runs/signoff.csv`` from the build (cell area 17,000.1 um2,
+power 76.25 mW, setup +25.4 ps, hold +4.1 ps, wire length 923,529 um).
+
 
 2. Idle power by group
 ======================

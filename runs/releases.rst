@@ -15,6 +15,7 @@ Release  Release commit  Build commit   Rebuilt by
 1.0      d566c1e         48e0ee2        ``make signoff`` in a clean checkout of d566c1e
 1.1      8816461         5ac73fb        ``make signoff`` in a clean checkout of 8816461
 1.2      9cf6850         d6d4a1b        ``make signoff`` in a clean checkout of 9cf6850
+1.3      efde318         5914948        ``make signoff`` in a clean checkout of efde318
 =======  ==============  =============  ==============================================
 
 Release 1.2 is the busy table index ECO on Release 1.1's final database,
@@ -78,3 +79,10 @@ Idle / quarter of full                     14.5% / 31.2%               14.6% / 3
 Power, workload (sign-off)                 76.70 mW                    76.71 mW
 IR drop                                    2.33%                       2.33%
 =========================================  ==========================  ==========================
+
+4. Release 1.2 against Release 1.3
+==================================
+
+Release 1.3 is a respin from RTL with a block clock gate at the root of
+``core_clk``. Its figures against Release 1.2 are given in Balalaika-FBC
+Block Clock Gate: Release 1.3, section 6.

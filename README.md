@@ -56,7 +56,7 @@ SRAM layout, so the macros are empty cells in the GDS.
 
 | Release | Commit | Rebuild |
 |---|---|---|
-| 1.3 | build of 5914948 | `make signoff` in a clean checkout of 5914948 |
+| 1.3 | efde318 (build of 5914948) | `make signoff` in a clean checkout of efde318 |
 | 1.2 | 9cf6850 (build of d6d4a1b) | `make signoff` in a clean checkout of 9cf6850 |
 | 1.1 | 8816461 (build of 5ac73fb) | `make signoff` in a clean checkout of 8816461 |
 | 1.0 | d566c1e (build of 48e0ee2) | `make signoff` in a clean checkout of d566c1e |
@@ -70,7 +70,11 @@ Release 1.3.
 
 Release 1.3 is signed off: `make signoff` from a clean checkout of
 5914948 in an empty build folder ended in `SIGNOFF PASS fbc: 30 passed`
-with every own check passing.
+with every own check passing. The release commit efde318 differs from
+5914948 only in documents, run records, the pending list, the layout
+picture and the picture script. `signoff run --release` on efde318, on that
+build, ended in `SIGNOFF PASS fbc: 30 passed`, and `make handoff` on it
+passed its check (10 views agree, 737 ports, 120,867 cells).
 
 Closed:
 - specification, interface, integration notes and the review table, with
