@@ -89,8 +89,8 @@ Closed:
   upper tree
 - power at three loads and idle power by clock group on Release 1.2 and
   Release 1.3 (Balalaika-FBC Power Run, sections 8 and 9)
-- CI (`.ci/run`) on a clean checkout of f2c50d6, empty HOME, dumb terminal
-  (10.1 min)
+- CI (`.ci/run`) on a clean checkout of ffeb5a3, empty HOME, dumb terminal
+  (9.7 min)
 
 Open:
 - hold cells 3,428 against 3,000, and 1,623 on the SRAM inputs against 836
