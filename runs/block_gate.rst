@@ -267,6 +267,18 @@ before ``scan_en`` rises and shifts through all 16 chains. It fails on
 Release 1.2's netlist, which has no block gate, and with the block gate's
 test enable tied to 0 (15 core chains read all wrong bits).
 
+The project's own layout checks that changed were each seen to fail once on
+a bad input, on the placed or clock tree database of the trial build. The
+floorplan check with ``SEED_LAYER=M8``, which adds one signal wire on M8 in
+its session, printed "FAIL, net seeded_m8 is routed on M8". The clock check
+with one SRAM clock pin cut printed "5 SRAM clock pins reached from
+core_clk, 6 macros in the block", and with one copy's enable cut "no clock
+gating setup check at u_block_gate.u_cell_copy2/ENA". The gating check with
+every gate taken as a block gate copy read 0.00% and failed. The idle power
+script failed on a missing activity file, on activity read under the wrong
+scope and on a sum that left the reg_clk domain out (Balalaika-FBC Power
+Run, section 8).
+
 6. Release 1.2 against Release 1.3
 ==================================
 
