@@ -38,6 +38,19 @@ Sign-off             +25.4 ps  +4.1 ps   n/a        0         120,861
 
 The route and ECO rows are the flow's own reports on extracted parasitics,
 the sign-off row the whole run, and the cell counts leave out fill and taps.
+Some lines of the build's log are quoted below.
+
+::
+
+    eco: latest sink 305.7 ps at SS, 0 gate copies trimmed
+    after  slow   setup  wns     25.4 tns       0.0
+    after  fast   hold   wns      5.3 tns       0.0
+    SS     func        264.7      324.3       59.5
+    idle        100.0%     0.356     0.097     0.236     0.689    27.773    28.462      1.7%
+    FIGURE gating_gated_pct 96.17
+    IDLE 9 block gate copies closed for 101 edges in a row before the shift
+    GATE COMPARE PASS
+    SIGNOFF PASS fbc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The release commit efde318 differs from the build's commit only in
 documents, run records, the pending list, the layout picture and the
