@@ -53,10 +53,22 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # ============================================================================
 
 # The clocks are asynchronous. Levels cross through two-flop synchronizers,
-# the bases are quasi static and the snapshot data is held by its handshake,
-# so every crossing path is bounded to one core cycle of delay with hold
-# checks removed.
+# the bases are copied only at the synchronized rise of ENABLE and the
+# snapshot is held by its handshake, so every crossing path is bounded to one
+# core cycle of delay. Hold is removed only at the data pins of the crossings'
+# first flops (the synchronizer first stages, the register read data, the
+# pending bases and the snapshot data). The scan enable reaches chain 15 on
+# reg_clk from a core_clk budget and keeps its hold check there.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+set reg_crossing_pins [get_pins {u_reg_port.u_idle_sync.meta_reg/D
+                                 u_reg_port.u_snap_ack_sync.meta*_reg/D
+                                 reg_rdata*_reg/D}]
+set core_crossing_pins [get_pins {u_reg_port.u_enable_sync.meta_reg/D
+                                  u_reg_port.u_snap_sync.meta_reg/D
+                                  u_reg_port.pending_payload*_reg/D
+                                  u_reg_port.pending_header*_reg/D
+                                  snap_data*_reg/D}]
+set_false_path -hold -from [get_clocks core_clk] -to $reg_crossing_pins
+set_false_path -hold -from [get_clocks reg_clk]  -to $core_crossing_pins

@@ -242,12 +242,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_[string toupper $mode])
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
-# so shift mode would show every gated sink as unclocked. The arrival does
-# not depend on the enable, so the hold on scan_en is lifted here.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
 unset_timing_derate
 
 if {$spef ne ""} {
