@@ -327,11 +327,11 @@ module fbc_pass_ctrl #(
   // Snapshot responder
   // --------------------------------------------------------------------------
 
-  // After a core reset core_ready stays low until the request is seen low, so
-  // the register side abandons a request that met the reset instead of
-  // waiting for an acknowledge that will never come. Both flags run on
-  // core_clk ahead of the block gate, so that a core reset clears them at its
-  // first edge even while the gate is closed, as the register port sees them.
+  // The core reset clears the request synchronizer, so core_ready rises at
+  // the first edge after the release. A read that met the reset sees the
+  // ready flag fall and ends with data 0. Both flags run on core_clk ahead of
+  // the block gate, so that a core reset clears them at its first edge even
+  // while the gate is closed, as the register port sees them.
   logic snap_take;
   logic snap_clk;
 

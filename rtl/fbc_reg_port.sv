@@ -187,8 +187,8 @@ module fbc_reg_port (
           end
         end
         SNAP_WAIT: begin
-          // A core reset keeps core_ready low until the request falls, so
-          // this wait always ends.
+          // A core reset drops the ready flag, which ends a read that met
+          // it. No read starts while the acknowledge still shows high.
           if (ack_sync) begin
             ack_q      <= 1'b1;
             reg_rdata  <= snap_data;
@@ -238,11 +238,13 @@ module fbc_reg_port (
   // --------------------------------------------------------------------------
 
   // The bases are read across the crossing only at the synchronized rise of
-  // ENABLE, while software keeps them stable. The pending set waits one extra
-  // cycle before it may become active so that a tile started in the cycle of
-  // the rise has already cleared core_idle. Acceptance is registered and stays
-  // off in the cycle of the rise, so no tile can take the old active set once
-  // the rise has been seen.
+  // ENABLE, at the third or fourth core_clk edge after the write of CTRL and
+  // before any later register write can land. Base writes in the window
+  // after a core reset are forbidden by the interface. The pending set waits
+  // one extra cycle before it may become active so that a tile started in the
+  // cycle of the rise has already cleared core_idle. Acceptance is registered
+  // and stays off in the cycle of the rise, so no tile can take the old active
+  // set once the rise has been seen.
   logic        enable_last;
   logic        enable_rise;
   logic        pending_valid;
