@@ -63,17 +63,15 @@ module fbc_group_pack (
     assign group_next[g] = {packed_codes, field};
   end
 
-  // A row of widths up to 7 codes to 256 bits or less
-  logic short_row_next;
+  // A row is 32 + 4 * (sum of widths) bits, so widths summing to 56 or
+  // less give at most 256 bits and complete at most one word.
+  logic [6:0] width_sum;
+  logic       short_row_next;
 
-  always_comb begin
-    short_row_next = 1'b1;
-    for (int g = 0; g < 8; g++) begin
-      if (width_next[g][3]) begin
-        short_row_next = 1'b0;
-      end
-    end
-  end
+  assign width_sum = 7'(width_next[0]) + 7'(width_next[1]) + 7'(width_next[2]) + 7'(width_next[3])
+                   + 7'(width_next[4]) + 7'(width_next[5]) + 7'(width_next[6]) + 7'(width_next[7]);
+
+  assign short_row_next = (width_sum <= 7'd56);
 
   always_ff @(posedge clk) begin
     group <= group_next;
