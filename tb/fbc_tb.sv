@@ -12,8 +12,11 @@ module fbc_tb #(
   // Constants
   // ==========================================================================
 
-  localparam int  CASE_TILES      = 512;
+  localparam int  CASE_TILES      = 514;
   localparam int  DIRECTED_TILES  = 16;
+  localparam int  LIBRARY_END     = 512;
+  localparam int  ALPHA_DIAGONAL  = 512;
+  localparam int  RED_DIAGONAL    = 513;
   localparam int  MAX_TILES       = 4096;
   localparam int  WINDOW_FIRST    = 64;
   localparam int  STRIDE_WINDOW   = 512;
@@ -89,6 +92,7 @@ module fbc_tb #(
       "both_resets": return 9;
       "reenable":    return 10;
       "random":      return 11;
+      "wide_rows":   return 12;
       default:       return -1;
     endcase
   endfunction
@@ -346,6 +350,11 @@ module fbc_tb #(
     $readmemh("tests/cases/tile_payload.hex", case_payload);
     $readmemh("tests/cases/tile_result.hex", case_result);
 
+    // Wide-row tiles after the library
+    $readmemh("tests/cases/wide_row_pixels.hex", case_pixels, 8 * LIBRARY_END);
+    $readmemh("tests/cases/wide_row_payload.hex", case_payload, 4 * LIBRARY_END);
+    $readmemh("tests/cases/wide_row_result.hex", case_result, LIBRARY_END);
+
     for (int passes = 0; passes < 7; passes++) begin
       library_size[passes] = 0;
     end
@@ -365,7 +374,7 @@ module fbc_tb #(
           fail($sformatf("case file tile_payload.hex: tile %0d word %0d past its length is not zero", i, k));
         end
       end
-      if (i >= DIRECTED_TILES) begin
+      if (i >= DIRECTED_TILES && i < LIBRARY_END) begin
         library_tiles[case_passes[i]][library_size[case_passes[i]]] = i;
         library_size[case_passes[i]]++;
       end
@@ -1626,6 +1635,19 @@ module fbc_tb #(
     end
   endtask
 
+  // wait_sent can return at the edge of a tile's last beat before the monitor has counted that beat,
+  // so a report on the run's last tile waits here for the monitor first.
+  task automatic wait_received(int seq, int limit);
+    int waited = 0;
+    while (seq < tile_count && tile_state[seq] == RECEIVING && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (seq < tile_count && tile_state[seq] == RECEIVING) begin
+      fail($sformatf("%s holds %0d of 8 beats after %0d cycles", tile_text(seq), tile_beats[seq], limit));
+    end
+  endtask
+
   task automatic enable_block(logic [39:0] payload_base, logic [39:0] header_base);
     program_bases(payload_base, header_base);
     write_register(CTRL, 32'h1);
@@ -1771,6 +1793,10 @@ module fbc_tb #(
     end
   endtask
 
+  function automatic int window_last(int first, int window);
+    return first + WINDOW_FIRST + window - 1;
+  endfunction
+
   // Window tiles count from first, the first tile of the sequence
   task automatic report_interval(string label, int window, real limit, bit figure, int first = 0, bit bounded = 1'b1);
     longint cycles;
@@ -1779,10 +1805,15 @@ module fbc_tb #(
     int     last_tile;
 
     first_tile = first + WINDOW_FIRST;
-    last_tile  = first + WINDOW_FIRST + window - 1;
+    last_tile  = window_last(first, window);
     if (tile_count <= last_tile) begin
       fail($sformatf("%s: only %0d tiles accepted, the window needs %0d", label, tile_count - first,
                      WINDOW_FIRST + window));
+      return;
+    end
+    if (tile_beats[last_tile] != 8 || tile_state[last_tile] == RECEIVING) begin
+      fail($sformatf("%s: the window ends at %s, which holds %0d of 8 beats, no figure taken", label,
+                     tile_text(last_tile), tile_beats[last_tile]));
       return;
     end
     cycles   = tile_last_beat_cycle[last_tile] - tile_first_beat_cycle[first_tile];
@@ -1879,6 +1910,7 @@ module fbc_tb #(
 
     // Stride 64 takes about 40,000 cycles under the low index
     wait_sent(8 * STALL_LIMIT);
+    wait_received(window_last(stride_first, STRIDE_WINDOW), STALL_LIMIT);
     stride_now = 0;
 
     for (int seq = stride_first; seq < tile_count; seq++) begin
@@ -1887,6 +1919,36 @@ module fbc_tb #(
     $display("INFO stride %0d: %0d of %0d tiles waited on an index hit", stride, waits, tile_count - stride_first);
     bounded = !low_index && (stride == 2 || stride == 8 || stride == 64);
     report_interval($sformatf("stride%0d_interval", stride), STRIDE_WINDOW, 8.0, 1'b1, stride_first, bounded);
+  endtask
+
+  // Every row of the alpha diagonal holds a group of width 9 in 68 or 104 bits, and the red diagonal
+  // codes in two passes
+  task automatic run_wide_rows();
+    int first;
+
+    // Alpha and red diagonals in turn
+    configure_fabric(0, 0, 0, 0);
+    next_address = 18'h0C000;
+    for (int i = 0; i < WINDOW_FIRST + 512; i++) begin
+      queue_tile((i % 2 == 0) ? ALPHA_DIAGONAL : RED_DIAGONAL, next_address);
+      next_address++;
+    end
+    enable_block(40'h00_0600_0000, 40'h00_0E00_0000);
+    wait_sent(STALL_LIMIT);
+    wait_received(window_last(0, 512), STALL_LIMIT);
+    report_interval("wide_rows_alternate_interval", 512, 8.0, 1'b1);
+
+    // Alpha diagonal alone
+    wait_open_empty(STALL_LIMIT);
+    first = tile_count;
+    for (int i = 0; i < WINDOW_FIRST + 512; i++) begin
+      queue_tile(ALPHA_DIAGONAL, next_address);
+      next_address++;
+    end
+    wait_sent(STALL_LIMIT);
+    wait_received(window_last(first, 512), STALL_LIMIT);
+    report_interval("wide_rows_single_interval", 512, 8.0, 1'b1, first);
+    final_checks();
   endtask
 
   // Addresses wrap at 2^40 in both areas
@@ -2660,6 +2722,7 @@ module fbc_tb #(
       "both_resets": run_both_resets();
       "reenable":    run_reenable();
       "random":      run_random();
+      "wide_rows":   run_wide_rows();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
 

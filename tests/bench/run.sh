@@ -36,6 +36,7 @@ runs=(
   "+test=reg_reset"
   "+test=both_resets"
   "+test=reenable"
+  "+test=wide_rows"
   "+test=random +seed=11"
 )
 if [ $# -gt 0 ]; then
