@@ -50,9 +50,11 @@ The lengths are the minima of the Balalaika-FBC Interface, section 6.1, and
 are derived in the Balalaika-FBC Specification, section 8.3. A register
 request raised before ``reg_rst_n`` rises is not lost. It is performed after
 the reset within the bounds of the Balalaika-FBC Interface, section 6.3. The
-pixel source and the AXI fabric see ``pix_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``
-low from the assertion of ``core_rst_n`` until two ``core_clk`` edges after
-its release.
+pixel source and the AXI fabric see ``pix_ready``, ``axi_awvalid``,
+``axi_wvalid`` and ``axi_bready`` low from the assertion of ``core_rst_n``
+until two ``core_clk`` edges after its release. With the input buffer empty,
+``pix_ready`` is high from the third rising edge of ``core_clk`` after
+``core_rst_n`` rises.
 
 2. Port timing
 ==============
@@ -91,12 +93,12 @@ timed against the 10 ns clocks with a 5 ns budget, together with its fan-out
 to every scan flop and clock gate. The shift mode therefore also covers a
 capture at the 10 ns period.
 
-Inside the block every input goes to a flop, or a clock gate enable, through
-at most one level of logic, and every output except ``scan_out`` comes from a
-flop. The valid, ready and acknowledge outputs pass through one AND gate with
-the reset. On the pixel stream this leaves 1,000 - 400 - 30 = 570 ps for the
-pin wire, the one gate and the setup of the input register, of which the
-pixel wires across the tile buffers (about 40 um on M6) take under 50 ps.
+Every output except ``scan_out`` comes from a flop, and sign-off times each
+input's path to its first flop or clock gate enable against the budget. The
+valid, ready and acknowledge outputs pass through one AND gate with the
+reset. On the pixel stream this leaves 1,000 - 400 - 30 = 570 ps for the pin
+wire, the logic and the setup of the first flop or gate, of which the pixel
+wires across the tile buffers (about 40 um on M6) take under 50 ps.
 
 2.2 Port register latency
 -------------------------
@@ -284,12 +286,12 @@ Scan                Sixteen chains per copy (section 8).
 5.4 Tiles of a copy
 -------------------
 
-A tile waits while a tile on the same busy table index is still in the
-copy (Balalaika-FBC Interface, section 5.2). From Release 1.2 the index
-mixes every address bit, and the tiles sent to one copy keep full rate at
-every power-of-two stride from 1 to 4,096 (slice = tile[2:0], for one).
-The rule of Release 1.1, which asked for slices chosen by address bits
-above bit 5 or a slice-local tile number, no longer applies.
+A tile waits while a tile on the same busy table index is still in the copy
+(Balalaika-FBC Interface, section 5.2). From Release 1.2 the index mixes every
+address bit, and the tiles sent to one copy keep full rate, at three engines,
+at every power-of-two stride from 1 to 4,096 (slice = tile[2:0], for one). The
+rule of Release 1.1, which asked for slices chosen by address bits above bit 5
+or a slice-local tile number, no longer applies.
 
 Some strides still lose rate. The share of tiles that meet a held index,
 with 16 tiles held, is 0 at 34 of the strides from 1 to 60 and at most
@@ -300,9 +302,9 @@ with 16 tiles held, is 0 at 34 of the strides from 1 to 60 and at most
   165, 166, 171, 183, 187, 191, 202, 205, 208, 211, 214, 226, 227, 229,
   244, 252
 
-The testbench measures 8.553 cycles a tile at stride 49 and full rate at
-strides 2, 8, 63 and 64. A GPU that sends one of the listed strides to a
-copy should choose another slice mapping for it.
+At three engines the testbench measures 8.553 cycles a tile at stride 49 and
+full rate at strides 2, 8, 63 and 64. A GPU that sends one of the listed
+strides to a copy should choose another slice mapping for it.
 
 6. Software sequence
 ====================
@@ -414,7 +416,7 @@ Item                       Setting
 =========================  ===============================================
 ``scan_en``                1 to shift, 0 to capture; 0 in functional use
 ``scan_mode``              1 in test, 0 in functional use (not read by the
-                           logic, held for the constraints)
+                           logic)
 ``core_clk``, ``reg_clk``  10 ns or slower in shift and capture
 Both resets                High (inactive) during shift
 Clock gates                Opened by ``scan_en`` through their test enable

@@ -97,11 +97,10 @@ Port            Dir  Width  Function
 1.5 Test
 --------
 
-The scan ports are used in test only. In functional operation ``scan_en``
-and ``scan_mode`` must be 0, and ``scan_in`` is ignored. ``scan_mode`` is not
-read by the logic and sets only the mode of the constraints. The chains and
-the test settings are given in the Balalaika-FBC Integration Notes, section
-8.
+The scan ports are used in test only. In functional operation ``scan_en`` and
+``scan_mode`` must be 0, and ``scan_in`` is ignored. ``scan_mode`` is not read
+by the logic. The chains and the test settings are given in the Balalaika-FBC
+Integration Notes, section 8.
 
 ==============  ===  =====  ===============================================
 Port            Dir  Width  Function
@@ -208,11 +207,12 @@ bursts' AW transfers, and ``axi_wlast`` is high on the last beat of each
 burst. The AW transfer of a burst may come before, with or after its first W
 beat. Once ``axi_awvalid`` or ``axi_wvalid`` is high, it stays high with its
 payload unchanged until the transfer. Up to 32 bursts can await their B
-response, and no further AW is issued while 32 await. ``axi_bready`` is high
-while any burst awaits its response and low otherwise, so a B response
-offered with none outstanding is not taken. At most one response is taken in
-a cycle, and responses are matched to the bursts in the order of their AW
-transfers.
+response, and no further AW is issued while 32 await. ``axi_bready`` rises
+with ``axi_awvalid`` when no other burst awaits its response and falls one
+cycle after the last awaited response is taken. A slave offers a response only
+for a burst whose AW and last W it has taken (AXI4). At most one response is
+taken in a cycle, and responses are matched to the bursts in the order of
+their AW transfers.
 
 BRESP values OKAY (0) and EXOKAY (1) are success, and SLVERR (2) and DECERR (3)
 are errors, which the block tells apart by ``axi_bresp[1]`` alone. The order
@@ -248,9 +248,9 @@ PASS_COUNT, RAW_COUNT, ERROR_COUNT    12 cycles
 ====================================  ===========
 
 A counter read takes a snapshot of its counter in the core through a
-request/acknowledge crossing and returns it. The snapshot includes every event
-up to one core cycle, and whether an event in the crossing window is included
-is free.
+request/acknowledge crossing and returns it. The value includes every event
+before the ``reg_clk`` edge that samples the request and none after
+``reg_ack`` rises. An event between them may or may not be included.
 
 4.2 Register map
 ----------------
@@ -407,7 +407,10 @@ given below.
 +----------------------------------------+----------------------------------------------+
 | Tile transferred while the core sees   | Whether it belongs to the old or the new     |
 | ENABLE change                          | enable period is free (a window of three     |
-|                                        | core_clk cycles).                            |
+|                                        | core_clk cycles). The core takes the change  |
+|                                        | at the third or fourth rising edge of        |
+|                                        | core_clk after the reg_clk edge at which     |
+|                                        | reg_ack rises for the write of CTRL.         |
 +----------------------------------------+----------------------------------------------+
 
 5.3 Register port
@@ -467,7 +470,8 @@ Inside the block each reset stays active until the second rising edge of its
 clock after the port rises. No port accepts a transfer in that time.
 ``pix_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low
 while the core reset is active inside the block, and ``reg_ack`` is low while
-the register reset is.
+the register reset is. With the input buffer empty, ``pix_ready`` is high from
+the third rising edge of ``core_clk`` after ``core_rst_n`` rises.
 
 6.2 Core reset alone
 --------------------
@@ -488,7 +492,8 @@ working. Accesses that meet a core reset end as follows.
 | Counter read during the reset or in    | Acknowledged within 12 reg_clk cycles of the |
 | the first cycle after it               | request or of core_rst_n rising, whichever   |
 |                                        | is later. It returns 0 or the count from     |
-|                                        | before the reset.                            |
+|                                        | before the reset (0 during the first core    |
+|                                        | reset after power-up).                       |
 +----------------------------------------+----------------------------------------------+
 | STATUS read during or after the reset  | IDLE reads 1 once the synchronizer has       |
 |                                        | caught up (section 4.3).                     |

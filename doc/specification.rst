@@ -16,7 +16,9 @@ The engine count is the parameter ``NUM_ENGINES`` (default 3, legal 3 to 5).
 It was fixed at the first synthesis as the smallest legal count, which comes
 nearest the planned size. Every size in this document that depends on the
 engine count is given as a formula and evaluated at three engines. The
-ports, the register map, the memory image and the outcome of every reset are
+rates of section 7 are required and measured at three engines. A build at
+four or five engines is verified for its function only. The ports, the
+register map, the memory image and the outcome of every reset are
 given in the Balalaika-FBC Interface.
 
 At three engines the block has about 112,000 standard cells, 111,899 in the
@@ -165,16 +167,17 @@ pushes. The head's valid and buffer flags have flops of their own, so the
 word request leaves the engine from a flop.
 
 The stall of E1 to E6 is registered, so it is predicted a cycle ahead from
-bounds on the rows in E5 and E6. A row whose group widths are all below 8
-(at most 256 bits) completes at most one word, any other row two, and a
-pass's last row one more. Without a stall, the pipeline stalls in the next
-cycle when the bounds of the two rows add up to more than the queue's free
-places. During a stall it stays stalled while the bound of the row in E6
-alone exceeds them. The registered stall never credits a pop of the same
-cycle, which keeps the grant out of the stall logic at the cost of an
-occasional extra stall cycle. The sequencer issues no read in a cycle that
-precedes a predicted stall, and the one row that E0 can still deliver in a
-stalled cycle is kept in a holding register until E1 takes it.
+bounds on the rows in E5 and E6. A row is 32 + 4 x (sum of its eight group
+widths) bits, so a row whose widths sum to 56 or less (at most 256 bits)
+completes at most one word, any other row two, and a pass's last row one more.
+E4 flags the row from the sum of the widths that it computes. Without a stall,
+the pipeline stalls in the next cycle when the bounds of the two rows add up
+to more than the queue's free places. During a stall it stays stalled while
+the bound of the row in E6 alone exceeds them. The registered stall never
+credits a pop of the same cycle, which keeps the grant out of the stall logic
+at the cost of an occasional extra stall cycle. The sequencer issues no read
+in a cycle that precedes a predicted stall, and the one row that E0 can still
+deliver in a stalled cycle is kept in a holding register until E1 takes it.
 
 From the row at which a pass's running length passes 1,024 bits, E6 pushes no
 word, so no word past word 3 of a slot is ever written. The RTL asserts that
@@ -367,7 +370,9 @@ above.
 Full rate is one tile every 8 cycles, one beat a cycle. With N engines and
 tiles averaging P passes, each engine receives a tile every 8N cycles and
 spends 8 tile buffer cycles writing it and 8P reading it. Full rate is
-required up to P = N / 2, where the port load is (8 + 4N) / 8N, which is 20
+required up to P = N / 2 for any tile content, with P the mean over each
+block of 64 tiles, in random order, as the workload of section 7.3 queues
+them, where the port load is (8 + 4N) / 8N, which is 20
 of 24 cycles (83%) at three engines. The two contexts hide the turnaround of
 section 3.2, leaving at most one idle cycle in 17 while both hold multi-pass
 tiles. The port would saturate at P = N - 1, and the eight places of each
@@ -397,10 +402,10 @@ Three engines would then accept a tile every 18.7 cycles. The slot buffers
 need 5 x 4 + 4 + 4 = 28 cycles a tile, split over two buffers, which is one
 tile every 14 cycles.
 
-The measured figure is 24.488 cycles a tile at three engines (section 7.3),
-so each engine takes about 73 cycles a tile, and the contexts do not overlap
+The measured figure is 23.289 cycles a tile at three engines (section 7.3),
+so each engine takes about 70 cycles a tile, and the contexts do not overlap
 the turnarounds and commits as fully as this estimate assumes. The
-requirement is one tile every 26 cycles, which leaves a margin of about 1.5
+requirement is one tile every 26 cycles, which leaves a margin of about 2.7
 cycles a tile.
 
 7.3 Measurement
@@ -416,22 +421,37 @@ at tile 65, after the start-up fill of the tile places, and the figure is
 stalls gives (8W - 1) / W, just under 8.0.
 
 The runs are listed below with the figures measured at three engines by the
-top-level testbench on commit 8387345. The workload run queues its tiles in
-blocks of 64 that hold 32 x ``NUM_ENGINES`` passes in all.
+top-level testbench on commit 1d651b6. Each run draws every tile at random,
+for its pass count, from the tiles of the reference model's case files,
+except the wide_rows run, whose two tiles are given below. The workload run
+queues its tiles in blocks of 64 that hold 32 x ``NUM_ENGINES`` passes in
+all.
 
-===================================  ======================  ===  ========  ========
-Figure line                          Run and tiles           W    Required  Measured
-===================================  ======================  ===  ========  ========
-``FIGURE tile_interval_cycles``      ``+test=workload``,     512  8.0 max   7.998
-                                     ``NUM_ENGINES`` / 2
-                                     passes on average
-``INFO alternate_interval_cycles``   ``+test=alternate``,    256  8.0 max   7.996
-                                     tiles of 1 and
-                                     ``NUM_ENGINES - 1``
-                                     passes alternating
-``FIGURE six_pass_interval_cycles``  ``+test=six_pass``,     256  26.0 max  24.488
-                                     six passes each
-===================================  ======================  ===  ========  ========
+==========================================  ======================  ===  ========  ========
+Figure line                                 Run and tiles           W    Required  Measured
+==========================================  ======================  ===  ========  ========
+``FIGURE tile_interval_cycles``             ``+test=workload``,     512  8.0 max   7.998
+                                            ``NUM_ENGINES`` / 2
+                                            passes on average
+``INFO alternate_interval_cycles``          ``+test=alternate``,    256  8.0 max   7.996
+                                            tiles of 1 and
+                                            ``NUM_ENGINES - 1``
+                                            passes alternating
+``FIGURE six_pass_interval_cycles``         ``+test=six_pass``,     256  26.0 max  23.289
+                                            six passes each
+``FIGURE wide_rows_alternate_interval``     ``+test=wide_rows``,    512  8.0 max   7.998
+                                            tiles of 1 and 2
+                                            passes alternating
+``FIGURE wide_rows_single_interval``        ``+test=wide_rows``,    512  8.0 max   7.998
+                                            the 1-pass tile alone
+==========================================  ======================  ===  ========  ========
+
+The wide_rows run queues two tiles of the case files that are zero except on
+the diagonal, alpha 255 (one pass, 616 bits, rows of 68 to 104 bits) and
+red 100 (two passes, 1,096 and 976 bits). Each of their rows holds a group of
+width 9 in at most 256 bits, so it runs at full rate only with the word
+bound of section 3.3. The Release 1.3 RTL gave 9.146 cycles a tile on the
+alternating tiles.
 
 7.4 Busy table index
 --------------------
@@ -519,8 +539,10 @@ The only crossings are in the register port. They are listed below.
 
 * ENABLE to the core, and IDLE and the snapshot responder's ready flag back,
   each a level through a two-flop synchronizer (``fbc_sync``).
-* The bases, which software holds stable and the core copies only at the rise
-  of its synchronized ENABLE.
+* The bases, which the core copies only at the rise of its synchronized
+  ENABLE, at the third or fourth ``core_clk`` edge after the write of CTRL and
+  before any later register write can land. A base write in the window after
+  a core reset is forbidden (Balalaika-FBC Interface, section 4.3).
 * The counter snapshot, a four-phase request and acknowledge through two-flop
   synchronizers. The counter select is held with the request, and the data is
   held stable while the acknowledge is high.
@@ -542,14 +564,18 @@ the free branch. With the two flops of its reset synchronizer, the
 stages form the sixteenth scan chain. Other sections refer to these counts.
 
 Every crossing path is bounded at 1.0 ns of delay, one core cycle in
-``func``, and its hold check is removed.
+``func``. Hold is removed only at the data pins of the crossings' first flops
+(the synchronizer first stages, the pending bases, the snapshot data and the
+register read data), so every other path between the clocks keeps its hold
+check.
 
 In ``func``, ``scan_en`` and ``scan_mode`` are held at 0 by case analysis.
 In ``shift`` neither is held. ``scan_en`` is then timed like the other core
 inputs, against the 10 ns clocks with a 5 ns input budget, to every scan
 flop and clock gate, and both its rise and its fall are timed. Its paths
 into the ``reg_clk`` chain would fall under the 1.0 ns crossing bound, which
-leaves no room for the 5 ns budget, so they are bounded at 10 ns instead.
+leaves no room for the 5 ns budget, so they are bounded at 10 ns instead,
+and their hold is checked.
 A capture at the 10 ns period is a ``shift`` cycle with ``scan_en`` low, so
 the ``shift`` mode covers a slow capture as well.
 
@@ -611,9 +637,11 @@ The needs of each domain are these.
   comes one edge later, because it opens the gate through ``block_reset_q``.
   The first edge can come too soon for ``block_reset_q``, the second sets it,
   and the third clears the pipeline's valid flags, every queue pointer and
-  the busy table. The snapshot handshake needs no length, because the
-  responder stays unready after the reset until it sees the request low, and
-  the register port then ends the read by itself. The SRAMs need no reset,
+  the busy table. The core reset clears the snapshot request synchronizer, so the
+  responder's ready flag rises at the first edge after the release. A read
+  that met the reset ends because the register port starts no counter read
+  while its acknowledge synchronizer shows high, and leaves its wait when the
+  ready flag falls. The SRAMs need no reset,
   because their enables come from reset flops. The pixel source and the AXI
   fabric take the same reset and must meet their own minimum. Three edges are
   needed and six are given.

@@ -48,7 +48,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 [[allow]]
 what   = "unread_input"
 names  = ["scan_mode"]
-reason = "the test controller drives it with scan_en; the block has no test logic beyond the chains, and shift mode holds it by case analysis"
+reason = "the test controller drives it with scan_en; the block has no test logic beyond the chains"
 
 [[allow]]
 what   = "constant_output"
@@ -104,7 +104,7 @@ scheme = "qualified"
 from   = ["u_reg_port.payload_hi[*]_reg", "u_reg_port.payload_lo[*]_reg",
           "u_reg_port.header_hi[*]_reg", "u_reg_port.header_lo[*]_reg"]
 to     = ["u_reg_port.pending_payload[*]_reg", "u_reg_port.pending_header[*]_reg"]
-reason = "bases are captured only at the rise of the synchronized enable, and software holds them while enabled"
+reason = "bases are copied only at the rise of the synchronized enable, at the third or fourth core_clk edge after the write of CTRL and before any later register write can land; a base write in the window after a core reset is forbidden"
 
 [[crossing]]
 scheme = "qualified"
@@ -141,6 +141,16 @@ figure = "bench_stride49_interval"
 
 [[goal]]
 figure = "bench_stride63_interval"
+
+# Rows that hold a wide group in few bits: tiles of one and two passes
+# alternating, and the one-pass tile alone, keep full rate
+[[goal]]
+figure = "bench_wide_rows_alternate_interval"
+max    = 8.0
+
+[[goal]]
+figure = "bench_wide_rows_single_interval"
+max    = 8.0
 
 # ----------------------------------------------------------------------
 # Faults of the block clock gate
