@@ -72,7 +72,6 @@
       "+test=reg_reset",
       "+test=both_resets",
       "+test=reenable",
-      "+test=wide_rows",
       "+test=random +seed=11"
     ],
     "timescale": "1ns/1ps"

@@ -128,11 +128,11 @@ listed below.
 |         | address.                                   |          |                                          |                                    |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | SP-2    | A copy receives every eighth tile of a     | Medium   | Release 1.2 changes the busy table index | +test=alternate, strides 8 and 64: |
-|         | frame (slice = tile[2:0]), so its tiles    |          | to (tile[5:0] + 3 x (tile[11:6] +        | 7.996 cycles a tile on Release     |
-|         | use 8 of the 64 busy entries. A single-    |          | tile[17:12])) mod 64 by ECO              | 1.2, against 12.178 and 70.154 on  |
-|         | pass tile's header response returns about  |          | (Balalaika-FBC Specification, section    | Release 1.1 (make eco-bench and    |
-|         | 70 cycles after acceptance at a 16-cycle B |          | 7.4), which spreads every power-of-two   | make eco-bench-before, commit      |
-|         | latency, and the ninth tile, 64 cycles     |          | stride. The Integration Notes list the   | 92eb3d2)                           |
+|         | frame (slice = tile[2:0]), so its tiles    |          | to (tile[5:0] + 3 x (tile[11:6] +        | 7.998 cycles a tile on Release     |
+|         | use 8 of the 64 busy entries. A single-    |          | tile[17:12])) mod 64 by ECO              | 1.4, against 12.180 and 70.156 on  |
+|         | pass tile's header response returns about  |          | (Balalaika-FBC Specification, section    | the Release 1.1 RTL with           |
+|         | 70 cycles after acceptance at a 16-cycle B |          | 7.4), which spreads every power-of-two   | +busy_index=low (testbench of      |
+|         | latency, and the ninth tile, 64 cycles     |          | stride. The Integration Notes list the   | commit 1d651b6)                    |
 |         | later, waits on it, so full rate is lost.  |          | strides that still lose rate.            |                                    |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | SP-3    | The workload run queues tiles averaging    | Medium   | The workload run queues blocks of 64     | +test=workload, +test=alternate    |
@@ -202,12 +202,13 @@ listed below.
 |         |                                            |          | copied (Balalaika-FBC Busy Table Index   | copy's synthesis: passed.          |
 |         |                                            |          | ECO, section 2).                         |                                    |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
-| EC-2    | The plain sum of the three fields maps     | High     | The index is (tile[5:0] + 3 x            | +test=alternate on Release 1.2:    |
-|         | tiles 63 apart to one entry at 97.6% of    |          | (tile[11:6] + tile[17:12])) mod 64,      | 7.996 cycles a tile at strides 2,  |
-|         | bases, and strides 7 and 9 at about 97%,   |          | which meets a held index at no           | 8 and 64, 8.553 at 49, 7.996 at    |
-|         | all of which Release 1.1 runs at full      |          | power-of-two stride and at most 42.7% at | 63. On Release 1.1: 7.996, 12.178, |
-|         | rate.                                      |          | strides 1 to 60. The integration rule is | 70.154, 7.996 and 7.996.           |
-|         |                                            |          | replaced by the strides that lose rate.  | scripts/count_busy_strides.py for  |
+| EC-2    | The plain sum of the three fields maps     | High     | The index is (tile[5:0] + 3 x            | +test=alternate on Release 1.4:    |
+|         | tiles 63 apart to one entry at 97.6% of    |          | (tile[11:6] + tile[17:12])) mod 64,      | 7.998 cycles a tile at strides 2,  |
+|         | bases, and strides 7 and 9 at about 97%,   |          | which meets a held index at no           | 8 and 64, 8.717 at 49, 7.998 at    |
+|         | all of which Release 1.1 runs at full      |          | power-of-two stride and at most 42.7% at | 63. On the Release 1.1 RTL: 7.998, |
+|         | rate.                                      |          | strides 1 to 60. The integration rule is | 12.180, 70.156, 7.998 and 7.998    |
+|         |                                            |          | replaced by the strides that lose rate.  | (testbench of commit 1d651b6).     |
+|         |                                            |          |                                          | scripts/count_busy_strides.py for  |
 |         |                                            |          |                                          | the shares.                        |
 +---------+--------------------------------------------+----------+------------------------------------------+------------------------------------+
 | EC-3    | Engines finish out of order, so a six-pass | Medium   | Each strided sequence prints, at each    | +test=alternate on Release 1.2: no |

@@ -302,7 +302,7 @@ with 16 tiles held, is 0 at 34 of the strides from 1 to 60 and at most
   165, 166, 171, 183, 187, 191, 202, 205, 208, 211, 214, 226, 227, 229,
   244, 252
 
-At three engines the testbench measures 8.553 cycles a tile at stride 49 and
+At three engines the testbench measures 8.717 cycles a tile at stride 49 and
 full rate at strides 2, 8, 63 and 64. A GPU that sends one of the listed
 strides to a copy should choose another slice mapping for it.
 

@@ -423,7 +423,7 @@ stalls gives (8W - 1) / W, just under 8.0.
 The runs are listed below with the figures measured at three engines by the
 top-level testbench on commit 1d651b6. Each run draws every tile at random,
 for its pass count, from the tiles of the reference model's case files,
-except the wide_rows run, whose two tiles are given below. The workload run
+except the wide-row sequences, whose two tiles are given below. The workload run
 queues its tiles in blocks of 64 that hold 32 x ``NUM_ENGINES`` passes in
 all.
 
@@ -439,19 +439,23 @@ Figure line                                 Run and tiles           W    Require
                                             passes alternating
 ``FIGURE six_pass_interval_cycles``         ``+test=six_pass``,     256  26.0 max  23.289
                                             six passes each
-``FIGURE wide_rows_alternate_interval``     ``+test=wide_rows``,    512  8.0 max   7.998
-                                            tiles of 1 and 2
-                                            passes alternating
-``FIGURE wide_rows_single_interval``        ``+test=wide_rows``,    512  8.0 max   7.998
-                                            the 1-pass tile alone
+``FIGURE wide_rows_alternate_interval``     ``+test=alternate``,    512  8.0 max   7.998
+                                            wide-row tiles of 1
+                                            and 2 passes
+                                            alternating
+``FIGURE wide_rows_single_interval``        ``+test=alternate``,    512  8.0 max   7.998
+                                            the 1-pass wide-row
+                                            tile alone
 ==========================================  ======================  ===  ========  ========
 
-The wide_rows run queues two tiles of the case files that are zero except on
-the diagonal, alpha 255 (one pass, 616 bits, rows of 68 to 104 bits) and
-red 100 (two passes, 1,096 and 976 bits). Each of their rows holds a group of
-width 9 in at most 256 bits, so it runs at full rate only with the word
-bound of section 3.3. The Release 1.3 RTL gave 9.146 cycles a tile on the
-alternating tiles.
+After its strides, the alternate run queues two tiles of the case files that
+are zero except on the diagonal, alpha 255 (one pass, 616 bits, rows of 68 to
+104 bits) and red 100 (two passes, 1,096 and 976 bits). Every row of the alpha
+tile holds a group of width 9 in at most 104 bits, so the pair runs at full
+rate only with the word bound of section 3.3. The Release 1.3 RTL gave 9.146
+cycles a tile on the alternating tiles. The sign-off tool allows twelve bench
+runs, so these sequences run inside ``+test=alternate``, as the strides of
+section 7.4 do.
 
 7.4 Busy table index
 --------------------
@@ -502,21 +506,21 @@ synthesized with the rest of the block.
 
 The testbench measures five strides in ``+test=alternate``, each over 576
 tiles of the workload's content from base 0x3B6A5 with the window of
-section 7.3. The run fails if stride 2, 8 or 64 exceeds 8.0 cycles. The
-same runs on the Release 1.1 RTL, with the testbench's index model set to
-``tile[5:0]`` (``+busy_index=low``), give the figures before the change.
-Both are from ``make eco-bench`` and ``make eco-bench-before`` on commit
-92eb3d2.
+section 7.3 (W = 512). The run fails if stride 2, 8 or 64 exceeds 8.0
+cycles. The same runs on the Release 1.1 RTL, with the testbench's index
+model set to ``tile[5:0]`` (``+busy_index=low``), give the figures of the
+old index. Both columns are from the testbench of commit 1d651b6, the first
+on the RTL of commit 8816461 and the second on that of commit 9a7e475.
 
 ======  ==========================  ==========================  ===========
-Stride  Release 1.1, cycles a tile  Release 1.2, cycles a tile  Requirement
+Stride  Release 1.1, cycles a tile  Release 1.4, cycles a tile  Requirement
         (tiles that waited)         (tiles that waited)
 ======  ==========================  ==========================  ===========
-2       7.996 (0)                   7.996 (0)                   8.0 max
-8       12.178 (111)                7.996 (0)                   8.0 max
-64      70.154 (575)                7.996 (0)                   8.0 max
-49      7.996 (0)                   8.553 (20)                  Recorded
-63      7.996 (0)                   7.996 (0)                   Recorded
+2       7.998 (0)                   7.998 (0)                   8.0 max
+8       12.180 (111)                7.998 (0)                   8.0 max
+64      70.156 (575)                7.998 (0)                   8.0 max
+49      7.998 (0)                   8.717 (12)                  Recorded
+63      7.998 (0)                   7.998 (0)                   Recorded
 ======  ==========================  ==========================  ===========
 
 8. Clocks, resets and modes

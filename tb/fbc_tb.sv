@@ -17,7 +17,7 @@ module fbc_tb #(
   localparam int  LIBRARY_END     = 512;
   localparam int  ALPHA_DIAGONAL  = 512;
   localparam int  RED_DIAGONAL    = 513;
-  localparam int  MAX_TILES       = 4096;
+  localparam int  MAX_TILES       = 8192;
   localparam int  WINDOW_FIRST    = 64;
   localparam int  STRIDE_WINDOW   = 512;
   localparam int  BURSTS          = 1024;
@@ -92,7 +92,6 @@ module fbc_tb #(
       "both_resets": return 9;
       "reenable":    return 10;
       "random":      return 11;
-      "wide_rows":   return 12;
       default:       return -1;
     endcase
   endfunction
@@ -1889,6 +1888,9 @@ module fbc_tb #(
     run_stride(64);
     run_stride(49);
     run_stride(63);
+
+    // Wide rows after the strides
+    run_wide_rows();
     final_checks();
   endtask
 
@@ -1927,18 +1929,20 @@ module fbc_tb #(
     int first;
 
     // Alpha and red diagonals in turn
-    configure_fabric(0, 0, 0, 0);
+    wait_sent(STALL_LIMIT);
+    wait_open_empty(STALL_LIMIT);
+    first        = tile_count;
     next_address = 18'h0C000;
     for (int i = 0; i < WINDOW_FIRST + 512; i++) begin
       queue_tile((i % 2 == 0) ? ALPHA_DIAGONAL : RED_DIAGONAL, next_address);
       next_address++;
     end
-    enable_block(40'h00_0600_0000, 40'h00_0E00_0000);
     wait_sent(STALL_LIMIT);
-    wait_received(window_last(0, 512), STALL_LIMIT);
-    report_interval("wide_rows_alternate_interval", 512, 8.0, 1'b1);
+    wait_received(window_last(first, 512), STALL_LIMIT);
+    report_interval("wide_rows_alternate_interval", 512, 8.0, 1'b1, first);
 
     // Alpha diagonal alone
+    wait_sent(STALL_LIMIT);
     wait_open_empty(STALL_LIMIT);
     first = tile_count;
     for (int i = 0; i < WINDOW_FIRST + 512; i++) begin
@@ -1948,7 +1952,6 @@ module fbc_tb #(
     wait_sent(STALL_LIMIT);
     wait_received(window_last(first, 512), STALL_LIMIT);
     report_interval("wide_rows_single_interval", 512, 8.0, 1'b1, first);
-    final_checks();
   endtask
 
   // Addresses wrap at 2^40 in both areas
@@ -2722,7 +2725,6 @@ module fbc_tb #(
       "both_resets": run_both_resets();
       "reenable":    run_reenable();
       "random":      run_random();
-      "wide_rows":   run_wide_rows();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
 

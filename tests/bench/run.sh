@@ -36,7 +36,6 @@ runs=(
   "+test=reg_reset"
   "+test=both_resets"
   "+test=reenable"
-  "+test=wide_rows"
   "+test=random +seed=11"
 )
 if [ $# -gt 0 ]; then
