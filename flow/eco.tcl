@@ -543,6 +543,52 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_
     -max_utilization $max_utilization
 
 # ============================================================================
+# Hold of the input ports against sign-off's reference
+# ============================================================================
+
+# An input's budget counts from the register whose clock arrival lies
+# nearest the mean, midway between early and late. The flow picks it with
+# both corners loaded, and sign-off with the fast corner alone on its own
+# extraction, and two registers with one mean can differ in early arrival.
+# On the build of commit 1d651b6 sign-off's register arrived 8.4 ps earlier
+# at FF than the flow's (178.5 against 186.9 ps), and five pixel inputs
+# missed hold by up to 3.1 ps. Input paths under the hold margin plus
+# eco_port_hold_extra at FF therefore take one hold cell at the endpoint in
+# each round, unless the endpoint's setup slack at SS is under
+# eco_port_setup_floor.
+set port_cell  [lindex $hold_cells 0]
+set port_added 0
+set port_limit [expr {$eco_hold_margin + $eco_port_hold_extra}]
+set ports [get_ports -filter "direction == input" {pix_* axi_* scan_in* scan_en scan_mode reg_*}]
+for {set round 1} {$round <= 3} {incr round} {
+    # The path ends go stale once a slack is asked for, so their pins are
+    # taken first
+    set candidates {}
+    foreach path [find_timing_paths -from $ports -path_delay min -corner fast -group_path_count 5000 \
+                      -endpoint_path_count 1 -slack_max $port_limit] {
+        lappend candidates [get_full_name [$path pin]]
+    }
+    set endpoints {}
+    set skipped 0
+    foreach name $candidates {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < $eco_port_setup_floor} {
+            incr skipped
+            continue
+        }
+        lappend endpoints $pin
+    }
+    puts [format "eco: round %d, %d input endpoints under %.1f ps at FF, %d left for their setup slack" \
+        $round [llength $endpoints] $port_limit $skipped]
+    if {![llength $endpoints]} break
+    foreach pin $endpoints {
+        insert_buffer -buffer_cell $port_cell -load_pins [list $pin] \
+            -buffer_name port_hold_[incr port_added] -net_name port_hold_net_$port_added
+    }
+}
+puts "eco: $port_added hold cells on input paths"
+
+# ============================================================================
 # Legal placement
 # ============================================================================
 

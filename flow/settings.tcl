@@ -225,6 +225,9 @@ set eco_cap_margin        15
 set eco_setup_margin      25
 set eco_hold_margin       5
 set eco_hold_setup_margin 10
+# Input paths at FF, against the spread of sign-off's reference register
+set eco_port_hold_extra   10
+set eco_port_setup_floor  40
 # Each stop on a pin without access point (DRT-1231) costs one more attempt
 set eco_route_attempts    8
 # Half-width in um of the window around such a pin whose nets are routed again
