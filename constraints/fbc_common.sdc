@@ -70,5 +70,7 @@ set core_crossing_pins [get_pins {u_reg_port.u_enable_sync.meta_reg/D
                                   u_reg_port.pending_payload*_reg/D
                                   u_reg_port.pending_header*_reg/D
                                   snap_data*_reg/D}]
+# No hold at the first flops of the crossings into reg_clk
 set_false_path -hold -from [get_clocks core_clk] -to $reg_crossing_pins
+# No hold at the first flops of the crossings into core_clk
 set_false_path -hold -from [get_clocks reg_clk]  -to $core_crossing_pins
