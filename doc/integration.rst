@@ -108,17 +108,17 @@ clocked at the block's clock latency. The blend unit's and the cache fabric's
 port registers must therefore be balanced to the insertion delay of the
 block's ``core_clk`` tree, measured from the ``core_clk`` pin. The last
 measured figures are listed below. They come from the clock check (``make
-check-clock``) on the final database of Release 1.3 (``make signoff`` of
-commit 5914948), with extracted parasitics. The block clock gate of Release
-1.3 changed the tree, and the far-side trees must be balanced again to
-these figures.
+check-clock``) on the final database of Release 1.4 (the build of commit
+f4c2403), with extracted parasitics. Release 1.4 moved the latest sink by
+4 to 8 ps against Release 1.3, and the far-side trees must be balanced
+again to these figures.
 
 ======  ==================  ==========
 Corner  Insertion (ps)      Skew (ps)
 ======  ==================  ==========
-SS      324.3               59.5
-TT      268.6               51.6
-FF      243.4               61.2
+SS      320.2               53.6
+TT      262.4               45.3
+FF      235.6               51.2
 ======  ==================  ==========
 
 The insertion delay is that of the latest sink, and the sinks spread over the
@@ -126,7 +126,7 @@ skew below it. The target of the Balalaika-FBC Specification, section 11
 (350 ps) is met at every corner. A far-side register
 that is clocked earlier or later than the block's reference register eats
 into its side's budget by the difference, and across the corners that
-difference moves by up to 324.3 - 243.4 = 80.9 ps unless the far side's
+difference moves by up to 320.2 - 235.6 = 84.6 ps unless the far side's
 tree tracks the block's. The ``reg_clk`` tree is small and has not been
 measured on its own, and its 2.0 ns budgets leave room for it.
 
@@ -178,8 +178,8 @@ whole core clock tree while the block is idle, that is with no beat offered,
 no tile held, no AXI transfer queued or outstanding and no register access
 under way. Only the trunk, the gate's copies, a free-running branch of 11
 flops and the ``reg_clk`` domain then switch. The standard cells draw
-0.69 mW at idle against 41.25 mW at full load (1.7%, at TT, in the release
-build), where Release 1.2 drew 6.05 mW. The SRAMs' own idle figure is an
+0.63 mW at idle against 40.97 mW at full load (1.5%, at TT, on Release
+1.4's build), where Release 1.2 drew 6.05 mW. The SRAMs' own idle figure is an
 estimate from their typical-only views.
 
 The gate needs no action from the parent. A beat on the pixel stream, a

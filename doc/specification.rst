@@ -421,11 +421,10 @@ at tile 65, after the start-up fill of the tile places, and the figure is
 stalls gives (8W - 1) / W, just under 8.0.
 
 The runs are listed below with the figures measured at three engines by the
-top-level testbench on commit 1d651b6. Each run draws every tile at random,
-for its pass count, from the tiles of the reference model's case files,
-except the wide-row sequences, whose two tiles are given below. The workload run
-queues its tiles in blocks of 64 that hold 32 x ``NUM_ENGINES`` passes in
-all.
+top-level testbench on commit 788a4bc. Each run draws every tile at random,
+for its pass count, from the tiles of the reference model's case files, except
+the wide-row sequences, whose two tiles are given below. The workload run
+queues its tiles in blocks of 64 that hold 32 x ``NUM_ENGINES`` passes in all.
 
 ==========================================  ======================  ===  ========  ========
 Figure line                                 Run and tiles           W    Required  Measured
@@ -452,10 +451,10 @@ After its strides, the alternate run queues two tiles of the case files that
 are zero except on the diagonal, alpha 255 (one pass, 616 bits, rows of 68 to
 104 bits) and red 100 (two passes, 1,096 and 976 bits). Every row of the alpha
 tile holds a group of width 9 in at most 104 bits, so the pair runs at full
-rate only with the word bound of section 3.3. The Release 1.3 RTL gave 9.146
-cycles a tile on the alternating tiles. The sign-off tool allows twelve bench
-runs, so these sequences run inside ``+test=alternate``, as the strides of
-section 7.4 do.
+rate only with the word bound of section 3.3. The Release 1.3 RTL gave 9.148
+cycles a tile on the alternating tiles (testbench of commit 1d651b6). The
+sign-off tool allows twelve bench runs, so these sequences run inside
+``+test=alternate``, as the strides of section 7.4 do.
 
 7.4 Busy table index
 --------------------

@@ -78,6 +78,13 @@ route_rel_1_3      global rt.   -2.1    -0.005  +6.4    0         n/a   n/a     
 route_rel_1_3      detail rt.   +6.8    0.0     +4.8    0         0     n/a     26 Dec 16:08  f6d92f1
 eco_rel_1_3        ECO, final   +25.4   0.0     +5.3    n/a       0     n/a     26 Dec 16:30  f6d92f1
 signoff_rel_1_3    sign-off     +25.4   0.0     +4.1    n/a       0     17,000  26 Dec 17:08  f6d92f1
+cts_rel_1_4        clock tree   0.0     0.0     +4.0    n/a       n/a   n/a     27 Dec 00:52  9a7e475
+route_rel_1_4      global rt.   +0.2    0.0     +4.6    0         n/a   n/a     27 Dec 01:25  9a7e475
+route_rel_1_4      detail rt.   +6.3    0.0     +3.6    0         0     n/a     27 Dec 02:23  9a7e475
+eco_rel_1_4        ECO, final   +27.8   0.0     +5.3    n/a       0     n/a     27 Dec 03:13  9a7e475
+signoff_1_4_first  sign-off     n/a     n/a     -3.1    n/a       n/a   n/a     27 Dec 03:40  9a7e475
+eco_port_hold      ECO, final   +27.8   0.0     +6.1    n/a       0     n/a     27 Dec 05:35  9a7e475
+signoff_rel_1_4    sign-off     +27.8   0.0     +5.5    n/a       0     17,020  27 Dec 06:46  9a7e475
 =================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
 
 2. Records
@@ -167,3 +174,13 @@ rule's slacks were recorded. The rows route_rel_1_3 to signoff_rel_1_3 are
 ``make signoff`` from a clean checkout of commit 5914948 in an empty build
 folder, the build of Release 1.3 (``SIGNOFF PASS fbc: 30 passed``). All are
 described in Balalaika-FBC Block Clock Gate: Release 1.3.
+
+The rows cts_rel_1_4 to signoff_rel_1_4 are the build of Release 1.4 in
+one build folder, begun empty, with the flow of commit f4c2403 and the RTL
+of 9a7e475. signoff_1_4_first is the sign-off of the first ECO stage, which
+missed hold at five pixel inputs (its other figures were not kept, as the
+run was stopped once the miss was read), eco_port_hold the ECO stage run
+again from the same routed database with the input hold step, and
+signoff_rel_1_4 the whole run on it with --record, SIGNOFF FAIL on the
+exception check alone (two exceptions without a reason above them). All are
+described in Balalaika-FBC Wide Rows and Scan Enable Hold: Release 1.4.

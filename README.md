@@ -8,42 +8,45 @@ tile that does not fit at a coarser step, and writes slots and headers to the
 system cache over a 256-bit AXI4 write port. It is one flat hard macro, `fbc`,
 on ASAP7 at 1.0 GHz, with three encode engines and six SRAM macros. From
 Release 1.3 on, a block clock gate at the root of `core_clk` stops the whole
-core clock tree while the block is idle.
+core clock tree while the block is idle. Release 1.4 counts a row's words
+by its coded size in the engine's stall bound and keeps the hold check of
+`scan_en` into the register port's scan chain.
 
 ![Routed layout](runs/fbc_layout.png)
 
 ## Targets and results
 
-The design is Release 1.3. Every figure below comes from `make signoff` of
-a clean checkout of commit 5914948 in an empty build folder (the
-"release build"), from its sign-off run or from the named make target on
-that build.
+The design is Release 1.4. Every figure below comes from the build of
+commit f4c2403 (section Status), from its sign-off run or from the named
+make target on that build.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, every corner and mode | slack >= 0 at 1.0 GHz; own target +20 ps at SS | +25.4 ps (func, SS; a `pix_valid` path to a block gate copy) | sign-off |
-| Hold, every corner and mode | slack >= 0 | +4.1 ps (FF) | sign-off |
+| Setup, every corner and mode | slack >= 0 at 1.0 GHz; own target +20 ps at SS | +27.8 ps (func, SS; an E3 to E4 path of engine 0) | sign-off |
+| Hold, every corner and mode | slack >= 0 | +5.5 ps (FF) | sign-off |
+| Hold from `scan_en` into chain 15, shift | slack >= 0 (no exception) | +227.6 ps at FF (OpenSTA on the final database, extracted); sign-off hold in `shift` at FF +5.5 ps over every endpoint | sign-off (timing report) |
 | Slew, capacitance | Liberty and SDC limits | no pin over | sign-off |
 | Routing, LVS, parasitics | no opens, no violations | pass | sign-off |
-| DRC | clean | 0 judged markers in the deck's 107 sampled windows of 532 (36,753 in 15 rules that stock blocks also break are not judged) | sign-off |
+| DRC | clean | 0 judged markers in the deck's 107 sampled windows of 532 (37,598 in 16 rules that stock blocks also break are not judged) | sign-off |
 | Tile interval, workload | <= 8.0 cycles | 7.998 | sign-off (bench) |
-| Six-pass interval | <= 26.0 cycles | 24.488 | sign-off (bench) |
-| Strides 2, 8 and 64 | <= 8.0 cycles | 7.996 / 7.996 / 7.996 | sign-off (bench) |
-| Strides 49 and 63 | recorded | 8.553 / 7.996 | sign-off (bench) |
-| Standard cells | about 50,000 planned; the specification gives the measured size | 112,256 synthesized at three engines; 120,861 placed | sign-off |
-| Idle power vs full, TT | <= 15%; own target 5% | 1.7% (0.689 of 41.248 mW; Release 1.2 6.05 mW) | check-power |
-| Quarter power vs full, TT | <= 40% | 30.6% (12.635 mW) | check-power |
-| Full and quarter vs Release 1.2 | each within 2% of 41.56 and 12.96 mW | full -0.7%; quarter -2.5% (open, below the band) | check-power |
-| Clock insertion, SS / TT / FF | <= 350 ps | 324.3 / 268.6 / 243.4 ps | check-clock |
-| Clock skew, SS / TT / FF | <= 80 ps | 59.5 / 51.6 / 61.2 ps | check-clock |
-| Clock pin slew, TT | <= 60 ps (57 ps own target) | 36.3 ps | sign-off (clocks) |
+| Six-pass interval | <= 26.0 cycles | 23.289 | sign-off (bench) |
+| Strides 2, 8 and 64 | <= 8.0 cycles | 7.998 / 7.998 / 7.998 | sign-off (bench) |
+| Strides 49 and 63 | recorded | 8.717 / 7.998 |
+| Wide rows, 1 and 2 passes alternating, and 1 pass alone | <= 8.0 cycles | 7.998 / 7.998 | sign-off (bench) | sign-off (bench) |
+| Standard cells | about 50,000 planned; the specification gives the measured size | 112,586 synthesized at three engines; 121,396 placed | sign-off |
+| Idle power vs full, TT | <= 15%; own target 5% | 1.5% (0.625 of 40.972 mW; Release 1.2 6.05 mW) | check-power |
+| Quarter power vs full, TT | <= 40% | 30.5% (12.477 mW) | check-power |
+| Full and quarter vs Release 1.2 | each within 2% of 41.56 and 12.96 mW | full -1.4%; quarter -3.7% (open, below the band) | check-power |
+| Clock insertion, SS / TT / FF | <= 350 ps | 320.2 / 262.4 / 235.6 ps | check-clock |
+| Clock skew, SS / TT / FF | <= 80 ps | 53.6 / 45.3 / 51.2 ps | check-clock |
+| Clock pin slew, TT | <= 60 ps (57 ps own target) | 43.6 ps | sign-off (clocks) |
 | Flops behind clock gates | >= 90% | 96.17% behind unit and engine gates; 99.02% with the block gate | check-gating |
-| SLVT share | <= 35% | 0.92% (1,110 cells) | check-vt |
-| Static IR drop | <= 3% per rail | 1.81% | sign-off |
+| SLVT share | <= 35% | 0.87% (1,061 cells) | check-vt |
+| Static IR drop | <= 3% per rail | 2.00% | sign-off |
 | Outline | die <= 49,300 um2 | 181.224 x 271.890 um (49,273 um2), 48.1% start, 54.5% final | check-floorplan, sign-off |
 | Scan | 16 chains, 15 balanced on core_clk, shift from a closed gate | 15 x 1,148 to 1,149, 1 x 157; shift passes after 101 closed edges | check-shift, check-floorplan |
 | Block gate | ports cycle-identical to a copy with the gate forced open | 12 bench and 10 wake runs equal at every edge; 11 dropped terms each caught | rtl-checks, sign-off (faults) |
-| Hold cells | <= 3,000; SRAM inputs <= 836 | 3,428; SRAM inputs 1,623 (both open) | check-hold-cells |
+| Hold cells | <= 3,000; SRAM inputs <= 836 | 3,572; SRAM inputs 1,927 (both open) | check-hold-cells |
 | Worst 20 setup paths | no hold cell | none carries a hold cell | report-setup-paths |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off |
 | Coverage | 90% lines and branches | 99.8% / 99.8% | sign-off |
@@ -56,6 +59,7 @@ SRAM layout, so the macros are empty cells in the GDS.
 
 | Release | Commit | Rebuild |
 |---|---|---|
+| 1.4 | df84fa2 (build of f4c2403) | `make signoff` in a clean checkout of df84fa2 (not yet run from an empty build folder) |
 | 1.3 | efde318 (build of 5914948) | `make signoff` in a clean checkout of efde318 |
 | 1.2 | 9cf6850 (build of d6d4a1b) | `make signoff` in a clean checkout of 9cf6850 |
 | 1.1 | 8816461 (build of 5ac73fb) | `make signoff` in a clean checkout of 8816461 |
@@ -63,25 +67,40 @@ SRAM layout, so the macros are empty cells in the GDS.
 
 Release 1.2 is the busy table index ECO on Release 1.1's database, and its
 ECO machinery stays at its commit. The releases are compared in
-Balalaika-FBC Releases Compared and Balalaika-FBC Block Clock Gate:
-Release 1.3.
+Balalaika-FBC Releases Compared, Balalaika-FBC Block Clock Gate: Release
+1.3 and Balalaika-FBC Wide Rows and Scan Enable Hold: Release 1.4.
 
 ## Status
 
-Release 1.3 is signed off: `make signoff` from a clean checkout of
-5914948 in an empty build folder ended in `SIGNOFF PASS fbc: 30 passed`
-with every own check passing. The release commit efde318 differs from
-5914948 only in documents, run records, the pending list, the layout
-picture and the picture script. `signoff run --release` on efde318, on that
-build, ended in `SIGNOFF PASS fbc: 30 passed`, and `make handoff` on it
-passed its check (10 views agree, 737 ports, 120,867 cells).
+Release 1.4 was built by make in one build folder, begun empty, in a
+checkout whose flow inputs were those of commit f4c2403 (the RTL of
+9a7e475, the flow with the ECO stage's input hold step). Its layout was not
+rebuilt from a clean checkout in an empty build folder: that build was
+started, its routing was killed once by the kernel's out-of-memory killer,
+and its second start was stopped for time (Balalaika-FBC Wide Rows and Scan
+Enable Hold: Release 1.4, section 4). `make signoff` was therefore not run
+from a clean checkout for this release.
+
+On that build, `signoff run --record` with the constraints of f4c2403 ended
+in `SIGNOFF FAIL fbc: 28 passed; failed: exceptions`, because the two
+narrowed hold exceptions had no reason right above them. Commit df84fa2 adds
+those two comment lines and changes nothing else in the constraints. The
+project's own checks of `make signoff` (`make signoff-fbc-checks`) passed on
+the build: floorplan, SLVT share, gating, scan shift, power at three loads,
+idle power by group, clock tree, the forced-open comparison and the
+four-state reset simulation. `make handoff-views` on the build passed its
+check (10 views agree, 737 ports, 121,402 cells).
+
+`signoff run --release` on the build with the constraints of df84fa2 was started after the run above; its verdict is not recorded in this commit.
 
 Closed:
 - specification, interface, integration notes and the review table, with
-  the block clock gate of Release 1.3 (review rows BG-1 to BG-5)
+  the block clock gate of Release 1.3 (review rows BG-1 to BG-5) and the
+  word bound of Release 1.4
 - bit-exact reference model and its case files
-- RTL with three engines, the busy table index of Release 1.2 and the block
-  clock gate; the testbench of Release 1.2, held as released
+- RTL with three engines, the busy table index of Release 1.2, the block
+  clock gate and the word bound by coded size; the testbench, with the
+  wide-row sequences and an interval window that waits for its last beat
 - forced-open comparison of every bench and wake run, eleven dropped-term
   faults, wake runs from a closed gate, shift and reset simulations from a
   closed gate
@@ -89,14 +108,16 @@ Closed:
   upper tree
 - power at three loads and idle power by clock group on Release 1.2 and
   Release 1.3 (Balalaika-FBC Power Run, sections 8 and 9)
-- CI (`.ci/run`) on a clean checkout of ffeb5a3, empty HOME, dumb terminal
-  (9.7 min)
+- hold removed only at the crossings' first flops, so `scan_en` keeps its
+  hold check into chain 15 in `shift`
+- CI (`.ci/run`) last passed on a clean checkout of ffeb5a3; the commits of
+  Release 1.4 were not run through it in this session
 
 Open:
-- hold cells 3,428 against 3,000, and 1,623 on the SRAM inputs against 836
+- hold cells 3,572 against 3,000, and 1,927 on the SRAM inputs against 836
   (pending list)
-- quarter-load cell power 2.5% under Release 1.2's, outside the band of 2%
-  on the low side; its cause is not broken down
+- quarter-load cell power 3.7% under Release 1.2's (full load 1.4% under),
+  outside the band of 2% on the low side; its cause is not broken down
 - the slot ports give no activity term of the block gate, and the gathered
   register's `request_change` input is redundant (Balalaika-FBC Block Clock
   Gate: Release 1.3, section 7)
@@ -109,6 +130,10 @@ Open:
 - the upper tree's rule doubles only the spacing, as no wider wire is legal
 - 31 strides from 61 to 256 and stride 49 still lose rate (Balalaika-FBC
   Integration Notes, section 5.4)
+- the rates are measured at three engines only; four and five engines are
+  verified for function only
+- Release 1.4 has no layout from a clean checkout in an empty build folder
+  (section Status)
 
 The reasons for the surviving mutants are given in Balalaika-FBC Design
 Review, section 2, and the hold cells in Balalaika-FBC Block Clock Gate:
