@@ -185,7 +185,9 @@ hold exceptions had no reason right above them:
 
 Commit df84fa2 adds one comment line above each. The build was not made
 again for it, since every stage after the floorplan hashes the constraint
-files whole. The release run on the build with the constraints of df84fa2 is not recorded in this commit.
+files whole. ``signoff run --release`` on the same build with the constraints of
+df84fa2 then ended in ``SIGNOFF PASS fbc: 30 passed``, the record check
+included, and ``signoff run --only exceptions`` on it passed.
 
 The own checks of ``make signoff`` passed on the build (``make
 signoff-fbc-checks``), as did ``make handoff-views`` (10 views agree, 737

@@ -59,7 +59,7 @@ SRAM layout, so the macros are empty cells in the GDS.
 
 | Release | Commit | Rebuild |
 |---|---|---|
-| 1.4 | df84fa2 (build of f4c2403) | `make signoff` in a clean checkout of df84fa2 (not yet run from an empty build folder) |
+| 1.4 | df84fa2 (build of f4c2403) | `make signoff` in a clean checkout of df84fa2 (not yet run from an empty build folder; signed off by `--release` on the working build) |
 | 1.3 | efde318 (build of 5914948) | `make signoff` in a clean checkout of efde318 |
 | 1.2 | 9cf6850 (build of d6d4a1b) | `make signoff` in a clean checkout of 9cf6850 |
 | 1.1 | 8816461 (build of 5ac73fb) | `make signoff` in a clean checkout of 8816461 |
@@ -91,7 +91,7 @@ idle power by group, clock tree, the forced-open comparison and the
 four-state reset simulation. `make handoff-views` on the build passed its
 check (10 views agree, 737 ports, 121,402 cells).
 
-`signoff run --release` on the build with the constraints of df84fa2 was started after the run above; its verdict is not recorded in this commit.
+`signoff run --release` on the build with the constraints of df84fa2 ended in `SIGNOFF PASS fbc: 30 passed`, the record check included, and `signoff run --only exceptions` on it passed. This is the sign-off of Release 1.4 on the working build; the rebuild by `make signoff` from a clean checkout in an empty build folder is still open.
 
 Closed:
 - specification, interface, integration notes and the review table, with
