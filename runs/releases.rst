@@ -5,11 +5,8 @@ Balalaika-FBC Releases Compared
 1. Releases
 ===========
 
-Releases 1.0 to 1.3 are each the layout of one ``make signoff`` from a
-clean checkout in an empty build folder. Release 1.4 was built by make in
-one build folder begun empty, in a checkout whose flow inputs were those of
-its build commit, and signed off from it (Balalaika-FBC Wide Rows and Scan
-Enable Hold: Release 1.4, section 4). The table below gives the release
+Releases 1.0 to 1.4 are each the layout of one ``make signoff`` from a
+clean checkout in an empty build folder. The table below gives the release
 commit, the commit of the build, and how each release is rebuilt.
 
 =======  ==============  =============  ==============================================
@@ -19,7 +16,7 @@ Release  Release commit  Build commit   Rebuilt by
 1.1      8816461         5ac73fb        ``make signoff`` in a clean checkout of 8816461
 1.2      9cf6850         d6d4a1b        ``make signoff`` in a clean checkout of 9cf6850
 1.3      efde318         5914948        ``make signoff`` in a clean checkout of efde318
-1.4      df84fa2         f4c2403        not yet rebuilt from an empty build folder
+1.4      (this commit)   c119304        ``make signoff`` in a clean checkout of c119304
 =======  ==============  =============  ==============================================
 
 Release 1.2 is the busy table index ECO on Release 1.1's final database,

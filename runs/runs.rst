@@ -85,6 +85,7 @@ eco_rel_1_4        ECO, final   +27.8   0.0     +5.3    n/a       0     n/a     
 signoff_1_4_first  sign-off     n/a     n/a     -3.1    n/a       n/a   n/a     27 Dec 03:40  9a7e475
 eco_port_hold      ECO, final   +27.8   0.0     +6.1    n/a       0     n/a     27 Dec 05:35  9a7e475
 signoff_rel_1_4    sign-off     +27.8   0.0     +5.5    n/a       0     17,020  27 Dec 06:46  9a7e475
+release_1_4        sign-off     +27.8   0.0     +5.5    n/a       0     17,020  27 Dec 12:38  9a7e475
 =================  ===========  ======  ======  ======  ========  ====  ======  ============  =======
 
 2. Records
@@ -182,5 +183,9 @@ missed hold at five pixel inputs (its other figures were not kept, as the
 run was stopped once the miss was read), eco_port_hold the ECO stage run
 again from the same routed database with the input hold step, and
 signoff_rel_1_4 the whole run on it with --record, SIGNOFF FAIL on the
-exception check alone (two exceptions without a reason above them). All are
-described in Balalaika-FBC Wide Rows and Scan Enable Hold: Release 1.4.
+exception check alone (two exceptions without a reason above them).
+release_1_4 is ``make signoff`` from a clean checkout of commit c119304 in an
+empty build folder, the build of Release 1.4, whose databases equal those
+of the rows above (``SIGNOFF PASS fbc: 30 passed``, and the same with
+--release). All are described in Balalaika-FBC Wide Rows and Scan Enable
+Hold: Release 1.4.

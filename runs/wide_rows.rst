@@ -153,11 +153,24 @@ A second build of the same commits, from a clean checkout of 9a7e475 in an
 empty build folder, was started at 02:27. Its netlist, placement and clock
 tree report equal the working build's byte for byte. Its detailed routing
 (23 GB) was ended by the kernel's out-of-memory killer at 03:46, while the
-first build's sign-off run and own checks held memory, and the second start, from its clock tree database with the
-checkout advanced to f4c2403, was stopped at 05:23 so that the sign-off of
-the working build could finish in the session. Release 1.4 therefore has no
-layout from a clean checkout in an empty build folder, and its sign-off is
-that of the working build (table below).
+first build's sign-off run and own checks held memory, and the second start,
+from its clock tree database with the checkout advanced to f4c2403, was
+stopped at 05:23 so that the sign-off of the working build could finish in
+the session.
+
+The release build is ``make signoff`` in a clean checkout of commit c119304
+(flow inputs those of f4c2403, constraints those of df84fa2) in an empty
+build folder, made on 27 Dec from 08:25, with nothing else running beside
+its detailed routing. The GDS was written at 11:08. Its synthesized
+netlist, placed, clock tree, routed, ECO and final databases, final netlist
+and DEF equal the working build's byte for byte (md5 of each file). The
+final SPEF differs only in its ``*DATE`` line, and the GDS only in the date
+fields of its library and 96 structure headers (record types BGNLIB and
+BGNSTR, by a record-by-record comparison of the two streams). The release
+figures in this record are therefore those of both builds, and the sign-off
+runs of the release build are given after the table below. The layout
+picture under ``runs/`` was drawn from the first build's GDS, whose
+geometry is the same.
 
 The stage figures are listed below, from the flow's own reports on
 extracted parasitics after the route, and from the sign-off run.
@@ -204,12 +217,27 @@ ports, 121,402 cells). Some lines of their logs are quoted below.
     GATE COMPARE PASS
     check_handoff: 10 views agree; 737 ports, 121402 cells, 160744 physical-only cells, clocks core_clk reg_clk
 
+On the release build, the sign-off run of ``make signoff`` and its own
+checks all passed. ``signoff run --release`` on it, with an output folder of
+its own, passed with the record check included, and ``make handoff-views``
+passed its check. The last line of each of the two sign-off runs (the same
+line), and lines of the own checks, of ``make check-hold-cells`` and of the
+hand-off check, follow:
+
+::
+
+    SIGNOFF PASS fbc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    FIGURE hold_cells 3572
+    idle     standard cells at   1.5% of full load, target at most 15%  PASS
+    SS     func        266.6      320.2       53.6
+    check_handoff: 10 views agree; 737 ports, 121402 cells, 160744 physical-only cells, clocks core_clk reg_clk
+
 The table below compares the release with Release 1.3 (the build of
 5914948). Power is at TT from ``make check-power``, and hold cells are from
 ``make check-hold-cells``.
 
 =========================================  ==========================  ==========================
-Figure                                     Release 1.3 (5914948)       Release 1.4 (f4c2403)
+Figure                                     Release 1.3 (5914948)       Release 1.4 (c119304)
 =========================================  ==========================  ==========================
 Cells synthesized, placed                  112,256, 120,861            112,586, 121,396
 Standard-cell area, utilization            17,000 um2, 54.5%           17,020 um2, 54.5%

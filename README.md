@@ -16,9 +16,9 @@ by its coded size in the engine's stall bound and keeps the hold check of
 
 ## Targets and results
 
-The design is Release 1.4. Every figure below comes from the build of
-commit f4c2403 (section Status), from its sign-off run or from the named
-make target on that build.
+The design is Release 1.4. Every figure below comes from `make signoff`
+in a clean checkout of commit c119304 in an empty build folder (section
+Status), from its sign-off run or from the named make target on that build.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -31,8 +31,8 @@ make target on that build.
 | Tile interval, workload | <= 8.0 cycles | 7.998 | sign-off (bench) |
 | Six-pass interval | <= 26.0 cycles | 23.289 | sign-off (bench) |
 | Strides 2, 8 and 64 | <= 8.0 cycles | 7.998 / 7.998 / 7.998 | sign-off (bench) |
-| Strides 49 and 63 | recorded | 8.717 / 7.998 |
-| Wide rows, 1 and 2 passes alternating, and 1 pass alone | <= 8.0 cycles | 7.998 / 7.998 | sign-off (bench) | sign-off (bench) |
+| Strides 49 and 63 | recorded | 8.717 / 7.998 | sign-off (bench) |
+| Wide rows, 1 and 2 passes alternating, and 1 pass alone | <= 8.0 cycles | 7.998 / 7.998 | sign-off (bench) |
 | Standard cells | about 50,000 planned; the specification gives the measured size | 112,586 synthesized at three engines; 121,396 placed | sign-off |
 | Idle power vs full, TT | <= 15%; own target 5% | 1.5% (0.625 of 40.972 mW; Release 1.2 6.05 mW) | check-power |
 | Quarter power vs full, TT | <= 40% | 30.5% (12.477 mW) | check-power |
@@ -59,7 +59,7 @@ SRAM layout, so the macros are empty cells in the GDS.
 
 | Release | Commit | Rebuild |
 |---|---|---|
-| 1.4 | df84fa2 (build of f4c2403) | `make signoff` in a clean checkout of df84fa2 (not yet run from an empty build folder; signed off by `--release` on the working build) |
+| 1.4 | build of c119304 | `make signoff` in a clean checkout of c119304 |
 | 1.3 | efde318 (build of 5914948) | `make signoff` in a clean checkout of efde318 |
 | 1.2 | 9cf6850 (build of d6d4a1b) | `make signoff` in a clean checkout of 9cf6850 |
 | 1.1 | 8816461 (build of 5ac73fb) | `make signoff` in a clean checkout of 8816461 |
@@ -72,28 +72,29 @@ Balalaika-FBC Releases Compared, Balalaika-FBC Block Clock Gate: Release
 
 ## Status
 
-Release 1.4 was built by make in one build folder, begun empty, in a
-checkout whose flow inputs were those of commit f4c2403 (the RTL of
-9a7e475, the flow with the ECO stage's input hold step). Its layout was not
-rebuilt from a clean checkout in an empty build folder: that build was
-started, its routing was killed once by the kernel's out-of-memory killer,
-and its second start was stopped for time (Balalaika-FBC Wide Rows and Scan
-Enable Hold: Release 1.4, section 4). `make signoff` was therefore not run
-from a clean checkout for this release.
+Release 1.4 was built by `make signoff` in a clean checkout of commit
+c119304 in an empty build folder (27 Dec, 08:25 to 11:08 for the GDS, 12:38
+for the end of sign-off). Its sign-off run ended in:
 
-On that build, `signoff run --record` with the constraints of f4c2403 ended
-in `SIGNOFF FAIL fbc: 28 passed; failed: exceptions`, because the two
-narrowed hold exceptions had no reason right above them. Commit df84fa2 adds
-those two comment lines and changes nothing else in the constraints. The
-project's own checks of `make signoff` (`make signoff-fbc-checks`) passed on
-the build: floorplan, SLVT share, gating, scan shift, power at three loads,
-idle power by group, clock tree, the forced-open comparison and the
-four-state reset simulation. `make handoff-views` on the build passed its
-check (10 views agree, 737 ports, 121,402 cells).
+    SIGNOFF PASS fbc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-`signoff run --release` on the build with the constraints of df84fa2 ended in `SIGNOFF PASS fbc: 30 passed`, the record check included, and `signoff run --only exceptions` on it passed. This is the sign-off of Release 1.4 on the working build; the rebuild by `make signoff` from a clean checkout in an empty build folder is still open.
+and the project's own checks (floorplan, SLVT share, gating, scan shift,
+power at three loads, idle power by group, clock tree, the forced-open
+comparison and the four-state reset simulation) all passed.
+`signoff run --release` on that build, with an output folder of its own,
+ended in the same line, the record check included. `make handoff-views` on
+it passed its check (10 views agree, 737 ports, 121,402 cells).
+
+Its netlist, placed, clock tree, routed, ECO and final databases, final
+netlist and DEF equal those of the first build of Release 1.4 (in the
+working checkout) byte for byte; the SPEF and the GDS differ only in their
+date fields (Balalaika-FBC Wide Rows and Scan Enable Hold: Release 1.4,
+section 4). That first build was signed off with `--release` before the
+clean rebuild.
 
 Closed:
+- Release 1.4, signed off by `make signoff` from a clean checkout in an
+  empty build folder and by `signoff run --release` on that build
 - specification, interface, integration notes and the review table, with
   the block clock gate of Release 1.3 (review rows BG-1 to BG-5) and the
   word bound of Release 1.4
@@ -110,8 +111,7 @@ Closed:
   Release 1.3 (Balalaika-FBC Power Run, sections 8 and 9)
 - hold removed only at the crossings' first flops, so `scan_en` keeps its
   hold check into chain 15 in `shift`
-- CI (`.ci/run`) last passed on a clean checkout of ffeb5a3; the commits of
-  Release 1.4 were not run through it in this session
+- CI (`.ci/run`) passed on a clean checkout of c119304 in 1,474 s
 
 Open:
 - hold cells 3,572 against 3,000, and 1,927 on the SRAM inputs against 836
@@ -132,8 +132,8 @@ Open:
   Integration Notes, section 5.4)
 - the rates are measured at three engines only; four and five engines are
   verified for function only
-- Release 1.4 has no layout from a clean checkout in an empty build folder
-  (section Status)
+- the build's content stamps hash each constraint file whole, so a change
+  of its comments alone rebuilds every stage after the floorplan
 
 The reasons for the surviving mutants are given in Balalaika-FBC Design
 Review, section 2, and the hold cells in Balalaika-FBC Block Clock Gate:
