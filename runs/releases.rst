@@ -16,7 +16,7 @@ Release  Release commit  Build commit   Rebuilt by
 1.1      8816461         5ac73fb        ``make signoff`` in a clean checkout of 8816461
 1.2      9cf6850         d6d4a1b        ``make signoff`` in a clean checkout of 9cf6850
 1.3      efde318         5914948        ``make signoff`` in a clean checkout of efde318
-1.4      (this commit)   c119304        ``make signoff`` in a clean checkout of c119304
+1.4      a589064         c119304        ``make signoff`` in a clean checkout of a589064
 =======  ==============  =============  ==============================================
 
 Release 1.2 is the busy table index ECO on Release 1.1's final database,

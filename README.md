@@ -59,7 +59,7 @@ SRAM layout, so the macros are empty cells in the GDS.
 
 | Release | Commit | Rebuild |
 |---|---|---|
-| 1.4 | build of c119304 | `make signoff` in a clean checkout of c119304 |
+| 1.4 | a589064 (build of c119304) | `make signoff` in a clean checkout of a589064 |
 | 1.3 | efde318 (build of 5914948) | `make signoff` in a clean checkout of efde318 |
 | 1.2 | 9cf6850 (build of d6d4a1b) | `make signoff` in a clean checkout of 9cf6850 |
 | 1.1 | 8816461 (build of 5ac73fb) | `make signoff` in a clean checkout of 8816461 |
