@@ -111,7 +111,8 @@ Closed:
   Release 1.3 (Balalaika-FBC Power Run, sections 8 and 9)
 - hold removed only at the crossings' first flops, so `scan_en` keeps its
   hold check into chain 15 in `shift`
-- CI (`.ci/run`) passed on a clean checkout of c119304 in 1,474 s
+- CI (`.ci/run`) passed on a clean checkout of 794711b in 1,538 s (empty HOME),
+  and on the landing of c119304 in 1,474 s
 
 Open:
 - hold cells 3,572 against 3,000, and 1,927 on the SRAM inputs against 836
